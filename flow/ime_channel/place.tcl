@@ -16,16 +16,19 @@ if {$stage eq "global_place"} {
     puts $file "lengths $lengths"
     close $file
 
+    global_placement -timing_driven -virtual_cts -density 0.62
+
     # PORT BUFFERS
-    # Each switching port gets its own buffer beside the pin. The test ports
-    # are under case analysis in this mode, which buffer_ports passes over.
+    # Each switching port gets its own buffer at the pin. They go in after
+    # the last global placement, which would otherwise pull an output buffer
+    # to its register: ch_meta_addr[4] was driven from 192 um inside, and its
+    # pin slew at the top was 0.385 ns against 0.32. The test ports are under
+    # case analysis in this mode, which buffer_ports passes over.
     buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
     foreach port {scan_en test_mode} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port \
             -buffer_name ${port}_port_buffer -net_name ${port}_buffered
     }
-
-    global_placement -timing_driven -virtual_cts -density 0.62
 
     estimate_parasitics -placement
     report_stage_timing global_place
