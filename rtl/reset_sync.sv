@@ -21,6 +21,19 @@ module reset_sync (
   end
 
   // TEST BYPASS
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // The select is an AND-OR cell so that synthesis cannot add the consensus
+  // term of a mux. With that term, which reads the raw reset, the raw reset
+  // still reaches the reset network structurally with test_mode at 0.
+  logic test_off;
+
+  assign test_off = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_off),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule

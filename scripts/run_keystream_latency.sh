@@ -12,6 +12,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 --build-jobs 2 \
   -Wno-fatal -Wno-lint -Wno-style --assert \
   --top-module keystream_latency_tb -Mdir "${out}/obj" \
   "${root}/sim/ICGx1_ASAP7_75t_R.v" \
+  "${root}/sim/AO22x1_ASAP7_75t_R.v" \
   "${root}/sim/fakeram7_256x34.v" \
   "${root}/sim/fakeram_256x64.v" \
   "${root}/sim/fakeram_256x128.v" \

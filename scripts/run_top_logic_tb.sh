@@ -9,6 +9,7 @@ mkdir -p "$out"
 
 rtl=(
   "$root/sim/ICGx1_ASAP7_75t_R.v"
+  "$root/sim/AO22x1_ASAP7_75t_R.v"
   "$root/rtl/clock_gate.sv"
   "$root/rtl/reset_sync.sv"
   "$root/rtl/sync_bit.sv"
