@@ -60,6 +60,13 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
+# RESETS
+# With test_mode at 1 both synchronizers are bypassed, so the release of
+# their clear pins reaches no register in this mode. Their removal checks
+# are left out; recovery stays timed by the budgets above.
+set reset_clears [get_pins {u_rst_sync.stage*/RESETN u_ring_rst_sync.stage*/RESETN}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $reset_clears
+
 # RING BRIDGES
 # The two shift clocks come from separate tester pins with no phase relation.
 # Chains never mix the domains, so the only crossings are the bridges' own

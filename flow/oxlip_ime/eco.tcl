@@ -15,10 +15,13 @@ report_corner_timing eco_start
 # Only the nets that the repair touches are routed again. Slew is not
 # repaired here, because its buffers crowd the strip under the partitions,
 # where the port buffers stand, and the router then leaves markers there.
+# The fill is taken out for the repair and put back before the route, so
+# the router sees it.
+remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
-check_placement
+place_top_fill
 global_route -end_incremental
 
 detailed_route -output_drc $report_dir/eco_drc.rpt \

@@ -16,18 +16,7 @@ if {$markers > 0} {
 }
 
 # FILL
-# Every gap in the rows takes a decap or filler cell, so the wells and
-# implants run through. The decaps come first because the rows are mostly
-# empty at the top. The filler picks the flavour of each gap's neighbours,
-# so both RVT and LVT sets are given.
-set fill_masters {}
-foreach vt {R L} {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_masters ${name}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill_masters
-global_connect
+# The fill went in ahead of the last detailed route.
 check_placement
 
 # DATABASE

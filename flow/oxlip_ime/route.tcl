@@ -17,8 +17,10 @@ report_corner_timing global_route
 
 # REPAIR ON GLOBAL ROUTES
 # The routes are updated around the repair, so the guides stay true.
+# The slew margin is 20%, because the extracted slews on the scan_en
+# leaves in u_merge came out 0.347 ns against 0.32 from a 10% margin.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -36,7 +38,8 @@ if {$antenna_count > 0} {
     repair_antennas -jumper_only
 }
 
-# DETAILED ROUTE
+# FILL AND DETAILED ROUTE
+place_top_fill
 detailed_route -output_drc $report_dir/route_drc.rpt \
     -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 

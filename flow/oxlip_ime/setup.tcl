@@ -67,3 +67,21 @@ proc report_corner_timing {name} {
     }
     close $file
 }
+
+# FILL
+# Every gap in the rows takes a decap or filler cell, so the wells and
+# implants run through. The decaps come first because the rows are mostly
+# empty at the top. The filler picks the flavour of each gap's neighbours,
+# so both RVT and LVT sets are given. Fill goes in ahead of each detailed
+# route, because decaps placed after it can break spacing to its M1 wires.
+proc place_top_fill {} {
+    set masters {}
+    foreach vt {R L} {
+        foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend masters ${name}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $masters
+    global_connect
+    check_placement
+}
