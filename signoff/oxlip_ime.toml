@@ -43,10 +43,10 @@ load_ff = 5
 
 # SCAN AND RESET
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_chan*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement"
+reason = "scan chains are stitched after the first global placement; the top's chains end in the scan inputs of u_chan0, which the partition reads only with scan_en at 1"
 
 [[crossing]]
 scheme = "reset"
