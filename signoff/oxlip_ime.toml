@@ -1,4 +1,4 @@
-include = "signoff/oxlip_ime.limits.toml"
+include = ["signoff/oxlip_ime.limits.toml", "signoff/oxlip_ime.bumps.toml"]
 design = "designs/oxlip_ime.json"
 
 [files]
@@ -53,6 +53,27 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "pin resets, synchronized per domain"
+
+# RING BRIDGES
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.g_channel[*].u_bridge.request", "u_ring.g_channel[*].u_bridge.ack", "u_ring.g_channel[*].u_bridge.alive", "u_ring.u_bridge_top.request", "u_ring.u_bridge_top.ack", "u_ring.u_bridge_top.alive"]
+reason = "the bridges' four-phase request and acknowledge, and the core domain's out-of-reset bit, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_channel[*].u_stop.request_write", "u_ring.g_channel[*].u_stop.request_register", "u_ring.g_channel[*].u_stop.access_data", "u_ring.u_stop_top.request_write"]
+reason = "request fields held by the ring stop from before the request is raised until the acknowledge returns, taken in the core domain on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_channel[*].u_bridge.read_hold", "u_ring.u_bridge_top.read_hold"]
+reason = "response data held by the bridge from before the acknowledge is raised until the next request, taken in the ring domain on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_chan*.sts_key_enable"]
+reason = "the enables of key ids 4 to 14, which the partition does not build with KEY_SLOTS = 4, so they read 0 and have no arc in its timing view"
 
 # PARTITION
 # Views written from the partition's latest layout, one corner a session.
