@@ -55,6 +55,7 @@ def read_def(path):
         place = re.search(r"\+\s+(PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", match[3])
         pins[match[1]] = {
             "net": match[2],
+            "supply": re.search(r"\+\s+USE\s+(POWER|GROUND)", match[3]) is not None,
             "layer": layer[1] if layer else None,
             "x": float(place[2]) / units if place else None,
             "y": float(place[3]) / units if place else None,
@@ -85,7 +86,8 @@ def read_def(path):
         pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0.0)
         core = [min(row[0] for row in rows), min(row[1] for row in rows),
                 max(row[0] + row[2] * row[3] for row in rows), max(row[1] for row in rows) + pitch]
-    return {"die": die, "core": core, "components": components, "pins": pins, "nets": nets, "blockages": blockages}
+    return {"die": die, "core": core, "components": components, "pins": pins, "nets": nets, "blockages": blockages,
+            "units": units, "text": text}
 
 
 def unescape(name):
@@ -136,8 +138,8 @@ def check_pins(report, design, sides, top_layer):
             continue
         wrong = [name for name in names if edge_of(design["pins"][name], die) != side]
         report.item(f"pins/{side}/{pattern}", not wrong, f"{len(names)} pins" + (f", off the {side} edge: {wrong[:4]}" if wrong else ""))
-    high = [name for name, pin in design["pins"].items() if (layer_number(pin["layer"]) or 99) > top_layer]
-    report.item("pins/layers", not high, f"every pin on M{top_layer} or below" if not high else f"above M{top_layer}: {high[:4]}")
+    high = [name for name, pin in design["pins"].items() if (layer_number(pin["layer"]) or 99) > top_layer and not pin["supply"]]
+    report.item("pins/layers", not high, f"every signal pin on M{top_layer} or below" if not high else f"above M{top_layer}: {high[:4]}")
 
 
 def check_utilization(report, design, sizes, low, high):
@@ -194,6 +196,7 @@ def check_chains(report, design, chains, groups):
     loads = {}
     drivers = {}
     buffer_out = {}
+    block_pins = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             if inst == "PIN":
@@ -204,16 +207,56 @@ def check_chains(report, design, chains, groups):
                 drivers[inst] = net
             if pin == "Y" and master.startswith(("BUF", "INV", "HB")):
                 buffer_out[inst] = net
+            if master == "ime_channel":
+                block_pins[(inst, unescape(pin))] = net
 
-    # Repair puts buffers and inverters into scan links, so a link is followed
-    # through them.
-    def reach(net, depth=0):
+    # Repair puts buffers and inverters into scan links, and the top's long
+    # links carry repeater strings, so a link is followed through them.
+    def reach(net):
         nets = [net]
-        if depth < 8:
-            for inst, pin in loads.get(net, []):
-                if pin == "A" and inst in buffer_out:
-                    nets += reach(buffer_out[inst], depth + 1)
+        index = 0
+        while index < len(nets) and len(nets) < 500:
+            for inst, pin in loads.get(nets[index], []):
+                if pin == "A" and inst in buffer_out and buffer_out[inst] not in nets:
+                    nets.append(buffer_out[inst])
+            index += 1
         return nets
+
+    # CLOCK DOMAINS
+    # A flop's domain is the clock port that its CLK net traces back to,
+    # through clock buffers, inverters and clock gates.
+    pins_of = {}
+    net_driver = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                net_driver.setdefault(net, ("PIN", pin))
+                continue
+            pins_of.setdefault(inst, {})[pin] = net
+            master = components.get(inst, {}).get("master", "")
+            if pin in ("Y", "GCLK", "QN", "Q") or (pin == "H" and master.startswith("TIE")):
+                net_driver[net] = (inst, pin)
+    domain_of_net = {}
+
+    def domain(net):
+        seen = []
+        while net is not None and net not in domain_of_net and len(seen) < 200:
+            seen.append(net)
+            inst, pin = net_driver.get(net, (None, None))
+            if inst is None:
+                net = None
+            elif inst == "PIN":
+                domain_of_net[net] = pin
+            elif pin == "Y":
+                net = pins_of[inst].get("A")
+            elif pin == "GCLK":
+                net = pins_of[inst].get("CLK")
+            else:
+                net = None
+        found = domain_of_net.get(net) if net is not None else None
+        for each in seen:
+            domain_of_net[each] = found
+        return found
 
     port_net = {unescape(name): pin["net"] for name, pin in design["pins"].items()}
     covered = set()
@@ -227,12 +270,24 @@ def check_chains(report, design, chains, groups):
         length = 0
         members = []
         reached_end = False
+        blocks = []
         while True:
             nets = reach(net)
             following = [inst for each in nets for inst, pin in loads.get(each, []) if pin == "SI" and inst in scan_flops and inst not in covered]
             if end in nets and not following:
                 reached_end = True
                 break
+            # A chain that enters a hardened partition leaves it on the scan
+            # output of the same index.
+            entered = [(inst, pin) for each in nets for inst, pin in loads.get(each, [])
+                       if (inst, unescape(pin)) in block_pins and re.fullmatch(r"scan_in\[\d+\]", unescape(pin))]
+            if not following and len(entered) == 1 and entered[0][0] not in blocks:
+                inst, pin = entered[0]
+                net = block_pins.get((inst, unescape(pin).replace("scan_in", "scan_out")))
+                blocks.append(inst)
+                if net is None:
+                    break
+                continue
             if len(following) != 1:
                 break
             inst = following[0]
@@ -245,10 +300,11 @@ def check_chains(report, design, chains, groups):
         ok = reached_end and length > 0
         group = None
         if ok and groups:
-            kinds = {next((label for label, pattern in groups if re.match(pattern, unescape(inst))), "core") for inst in members}
-            ok = len(kinds) == 1
+            kinds = {str(domain(pins_of.get(inst, {}).get("CLK"))) for inst in members}
+            ok = len(kinds) == 1 and kinds <= set(groups)
             group = ",".join(sorted(kinds))
-        report.item(f"chains/{chain}", ok, f"{length} flops from scan_in[{chain}]" + (" to scan_out" if reached_end else " and then broken") + (f", domain {group}" if group else ""))
+        through = f" through {len(blocks)} partitions" if blocks else ""
+        report.item(f"chains/{chain}", ok, f"{length} flops from scan_in[{chain}]{through}" + (" to scan_out" if reached_end else " and then broken") + (f", domain {group}" if group else ""))
     left = scan_flops - covered
     report.item("chains/all_flops", not left, f"{len(scan_flops) - len(left)} of {len(scan_flops)} scan flops on a chain" + (f", e.g. {sorted(left)[:3]}" if left else ""))
 
@@ -267,7 +323,53 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_keepout(report, design, sizes, box, layers):
+# KEEP-OUT WIRES
+# Every routed statement of the NETS and SPECIALNETS sections is read as a
+# layer and its points, with '*' repeating the previous coordinate. A segment
+# or a via or patch on a listed layer that reaches inside the box is a hit,
+# and so is a via between the highest listed layer and the one above.
+def keepout_wires(design, box, layers):
+    units = design["units"]
+    below = f"M{max(int(layer[1:]) for layer in layers) + 1}"
+    hits = {}
+    routed = 0
+    for name in ("NETS", "SPECIALNETS"):
+        body = section(design["text"], name) or ""
+        for statement in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+)\s+(?:\d+\s+)?(?:\+\s+SHAPE\s+\S+\s+)?((?:\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)(?:\s+-?\d+)?\s*\)\s*)+)(\S*)", body):
+            layer, text, via = statement.group(1), statement.group(2), statement.group(3)
+            routed += 1
+            points = []
+            x = y = None
+            for px, py in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", text):
+                x = x if px == "*" else float(px) / units
+                y = y if py == "*" else float(py) / units
+                points.append((x, y))
+            lands_below = layer == below and re.search(r"6\D{0,2}7|7\D{0,2}6", via) is not None
+            if layer not in layers and not lands_below:
+                continue
+            boxes = [(min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1])) for a, b in zip(points, points[1:])]
+            if len(points) == 1 or lands_below:
+                boxes.append((points[-1][0], points[-1][1], points[-1][0], points[-1][1]))
+            for segment in boxes:
+                if segment[0] < box[2] and box[0] < segment[2] + 1e-9 and segment[1] < box[3] and box[1] < segment[3] + 1e-9:
+                    key = layers[-1] if lands_below else layer
+                    hits[key] = hits.get(key, 0) + 1
+                    break
+    return routed, hits
+
+
+def check_keepout(report, design, sizes, target, layers):
+    # The floorplan snaps the keep-out to the placement grid, so the placement
+    # blockage nearest the target is taken as the keep-out, within 1 um.
+    candidates = [blockage["box"] for blockage in design["blockages"] if blockage["kind"] == "placement"]
+    centre = ((target[0] + target[2]) / 2, (target[1] + target[3]) / 2)
+    near = [box for box in candidates if abs((box[0] + box[2]) / 2 - centre[0]) <= 1.0 and abs((box[1] + box[3]) / 2 - centre[1]) <= 1.0
+            and abs(box[2] - box[0] - (target[2] - target[0])) <= 0.1 and abs(box[3] - box[1] - (target[3] - target[1])) <= 0.1]
+    report.item("keepout/placement", bool(near), f"placement blockage {near[0]} for the target centre ({centre[0]:.2f}, {centre[1]:.2f})"
+                if near else f"no 45 x 45 um placement blockage within 1 um of ({centre[0]:.2f}, {centre[1]:.2f})")
+    if not near:
+        return
+    box = near[0]
     hits = []
     for name, item in design["components"].items():
         if not item["placed"] or item["master"] not in sizes:
@@ -282,8 +384,10 @@ def check_keepout(report, design, sizes, box, layers):
                and blockage["box"][0] <= box[0] and blockage["box"][1] <= box[1] and blockage["box"][2] >= box[2] and blockage["box"][3] >= box[3]}
     missing = [layer for layer in layers if layer not in covered]
     report.item("keepout/routing", not missing, f"routing blockages over it on {layers}" if not missing else f"no blockage on {missing}")
-    placement = any(blockage["kind"] == "placement" and overlaps(blockage["box"], box) for blockage in design["blockages"])
-    report.item("keepout/placement", placement, "placement blockage over it" if placement else "no placement blockage over it")
+    routed, hits = keepout_wires(design, box, layers)
+    if routed:
+        report.item("keepout/wires", not hits, f"no wire or via on {layers[0]} to {layers[-1]} inside it ({routed} routed statements read)"
+                    if not hits else f"wires inside on {hits}")
 
 
 def check_channels(report, design, sizes, master, widest, column):
@@ -291,6 +395,12 @@ def check_channels(report, design, sizes, master, widest, column):
     gaps = [round(right[0] - left[1], 3) for left, right in zip(blocks, blocks[1:])]
     plain = [gap for gap in gaps if gap > widest]
     ok = len(blocks) == 8 and all(gap <= widest for gap in gaps if gap < column - 1.0) and len([gap for gap in gaps if gap > widest]) <= 1
+    order = [name for name, item in sorted(design["components"].items(), key=lambda entry: entry[1]["x"] or 0.0)
+             if item["master"] == master and item["placed"]]
+    expected = [f"u_chan{index}" for index in range(8)]
+    report.item("partitions/order", order == expected, f"west to east: {' '.join(order)}")
+    turned = [name for name in order if design["components"][name]["orient"] != "N"]
+    report.item("partitions/orientation", not turned, "every partition placed N, as hardened" if not turned else f"not N: {turned}")
     report.item("channels", ok, f"{len(blocks)} partitions, gaps {gaps} um (plain at most {widest}, one keep-out column)" + (f", wide: {plain}" if len(plain) > 1 else ""))
 
 
@@ -328,7 +438,7 @@ def main():
         check_channels(report, design, sizes, "ime_channel", 12.0, 55.0)
         check_pins(report, design, [(r"fab\d_.*", "north"), (r"ch\d_.*", "south"), (r"ring_.*", "west")], 7)
         check_layers(report, args.settings, 7)
-        check_chains(report, design, args.chains, [("ring", r"u_ring/")])
+        check_chains(report, design, args.chains, ["clk", "ring_clk"])
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
