@@ -33,11 +33,7 @@ model:
 
 # SIGN-OFF
 # Every level from its RTL to GDS, one whole sign-off run at a time, then the
-# project's own checks.
+# project's own checks on the final layouts.
 .PHONY: signoff
-signoff: platform
-	$(MAKE) channel_final channel_views
-	$(MAKE) top_final
-	signoff run signoff/ime_channel.toml
-	signoff run signoff/oxlip_ime.toml
-	$(MAKE) own_checks
+signoff:
+	scripts/signoff.sh

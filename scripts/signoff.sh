@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, runs the sign-off of each and the own checks on
+# the final layouts, goes on after a failure, and ends with a count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/signoff_steps
+mkdir -p "$logs"
+results="$logs/results.txt"
+: > "$results"
+channel_jobs="${SIGNOFF_CHANNEL_JOBS:-8}"
+top_jobs="${SIGNOFF_TOP_JOBS:-4}"
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "PASS $name" >> "$results"
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    echo "FAIL $name" >> "$results"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -15 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# LAYOUTS
+step channel_layout make platform channel_final channel_views
+step top_layout make top_final
+
+# SIGN-OFF
+# One whole run at a time. The top runs on fewer cores, because each of its
+# tools holds the whole filled layout in memory.
+step channel_signoff signoff run signoff/ime_channel.toml -j "$channel_jobs"
+step top_signoff signoff run signoff/oxlip_ime.toml -j "$top_jobs"
+
+# OWN CHECKS ON THE FINAL LAYOUTS
+lefs=(build/platform/lef/*.lef)
+step channel_floorplan python3 scripts/check_floorplan.py --level partition --def build/ime_channel/final.def \
+  --lef "${lefs[@]}" --settings flow/ime_channel/setup.tcl --chains 8
+step top_floorplan python3 scripts/check_floorplan.py --level top --def build/oxlip_ime/final.def \
+  --lef "${lefs[@]}" build/oxlip_ime/partition/ime_channel.lef --settings flow/oxlip_ime/setup.tcl --chains 9
+step vt_mix make vt_mix VT_STAGE=final
+step scan_shift make scan_shift SCAN_STAGE=final
+step four_state make four_state
+step keystream_latency scripts/run_keystream_latency.sh
+step latency_check python3 scripts/check_latency.py build/probe/keystream_latency/seed_1.log build/probe/keystream_latency/seed_2.log \
+  build/probe/keystream_latency/seed_3.log build/signoff/oxlip_ime/bench/run.test=latency.log
+step ir_split make ir_split
+step flat_timing make flat_timing FLAT_VIEWS=final
+
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
