@@ -61,6 +61,7 @@ source $platform/setRC.tcl
 if {$stage in {route final}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out_dir/ime_channel_$corner.spef
+    read_spef $out_dir/ime_channel_$corner.spef
 } else {
     estimate_parasitics -placement
 }

@@ -8,8 +8,8 @@ write_def $out_dir/final.def
 
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extraction $out_dir/final.spef
 read_budgets_again
-write_spef $out_dir/final.spef
 report_stage_timing final
 report_corner_timing final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt

@@ -13,6 +13,7 @@ set pad_list $report_dir/hold_pads.txt
 
 if {$stage eq "hold_check"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_extraction $out_dir/hold_check.spef
     read_budgets_again
     report_corner_timing hold_check
     set file [open $pad_list w]

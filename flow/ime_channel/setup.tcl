@@ -115,3 +115,14 @@ proc check_route {name} {
         fail "the route is not clean (${name}_checks.rpt)"
     }
 }
+
+# EXTRACTED WIRES
+# The timer takes the extraction only through a SPEF read back into it, one
+# copy for each loaded corner.
+proc read_extraction {spef} {
+    global corners
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
