@@ -198,6 +198,9 @@ Datapath rules settled while it was built:
   lost two cycles a write line and the block's 2:1 workload reached only
   90.5 GB/s. Six entries keep one line every four cycles. The ``rsp`` and
   ``ch_wdat`` output queues are four deep, with credits.
+- A write slot is freed once its line's last beat has entered the ``ch_wdat``
+  queue. With ``ch_wdat_ready`` held low, 65 write commands can therefore
+  leave: one line in the queue and 64 in the write slots.
 - A read slot takes returns only after its ``ch_cmd`` has left. A return whose
   tag names a slot that is allocated but not yet commanded is dropped and
   counted like any other stray tag, so it never reads a keystream that is

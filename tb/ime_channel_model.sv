@@ -208,13 +208,18 @@ module ime_channel_model #(
   function automatic int next_read();
     int choice;
     choice = -1;
-    foreach (reads[i])
+    if (return_only[CH] == RETURN_NONE)
+      return choice;
+    foreach (reads[i]) begin
+      if (return_only[CH] >= 0 && reads[i].tag != 6'(return_only[CH]))
+        continue;
       if (reads[i].snapped && reads[i].ready_cycle <= cycle) begin
         if (choice < 0 || (channel_config[CH].reorder && chance(40)))
           choice = i;
         if (!channel_config[CH].reorder)
           break;
       end
+    end
     return choice;
   endfunction
 
@@ -384,6 +389,8 @@ module ime_channel_model #(
           tag = 6'd63;
           while (tag_outstanding(tag))
             tag--;
+          if (inject_tag[CH] >= 0)
+            tag = 6'(inject_tag[CH]);
           inject_return[CH] = 1'b0;
           current = '{addr: '0, tag: tag, seq: 0, ready_cycle: cycle, snapped: 1'b1,
                       spurious: 1'b1, data: {4{128'hbad0_bad1_bad2_bad3_bad4_bad5_bad6_bad7}}};
@@ -422,6 +429,8 @@ module ime_channel_model #(
           if (!read_active) begin
             current = reads[choice];
             reads.delete(choice);
+            if (return_only[CH] >= 0)
+              return_only[CH] = RETURN_NONE;
             read_active = 1'b1;
             read_beat = 0;
           end

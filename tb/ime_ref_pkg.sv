@@ -197,6 +197,10 @@ package ime_ref_pkg;
   channel_config_t channel_config [NUM_CHANNELS];
   bit inject_fill [NUM_CHANNELS];
   bit inject_return [NUM_CHANNELS];
+  int inject_tag [NUM_CHANNELS];         // tag of the injected return, or -1 for a free one
+  int return_only [NUM_CHANNELS];        // RETURN_ANY, RETURN_NONE or the one tag to return next
+  localparam int RETURN_ANY = -1;
+  localparam int RETURN_NONE = -2;
   bit fill_hold [NUM_CHANNELS];          // miss reads are answered only once this clears
   bit fill_newest_first [NUM_CHANNELS];
 
@@ -594,6 +598,8 @@ package ime_ref_pkg;
       channel_steady(ch);
       inject_fill[ch] = 1'b0;
       inject_return[ch] = 1'b0;
+      inject_tag[ch] = -1;
+      return_only[ch] = RETURN_ANY;
       fill_hold[ch] = 1'b0;
       fill_newest_first[ch] = 1'b0;
       fills_waiting[ch] = 0;
@@ -902,6 +908,29 @@ package ime_ref_pkg;
       end while (!value[3] || value[2]);
       if (sync_count[ch] == syncs_before)
         fail($sformatf("channel %0d reports flush done without a ch_sync transfer", ch));
+    endtask
+
+    static task wait_commands(int ch, longint unsigned count, int limit = 3000);
+      longint unsigned start;
+      start = cycle;
+      while (command_count[ch] < count) begin
+        @(clk_rise);
+        if (cycle - start > longint'(limit))
+          fail($sformatf("channel %0d took %0d line commands, expected %0d within %0d cycles", ch,
+                         command_count[ch], count, limit));
+      end
+    endtask
+
+    // The injected line is taken whole before the next one is offered.
+    static task inject_returns(int ch, int first_tag, int count);
+      for (int tag = first_tag; tag < first_tag + count; tag++) begin
+        inject_tag[ch] = tag;
+        inject_return[ch] = 1'b1;
+        @(clk_rise);
+        while (inject_return[ch] || channel_busy[ch])
+          @(clk_rise);
+      end
+      inject_tag[ch] = -1;
     endtask
 
     static task wait_fills(int count, int limit = 3000);

@@ -984,6 +984,145 @@ module oxlip_ime_tb;
     ops::wait_quiet();
   endtask
 
+  // READ SLOT LIMIT
+  // Channel 0 holds every return, so reads leave on ch_cmd until the 64 read
+  // slots are taken. Then the controller returns one tag at a time, and each
+  // freed slot must take exactly one waiting read.
+  task automatic test_read_slots();
+    localparam int READS = 136;
+    longint unsigned first;
+    longint unsigned beats;
+
+    channel_steady(0);
+    for (int s = 0; s < 4; s++)
+      ops::op_read(s, line(0, 0, 160 + s, 0));
+    ops::wait_quiet();
+
+    return_only[0] = RETURN_NONE;
+    first = command_count[0];
+    beats = data_beats[0];
+    for (int n = 0; n < READS; n++)
+      ops::op_read(0, line(0, 0, 160 + n % 4, (n / 4) % 4));
+    ops::wait_commands(0, first + 64);
+    repeat (400) @(posedge clk);
+    $display("channel 0 sent %0d read commands with every return held",
+             command_count[0] - first);
+    if (command_count[0] - first != 64)
+      fail($sformatf("channel 0 sent %0d read commands with every return held, expected 64",
+                     command_count[0] - first));
+    if (data_beats[0] != beats)
+      fail("channel 0 moved a data beat while the controller held them");
+
+    for (int tag = 0; tag < 64; tag++) begin
+      return_only[0] = tag;
+      ops::wait_commands(0, first + 65 + tag, 400);
+      repeat (30) @(posedge clk);
+      if (command_count[0] - first != 65 + tag)
+        fail($sformatf("return of tag %0d let %0d read commands leave, expected one", tag,
+                       command_count[0] - first - 64 - tag));
+    end
+
+    return_only[0] = RETURN_ANY;
+    ops::wait_quiet();
+    if (command_count[0] - first != READS)
+      fail($sformatf("channel 0 sent %0d read commands for %0d reads", command_count[0] - first,
+                     READS));
+  endtask
+
+  // WRITE SLOT LIMIT
+  // With ch_wdat_ready low, the first line drains into the four-beat ch_wdat
+  // queue and frees its slot, so exactly 65 write commands leave. The FIFO then
+  // holds three more lines.
+  task automatic test_write_slots();
+    longint unsigned first;
+    longint unsigned taken;
+    longint unsigned checked;
+
+    channel_steady(0);
+    channel_config[0].data_idle_pct = 100;
+    first = command_count[0];
+    taken = writes_taken;
+    checked = writes_checked;
+    for (int n = 0; n < 80; n++)
+      ops::op_write(0, line(0, 0, 160 + n % 4, (n / 4) % 4), 4'(n % 2), random_line());
+    ops::wait_commands(0, first + 65);
+    repeat (400) @(posedge clk);
+    $display("channel 0 sent %0d write commands with ch_wdat_ready low, fabric took %0d lines",
+             command_count[0] - first, writes_taken - taken);
+    if (command_count[0] - first != 65)
+      fail($sformatf("channel 0 sent %0d write commands with ch_wdat_ready low, expected 65",
+                     command_count[0] - first));
+    if (writes_taken - taken < 68)
+      fail($sformatf("fabric took %0d write lines with ch_wdat_ready low, expected at least 68",
+                     writes_taken - taken));
+
+    channel_config[0].data_idle_pct = 0;
+    ops::wait_quiet();
+    if (writes_checked - checked != 80)
+      fail($sformatf("channel 0 stored %0d of 80 write lines", writes_checked - checked));
+  endtask
+
+  // RETURN TO AN UNCOMMANDED SLOT
+  // The second read holds a slot whose ch_cmd has not left. A return to any tag
+  // is then a stray and is dropped, and the read still completes afterwards.
+  task automatic test_uncommanded_return();
+    longint unsigned first;
+
+    channel_steady(0);
+    ops::op_read(0, line(0, 0, 170, 0));
+    ops::wait_quiet();
+
+    channel_config[0].cmd_ready_pct = 0;
+    first = command_count[0];
+    ops::op_read(1, line(0, 0, 170, 1));
+    while (fabric_queue[1].size() != 0 || read_records.size() == 0)
+      @(posedge clk);
+    repeat (60) @(posedge clk);
+    if (command_count[0] != first)
+      fail("channel 0 took a read command while ch_cmd_ready was low");
+
+    ops::inject_returns(0, 0, 64);
+    sts_drop_count[0] = sts_drop_count[0] + 64 > 255 ? 255 : sts_drop_count[0] + 64;
+    ops::check_status(0);
+    if (read_records.size() != 1)
+      fail("a stray return completed the read that waits for its command");
+
+    channel_config[0].cmd_ready_pct = 100;
+    ops::wait_quiet();
+  endtask
+
+  // CONSUMER YIELD
+  // Reads and writes keep the producer busy in every slot while the controller
+  // interleaves return and write beats at random, so the consumer port changes
+  // sides in mid-line.
+  task automatic test_consumer_yield();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rsp_ready_pct[p] = 100;
+      wdat_stall_pct[p] = 0;
+    end
+    channel_steady(0);
+    for (int s = 0; s < 4; s++)
+      ops::op_read(s, line(0, 0, 180 + s, 0));
+    ops::wait_quiet();
+
+    channel_config[0].reorder = 1'b1;
+    channel_config[0].read_latency_min = 6;
+    channel_config[0].read_latency_max = 30;
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int n = 0; n < 48; n++) begin
+          line_addr_t addr;
+          addr = line(0, 0, 180 + (n + p) % 4, (n / 4 + round) % 4);
+          if ((n + p) % 3 == 2)
+            ops::op_write(p, addr, 4'(p % 2), random_line());
+          else
+            ops::op_read(p, addr, 4'(p % 2));
+        end
+      ops::wait_quiet();
+    end
+    channel_steady(0);
+  endtask
+
   // CORE RESET
   // Outcome 0 is an error status with nothing written, 2 a done status for a
   // write that the reset then cleared, and 3 a done status for a write that
@@ -1371,18 +1510,22 @@ module oxlip_ime_tb;
   initial begin
     wait (started == TEST_KEYS);
     test_keys();
+    test_uncommanded_return();
     finish_run();
   end
 
   initial begin
     wait (started == TEST_STALLS);
     test_stalls();
+    test_consumer_yield();
     finish_run();
   end
 
   initial begin
     wait (started == TEST_MERGE);
     test_merge();
+    test_read_slots();
+    test_write_slots();
     finish_run();
   end
 
