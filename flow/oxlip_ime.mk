@@ -60,12 +60,11 @@ $(PARTITION_VIEWS)/ime_channel_%.lib: $(CHANNEL_VIEW_STAMPS)
 	cp $(CHANNEL_VIEWS)/ime_channel.lef $(PARTITION_LEF)
 	echo "source $(CHANNEL_VIEWS)" > $(PARTITION_VIEWS)/source_$*.txt
 else
-$(PARTITION_VIEWS)/ime_channel_%.lib: $(PARTITION_SOURCE) $(call top_stamps,flow/ime_channel/abstract.tcl flow/lib/fold_clock_latency.py $(CHANNEL_SDC))
+$(PARTITION_VIEWS)/ime_channel_%.lib: $(PARTITION_SOURCE) $(call top_stamps,flow/ime_channel/abstract.tcl $(CHANNEL_SDC))
 	@mkdir -p $(TOP_LOGS)
 	PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_SOURCE=$(PARTITION_SOURCE) ABSTRACT_CORNER=$* \
 	ABSTRACT_SDC=$(ROOT)/$(CHANNEL_SDC) ABSTRACT_DIR=$(PARTITION_VIEWS) \
 	$(call place_route,$(ROOT)/flow/ime_channel/abstract.tcl,$(TOP_LOGS)/abstract_$*.log)
-	python3 $(ROOT)/flow/lib/fold_clock_latency.py $@ --output $(if $(filter FF,$*),min,max)
 endif
 
 $(PARTITION_LEF): $(PARTITION_LIB)
