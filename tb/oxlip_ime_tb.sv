@@ -10,6 +10,7 @@ module oxlip_ime_tb;
   logic ring_clk;
   logic rst_n;
   logic ring_rst_n;
+  bit resets_released;
   real period_ns;
 
   initial begin
@@ -30,12 +31,17 @@ module oxlip_ime_tb;
 
   // Both resets fall just after time 0, so the asynchronous clears see an edge
   // even when the run starts from random state.
+  // The ring reset is released here rather than in a fork of start_run,
+  // because a fork in the main initial block breaks the coverage build.
   initial begin
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    wait (resets_released);
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
   end
 
   // PORTS
@@ -503,17 +509,11 @@ module oxlip_ime_tb;
     $display("PRINCE reference matches its %0d published vectors", prince_ref_pkg::NUM_VECTORS);
 
     // Both resets last exactly their minimum lengths.
-    fork
-      begin
-        repeat (8) @(negedge clk);
-        rst_n = 1'b1;
-        core_release_cycle = cycle;
-      end
-      begin
-        repeat (4) @(negedge ring_clk);
-        ring_rst_n = 1'b1;
-      end
-    join
+    resets_released = 1'b1;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    wait (ring_rst_n === 1'b1);
 
     ops::read_slots();
     ops::load_keys();
