@@ -48,7 +48,8 @@ PARTITION_SOURCE ?= $(if $(PARTITION_DATABASES),$(firstword $(shell ls -t $(PART
 # (build/ime_channel/views), they are copied in here instead, so that the
 # paths that the sign-off names stay the same. The partition's outputs are
 # followed by content stamps, so that the top never starts the partition's
-# own rules.
+# own rules, and the LEF, which every corner's rule brings, is copied only
+# when it differs.
 CHANNEL_VIEWS := $(CHANNEL_DIR)/views
 CHANNEL_GDS := $(CHANNEL_DIR)/final.gds
 CHANNEL_VIEW_STAMPS := $(call top_stamps,build/ime_channel/views/ime_channel.lef $(PARTITION_CORNERS:%=build/ime_channel/views/ime_channel_%.lib))
@@ -57,7 +58,7 @@ ifneq ($(wildcard $(CHANNEL_VIEWS)/ime_channel.lef),)
 $(PARTITION_VIEWS)/ime_channel_%.lib: $(CHANNEL_VIEW_STAMPS)
 	@mkdir -p $(@D)
 	cp $(CHANNEL_VIEWS)/ime_channel_$*.lib $@
-	cp $(CHANNEL_VIEWS)/ime_channel.lef $(PARTITION_LEF)
+	cmp -s $(CHANNEL_VIEWS)/ime_channel.lef $(PARTITION_LEF) || cp $(CHANNEL_VIEWS)/ime_channel.lef $(PARTITION_LEF)
 	echo "source $(CHANNEL_VIEWS)" > $(PARTITION_VIEWS)/source_$*.txt
 else
 $(PARTITION_VIEWS)/ime_channel_%.lib: $(PARTITION_SOURCE) $(call top_stamps,flow/ime_channel/abstract.tcl $(CHANNEL_SDC))
@@ -155,7 +156,7 @@ $(TOP_REPORTS)/routed.png: $(TOP_DIR)/final.def $(call top_stamps,flow/oxlip_ime
 .PHONY: top_clock top_route top_final top_gds
 top_clock: $(TOP_DIR)/clock.odb
 top_route: $(TOP_DIR)/eco.odb
-top_final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_REPORTS)/routed.png
+top_final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_REPORTS)/routed.png $(PARTITION_CORNERS:%=$(PARTITION_VIEWS)/ime_channel_%.lib)
 top_gds: $(TOP_DIR)/final.gds
 top_views: $(PARTITION_CORNERS:%=$(PARTITION_VIEWS)/ime_channel_%.lib)
 top_synth: $(TOP_DIR)/synth.v

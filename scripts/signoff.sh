@@ -11,6 +11,13 @@ results="$logs/results.txt"
 channel_jobs="${SIGNOFF_CHANNEL_JOBS:-8}"
 top_jobs="${SIGNOFF_TOP_JOBS:-4}"
 
+# SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv, to be
+# committed, in place of comparing them with it.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+
 step() {
   local name="$1"
   shift
@@ -32,8 +39,8 @@ step top_layout make top_final
 # SIGN-OFF
 # One whole run at a time. The top runs on fewer cores, because each of its
 # tools holds the whole filled layout in memory.
-step channel_signoff signoff run signoff/ime_channel.toml -j "$channel_jobs"
-step top_signoff signoff run signoff/oxlip_ime.toml -j "$top_jobs"
+step channel_signoff signoff run signoff/ime_channel.toml -j "$channel_jobs" "${record[@]}"
+step top_signoff signoff run signoff/oxlip_ime.toml -j "$top_jobs" "${record[@]}"
 
 # OWN CHECKS ON THE FINAL LAYOUTS
 lefs=(build/platform/lef/*.lef)
