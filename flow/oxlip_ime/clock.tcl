@@ -29,7 +29,9 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 

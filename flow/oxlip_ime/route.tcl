@@ -17,10 +17,14 @@ report_corner_timing global_route
 
 # REPAIR ON GLOBAL ROUTES
 # The routes are updated around the repair, so the guides stay true.
-# The slew margin is 20%, because the extracted slews on the scan_en
-# leaves in u_merge came out 0.347 ns against 0.32 from a 10% margin.
+# Repair passes over nets that case analysis holds constant, so the scan
+# enable tree is repaired with it lifted. With it in place the tree's leaves
+# came out at up to 0.347 ns against 0.32 on extracted wires, at both 10% and
+# 20% of slew margin.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
