@@ -46,26 +46,26 @@ channel.
 
 With the first estimate of 68 um the rule gives the 24.5 um west margin of the
 specification.
-The current partition is 79.056 x 231.120 um, which gives:
+The current partition is 79.920 x 235.440 um, which gives:
 
 =========================  =====================  =====================
 item                       x (um)                 y (um)
 =========================  =====================  =====================
-die                        0 to 792.288           0 to 375.840
+die                        0 to 799.632           0 to 380.160
 west margin                0 to 28.944
-``u_chan0``                28.944                 4.320 to 235.440
-``u_chan1``, ``u_chan2``   119.664, 210.384
-keep-out column            289.440 to 344.736
-keep-out                   294.588 to 339.588     165.420 to 210.420
-``u_chan3`` to             344.736, 435.456,
-``u_chan7``                526.176, 616.896,
-                           707.616
-east margin                786.672 to 792.288
-ring strip                                        235.440 to 245.840
-north band                                        245.840 to 375.840
+``u_chan0``                28.944                 4.320 to 239.760
+``u_chan1``, ``u_chan2``   120.528, 212.112
+keep-out column            292.032 to 347.328
+keep-out                   297.180 to 342.180     167.580 to 212.580
+``u_chan3`` to             347.328, 438.912,
+``u_chan7``                530.496, 622.080,
+                           713.664
+east margin                793.584 to 799.632
+ring strip                                        239.760 to 250.160
+north band                                        250.160 to 380.160
 =========================  =====================  =====================
 
-The die is 2.11:1. Plain channels are 11.664 um after snapping.
+The die is 2.10:1. Plain channels are 11.664 um after snapping.
 
 Keep-out
 --------

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Oxlip-IME (``oxlip_ime``) is a hard block of about 792 x 376 um that encrypts
+Oxlip-IME (``oxlip_ime``) is a hard block of about 800 x 380 um that encrypts
 the lines between four 256-bit fabric ports and eight LPDDR5X-6400 channel
 controllers. It contains eight copies of the channel partition ``ime_channel``
 and runs on ``clk`` (800 MHz) with a 100 MHz register ring on ``ring_clk``. These
@@ -46,7 +46,7 @@ east     0
 
 The exact pin positions and layers are in the LEF. The block routes signals on
 M1 to M7 and carries its supply mesh on M8 and M9, so no signal of the chip
-passes over it. The keep-out (45 x 45 um, centred at 280, 175 in block
+passes over it. The keep-out (45 x 45 um, centred at 319.7, 190.1 in block
 coordinates) is reserved for the die's voltage and thermal monitor. It holds no
 cells of the block, the block's signals cross it only on M7, and the M8 and M9
 mesh passes over it.
@@ -160,8 +160,19 @@ sent again, which is safe because every register write is idempotent.
 Power
 -----
 
-The block's supply is the M9 mesh, with M8 below it. We assume that the chip
-feeds it from bumps on a regular grid over the M9 mesh, at a pitch to be
-confirmed by the chip's package plan. The block's static IR limit of 2.0% at the
-top is analysed from those feed points, and 1.0% is kept inside each partition,
-3.0% per rail in all.
+The block's supply is the M9 mesh, with M8 below it. The M9 straps are 1.6 um
+wide and run north to south, VDD and VSS alternating every 10.8 um (VDD at
+x = 22.68 + 21.6 k, VSS at x = 11.88 + 21.6 k). We assume that the chip feeds
+the mesh from bumps on a regular grid, to be confirmed by the chip's package
+plan:
+
+- each rail has a bump every 43.2 um in x and y, VDD from (22.68, 21.6) and
+  VSS from (33.48, 43.2), so the two rails form a checkerboard;
+- each bump lands on an M9 strap of its rail, and its 16 um pad is taken as
+  three feed points 6 um apart along the strap.
+
+That gives 162 VDD and 144 VSS bumps. ``scripts/bump_sources.py`` writes these
+feed points for the sign-off's IR analysis. The block's static IR limit of
+2.0% at the top is analysed from them, and 1.0% is kept inside each partition,
+fed at its M6 supply pins, 3.0% per rail in all. A sparser bump grid raises
+the top's drop.

@@ -530,11 +530,11 @@ utilization, counting cells and macros over the core, a partition needs
 (3,400 + 3,886) / 0.52 = 14,012 um2. The width is set by the line store: two
 16.72 um banks, a logic column of 32.56 um between them, and 1 um at each outer
 edge give 68 um. The height is then 14,012 / 68 = 206 um. The first synthesis
-replaces the cell estimate. It gave 4,339 um2 of cells plus 561 um2 for the
-scan flops at ``KEY_SLOTS`` = 4, so the partition is 79.1 x 231.1 um (core
-74.7 x 226.8 um at 51.8%, the plan's shape kept). The die then grows to
-792.3 x 375.8 um (2.11:1) with the same margins, the keep-out centred at
-(317.1, 187.9). The table below keeps the plan's first numbers, and *Top
+replaces the cell estimate. The current synthesis gives 4,512 um2 of cells
+plus 586 um2 for the scan flops at ``KEY_SLOTS`` = 4, so the partition is
+79.9 x 235.4 um (core 75.6 x 231.1 um at 51.4%, the plan's shape kept). The
+die then grows to 799.6 x 380.2 um (2.10:1) with the same margins, the
+keep-out centred at (319.7, 190.1). The table below keeps the plan's first numbers, and *Top
 floorplan* gives the rule and the figures of the current partition.
 
 Die. The partitions sit in one row along the south edge, ``u_chan0`` at the
