@@ -9,9 +9,9 @@ and *Oxlip-IME interface*, and the run or check that covers it. A second pass
 over the fixed plan found R1 to R4. We keep the table as the record: a later
 change to the architecture gets the same review before work on it starts, and
 its findings are added here. A covering run that does not exist yet is marked
-"planned", and the mark is removed when the run lands. Rows V1 to V5 were
-found by the verification runs after the plan was fixed, and are reviewed the
-same way. No requirement was
+"planned", and the mark is removed when the run lands. Rows V1 to V9 were
+found by the verification and layout runs after the plan was fixed, and are
+reviewed the same way. No requirement was
 eased.
 
 .. list-table::
@@ -231,3 +231,31 @@ eased.
      - minor
      - A slot takes returns only after its command has left.
      - datapath unit bench ``unknown`` (assertion ``read_only_stored0``)
+   * - V6 Raw reset past its synchronizer
+     - Synthesis built the test bypass of ``reset_sync`` as an OA222 with the
+       consensus term, which reads the raw pin reset, so ``ring_rst_n`` reached
+       2,312 pins past its synchronizer in func with ``test_mode`` at 0.
+     - minor
+     - The bypass is an instantiated AND-OR cell, which has no such term.
+     - sign-off crossings at the top (9 of 9)
+   * - V7 Partition outputs driven from inside
+     - Timing-driven placement pulled the output port buffers to their
+       registers, up to 192 um from the pins, so the partition's ``ch_*``
+       outputs had 0.385 ns of slew at the top against 0.32.
+     - minor
+     - The port buffers go in after the last global placement, at the pins.
+     - sign-off electrical at the top, runs/ime_channel_signoff
+   * - V8 Partition views without wires
+     - The view sessions never read their extraction back, so the top timed
+       ``clk`` to ``wdat_ready`` at 382 ps against 634 ps flat, and flat
+       timing failed by 123.7 ps across the boundary.
+     - serious
+     - Every view session, and the partition's hold check and final report,
+       read the extraction through a SPEF.
+     - ``make flat_timing``, runs/flat_timing
+   * - V9 Scan enable tree never repaired
+     - Repair passes over nets that case analysis holds constant, so the top's
+       ``scan_en`` leaves had up to 0.347 ns of slew against 0.32.
+     - minor
+     - The tree is repaired with the case analysis lifted.
+     - sign-off electrical at the top

@@ -4,9 +4,9 @@ Own checks
 The sign-off command judges each level of Oxlip-IME on its own. It does not
 count threshold-voltage flavours, trace scan chains, add the two levels' IR
 drops or time the eight ``ime_channel`` copies flat inside ``oxlip_ime``. We
-cover those four with checks of our own. Pins, macros, utilization, chain
-stitching, keep-out and layers are covered by ``scripts/check_floorplan.py``
-and are not repeated here.
+cover those four with checks of our own, and hold the layouts to the
+floorplan and scan targets with ``scripts/check_floorplan.py``. ``make
+signoff`` runs all of them on the final layouts after the two sign-off runs.
 
 Every check prints one ``PASS`` or ``FAIL`` line per item and ends with
 ``N passed, N failed``. It exits non-zero on any failed item. A missing file,
@@ -56,7 +56,8 @@ Checks
        partition's), ``constraints/oxlip_ime_<mode>.sdc``
      - The TT corner and crosstalk. On placed views, clock latency and skew.
 
-The make lines are in ``scripts/checks.mk``. ``make own_checks`` runs all four
+The floorplan check, the latency check and the four-state simulation are
+described below the table. The make lines are in ``scripts/checks.mk``. ``make own_checks`` runs all four
 and ``make own_checks_bad_input`` runs every bad-input target.
 
 Vt mix
@@ -143,6 +144,51 @@ registers (``at_mean_arrival``). Flat, that mean takes in the partitions'
 registers too, so a path between a top port and a top register can read
 differently from the top's own timing.
 
+Floorplan and scan targets
+--------------------------
+
+``scripts/check_floorplan.py`` reads a DEF, the LEFs and the flow's settings.
+CI runs it on the partition's global placement, and ``make signoff`` on both
+final layouts.
+
+=================  ==========================================================
+level              items
+=================  ==========================================================
+partition          utilization of the core between 50% and 60% (cells, taps
+                   and macros, no fill), the four SRAMs in their halves
+                   facing the logic column, the line banks on opposite sides,
+                   pins by edge, pins on M6 or below, signal layers up to M6
+                   in the settings, every scan flop on one of the 8 chains
+top                2:1 die within 1.8 to 2.2, the keep-out's placement
+                   blockage within 1 um of (0.4 W, 0.5 H) and 45 x 45 um,
+                   no cell in it, routing blockages on M1 to M6 over it and
+                   no routed wire, patch or via on M1 to M6 inside it, the
+                   partitions in channel order and unmirrored, plain
+                   channels at most 12 um with one keep-out column, pins by
+                   edge, signal pins on M7 or below, signal layers up to M7,
+                   chains 0 to 7 through all eight partitions on ``clk`` and
+                   chain 8 on ``ring_clk``
+=================  ==========================================================
+
+A chain is followed from ``scan_in[k]`` through buffers, inverters and
+repeater strings, and through a partition from its ``scan_in[k]`` to its
+``scan_out[k]``. A flop's clock domain is the clock port that its clock pin
+traces back to through the tree and the clock gates.
+
+The SDCs set no slew limit on clock paths (``set_max_transition
+-clock_path``), so no clock-tree slew check of our own applies. The clock
+pins are held to the library's 0.32 ns limit by the sign-off's electrical
+check at every corner and mode.
+
+Latency and four-state
+----------------------
+
+``scripts/check_latency.py`` reads the keystream probe's three seeds (read
+request to keystream, at most 13 cycles) and the bench's ``latency`` run (read
+beat pin to pin, at most 8 cycles), and fails on a missing or unparsed
+figure. ``make four_state`` runs the top in four states from unknown and
+fails on any control output that is unknown once reset has acted.
+
 Bad inputs
 ----------
 
@@ -161,4 +207,11 @@ target                         damaged input
 ``ir_split_bad_input``         a partition figure of 1.2%, a report without the
                                ``ir`` check, no report
 ``flat_timing_bad_input``      a run without the top's parasitics file
+``check_floorplan_bad_input``  a line bank or ``u_chan0`` turned around, one SI
+                               link cut, and at the top on a routed DEF an M3
+                               wire across the keep-out
+``latency_check_bad_input``    a log with a figure over its bound, a log without
+                               one of the figures
+``four_state_bad_input``       a copy of the RTL without the reset of the
+                               intake's ``ch_sync_valid``
 =============================  =================================================
