@@ -205,13 +205,14 @@ def check_chains(report, design, chains, groups):
             master = components.get(inst, {}).get("master", "")
             if pin == "QN" and inst in scan_flops:
                 drivers[inst] = net
-            if pin == "Y" and master.startswith(("BUF", "INV", "HB")):
+            if pin == "Y" and master.startswith(("BUF", "INV", "HB", "CKINV")):
                 buffer_out[inst] = net
             if master == "ime_channel":
                 block_pins[(inst, unescape(pin))] = net
 
-    # Repair puts buffers and inverters into scan links, and the top's long
-    # links carry repeater strings, so a link is followed through them.
+    # Repair puts buffers and inverters into scan links (clock inverters too,
+    # from the timing-driven placement), and the top's long links carry
+    # repeater strings, so a link is followed through them.
     def reach(net):
         nets = [net]
         index = 0
