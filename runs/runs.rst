@@ -20,13 +20,25 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 9    oxlip_ime    routed, GDS            -1.0      -1.0      +13.7 (FF)  0         0    n/a         oxlip_ime_route
 10   oxlip_ime    bench workload         n/a       n/a       n/a         n/a       n/a  n/a         throughput (90.5 -> 102.4 GB/s)
 11   both         mutants                n/a       n/a       n/a         n/a       n/a  n/a         mutants
+12   ime_channel  sign-off, full         +82.3     0.0       +16.1 (FF)  0         0    10,215      ime_channel_signoff
+13   oxlip_ime    routed, GDS            +21.7     0.0       +14.3 (FF)  0         0    n/a         top_second_pass
+14   both         flat timing            -123.7    -41079.3  -24.5 (FF)  n/a       n/a  n/a         flat_timing
+15   oxlip_ime    clock tree (stopped)   n/a       n/a       -257.4      n/a       n/a  n/a         top_second_pass, flat_timing
+16   oxlip_ime    routed, flat timing    +5.2      0.0       +10.2 (FF)  0         0    n/a         top_second_pass, flat_timing
+17   oxlip_ime    sign-off, partial      met       0.0       met         n/a       n/a  n/a         top_second_pass
+18   oxlip_ime    routed, GDS            +6.2      0.0       +11.8 (FF)  0         0    n/a         top_second_pass
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
-DRC is the router's own count; the sign-off's DRC deck has not run on either
-level. Hold in rows 1 to 6 is before hold repair, which comes with the clock
-tree. Run 8 is the sign-off's own timing; rows 7 and 9 are the flow's.
+DRC is the router's own count, except in run 12, where the sign-off's DRC
+deck ran. Hold in rows 1 to 6 is before hold repair, which comes with the
+clock tree. Runs 8, 12 and 17 are the sign-off's own timing, run 14 is flat
+timing, and the other layout rows are the flow's. Area is the placed cell
+area without fill, where given.
 
 Runs 1 to 6 were made on the commits that carry their records. Runs 7 to 9
 were built from the working tree between commits 4bcd9ac and 6ca1fea, whose
 RTL already had the one-cycle skid but not yet the six-beat return queue or
-the commanded-slot rule, so they are rebuilt next.
+the commanded-slot rule. Run 12 was made on the layout of commit e18e906,
+and read the working tree while the bench's slot-limit checks were being
+written (its gatesim and mutant results are for that bench). Runs 13 to 18
+name their commits in their records.

@@ -10,7 +10,7 @@ the flow's own, at SS for setup and FF for hold, on its one extraction.
 run    commit      change                                              setup SS   hold FF    markers
 =====  ==========  ==================================================  =========  =========  =======
 13     0568637     fill before each detailed route, 20% slew margin    +21.7 ps   +14.3 ps   0
-15     bee1416     partition views with the tree delay folded in       stopped at the clock stage
+15     bee1416     partition views with the tree delay folded in       stopped    stopped    n/a
 16     9c060fe     partition views with extracted wires, no fold       +5.2 ps    +10.2 ps   0
 18     5efb372     scan enable tree repaired with case analysis off    +6.2 ps    +11.8 ps   0
 =====  ==========  ==================================================  =========  =========  =======
