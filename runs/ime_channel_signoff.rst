@@ -1,65 +1,82 @@
 Partition sign-off
 ==================
 
-The full sign-off of ``ime_channel`` was run on the routed layout of
-``ime_channel_route.rst`` (``signoff run signoff/ime_channel.toml --out
-build/signoff/ime_channel``), with ``files.def`` and ``files.gds`` from
-``make channel_final``. The power workload is that of the top's testbench
-(``tb/oxlip_ime_tb.sv``), which was still being finished, and ran without
-errors.
+``make signoff`` was run once on a clean clone of commit c96e878 whose
+``build/`` was empty (run 19, with ``SIGNOFF_RECORD=1``). It synthesized and
+laid out ``ime_channel`` in 206 s and then ran ``signoff run
+signoff/ime_channel.toml -j 8 --record`` in full, in 1,752 s. The layout was
+the same as the one in the working build: the final DEFs of both levels had
+the same checksum.
+
+.. code-block:: text
+
+   SIGNOFF OPEN ime_channel (not signed off): 26 passed; open: mutants;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Timing
 ------
 
-Worst slack from the sign-off's own reports (``timing/MODE/CORNER``), in ps.
+Worst slack from the sign-off's own extraction, in ps.
 
 ======  ======  ==========  =========
 mode    corner  setup       hold
 ======  ======  ==========  =========
-func    SS      +61.9       +44.5
-func    TT      +292.1      +27.8
-func    FF      +391.5      +15.3
-shift   TT      +7256       +27.8
-shift   FF      +7449       +15.3
+func    SS      +82.2       +9.0
+func    TT      +300.9      +11.3
+func    FF      +408.9      +8.4
+shift   SS      +7129       +9.0
+shift   TT      +7409       +11.3
+shift   FF      +7557       +8.4
 ======  ======  ==========  =========
 
-The check ``slack`` passed all 48 items, and ``electrical``, ``corners`` and
-``parasitics`` passed. The sign-off reads SS setup 74 ps worse than the
-flow's extraction (+135.6 ps), and hold 26 ps better at SS and 12 ps better
-at FF.
+The tree reaches its 8,045 clock pins at 0.30 ns at SS with 26.6 ps of skew,
+and the port registers lie within 14.2 ps of their mean arrival (the limit is
+62.5 ps). The worst clock-pin slew is 30.2 ps at TT against 60.
 
 Results
 -------
 
-==============  =======  ===================================================
-check           result   figures and items
-==============  =======  ===================================================
-lvs             pass     7 of 7; SRAMs taken as their LEF pins
-routing         pass     6 of 6; no router marker, no open or short
-equiv           pass     6 of 6, with ``scan_en`` and ``test_mode`` at 0
-placement       pass     4 of 4
-grid            pass     7 of 7
-power           pass     3 of 3; SRAM power from ``power.macro_mw`` only
-bench           pass     14 of 14, through ``oxlip_ime_tb.dut.u_chan0`` and
-                         the seven other copies
-structure       fail     ``constant_output``: 11 outputs are constant
-                         (``sts_key_enable[14:4]``, with ``KEY_SLOTS`` = 4)
-rtl             fail     ``registers``: 1 of 7,977 registers
-                         (``u_read_path.head_busy``) has a next state that
-                         differs from the RTL
-==============  =======  ===================================================
+===========  =======  =======================================================
+check        result   figures and items
+===========  =======  =======================================================
+slack        pass     48 of 48
+electrical   pass     13 of 13
+clocks       pass     10 of 10
+crossings    pass     3 of 3
+equiv, rtl   pass     6 of 6 each, with ``scan_en`` and ``test_mode`` at 0
+gatesim      pass     22 of 22: every run on the synthesized and the final
+                      netlist, from three random starts and from all ones
+coverage     pass     lines 99.7% (731 of 733), branches 98.4% (303 of 308),
+                      no exclusion
+bench        pass     14 of 14; 102.5 GB/s on the workload, 65.6 GB/s with
+                      random channel bits
+power        pass     30.82 mW at TT on the workload, 24.19 mW of it in the
+                      SRAMs, 100% of 148,789 pins annotated
+ir           pass     0.34% on VDD and 0.36% on VSS (limit 1.0%), at
+                      ``u_intake.u_tag_ram``
+drc          pass     no rule broken beyond the stock blocks' (258 rules; 17,214
+                      markers of the stock kinds)
+lvs          pass     7 of 7
+routing      pass     no marker, no open or short, 290,601 um of wire
+grid         pass     7 of 7
+macros       pass     15 of 15
+mutants      open     24 of 30 caught over all modules (26 needed), control
+                      draw passed
+===========  =======  =======================================================
 
-The ``rtl`` miss comes from the order of work: the routed netlist was
-synthesized before the read path took returns only for commanded slots, so
-the 64 registers ``u_read_path.slot_commanded[*]`` of the RTL have no partner
-and ``head_busy`` follows the old rule. ``equiv`` compares the netlist with
-its own synthesis and passes. The layout is to be rebuilt from synthesis on
-the current RTL, which also moves every figure above.
+The mutant survivors are listed in ``signoff/pending`` with their reasons,
+and ``runs/mutants.rst`` describes the tests added for the others.
 
-Open
-----
+Earlier runs
+------------
 
-The run did not finish: it was stopped before ``clocks``, ``sdc``,
-``constrained``, ``exceptions``, ``ir``, ``drc``, ``gatesim``, ``coverage`` and
-``mutants`` had reported, so those checks have no result from this layout.
-The figures above come from the reports that it had written by then.
+Run 8 was stopped before ``clocks``, ``sdc``, ``ir``, ``drc``, ``gatesim``,
+``coverage`` and ``mutants`` had reported, and its ``rtl`` check failed
+because the layout predated the read path's commanded-slot rule.
+
+Run 12, on the layout of commit e18e906, passed 25 checks. Its ``gatesim``
+failed on the synthesized netlist because it read the bench while the
+write-slot check was being written, with an expected count of 64 that the
+partition unit note does not give. The note now states 65, and run 19 passes
+that check. Its ``record`` failed because ``runs/signoff.csv`` had no row for
+the partition yet.

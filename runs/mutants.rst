@@ -12,7 +12,13 @@ oxlip_ime, 3692c8e       22 of 30     17 of 20     983 s       fail
 ime_channel, 3692c8e     22 of 30     passes       391 s       fail
 oxlip_ime, 5699eee       27 of 30     17 of 20     749 s       pass
 ime_channel, 5699eee     22 of 30     passes       381 s       open
+ime_channel, 5085575     24 of 30     18 of 20     973 s       open
+oxlip_ime, 5085575       27 of 30     17 of 20     1249 s      pass
 =======================  ===========  ===========  ==========  ===========
+
+The rows of commit 5085575 come from the landing checks in a clean clone
+(run 20), where the function step of each level includes coverage and the
+two levels ran side by side.
 
 The survivors at the top were per-instance: a flush in channel 3 or 6, a
 WARN_ADDR2 decode on the stop of channel 1, a read slot of channel 2. The
@@ -28,6 +34,36 @@ change), ``replay_index`` inverted in channel 6 (its hold path restores the
 value before the only phase that reads it), and the reset synchronizer of
 channel 3 leaving reset a cycle early (legal by the interface note).
 
-The partition's draw is a different one, and its survivors are in the skid
-yield, the replay order, ``cfg_ready``, the read-slot allocation order, the
-write-slot count and the commanded-slot clear. It stays on the pending list.
+The partition's draw is a different one. Its survivors at commit 5699eee were
+in the skid yield, the replay order, ``cfg_ready``, the read-slot allocation
+order, the write-slot count and the commanded-slot clear. Four checks on
+channel 0 were added, each written from the specification and the partition
+unit note, and each seen to fail once with a wrong expected count:
+
+- with every return held, exactly 64 read commands leave, then one more for
+  each freed slot, and every read decrypts;
+- with ``ch_wdat_ready`` low, exactly 65 write commands leave (64 slots and
+  one line in the ``ch_wdat`` queue), then every line drains in order;
+- returns on all 64 tags while a read waits for its command are dropped and
+  counted, and the read completes afterwards;
+- full-rate reads and writes while the controller interleaves return and
+  write beats at random.
+
+They caught the slot that is never allocated, the changed free-slot choice,
+the write-slot count bit and the commanded flag that is never cleared (and
+two control mutants). Six survive, listed in ``signoff/pending``:
+
+- a consumer that never yields to a full skid. A model of the line-store
+  rules over random patterns loses no word with it, because each consumer
+  side steps through the banks in turn. The skid word only waits two cycles,
+  which moves the 13-cycle keystream bound but no pin;
+- ``cfg_ready`` stuck at 1, which the ring bridge never exposes, because it
+  decides the error before it offers a write to a partition in reset;
+- ``replay_index`` inverted, restored before its only use;
+- the reset of ``iss_key_ok``, which is written before it is read;
+- the reset bypass's ``test_off`` stuck at 1, the same function in both modes,
+  whose proof did not finish;
+- a read-slot compare that an earlier draw proved equivalent, whose proof ran
+  out of time on a loaded machine.
+
+The partition stays on the pending list at 24 of 30.
