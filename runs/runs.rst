@@ -42,3 +42,12 @@ the commanded-slot rule. Run 12 was made on the layout of commit e18e906,
 and read the working tree while the bench's slot-limit checks were being
 written (its gatesim and mutant results are for that bench). Runs 13 to 18
 name their commits in their records.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e18e906 (reset synchronizer bypass as an AND-OR
+cell), the last change to ``rtl/``. Runs 13 on are built from that RTL. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. Benches, constraints and layout scripts may still
+change.
