@@ -47,7 +47,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit e18e906 (reset synchronizer bypass as an AND-OR
-cell), the last change to ``rtl/``. Runs 13 on are built from that RTL. From
+cell), the last change to ``rtl/``. Runs 12 on are built from that RTL. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit. Benches, constraints and layout scripts may still
 change.
