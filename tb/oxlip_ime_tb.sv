@@ -449,10 +449,15 @@ module oxlip_ime_tb;
   always @(negedge rst_n)
     core_reset();
 
-  // Outputs are judged from the second edge of a reset, after it has acted.
+  // Outputs are judged from the third edge of a reset, after it has acted.
+  // The core reset passes two synchronizers in series, the top's and the
+  // partition's. In silicon both clear at once, but in a simulation that
+  // starts from random state the top's synchronizer can already read 0, and
+  // the partition's then sees no falling edge and clears at the first clock
+  // edge instead, so its registers clear one edge later.
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (core_reset_edges > 0) begin
+      if (core_reset_edges > 1) begin
         for (int p = 0; p < NUM_PORTS; p++)
           if (fab_req_ready[p] || fab_wdat_ready[p])
             fail($sformatf("fabric port %0d ready during core reset", p));
