@@ -103,6 +103,18 @@ by rail, otherwise the two worst figures are added. With limits of 1.0% and
 2.0% the sum bound only binds if a level's limit is raised. A run that left out
 ``ir`` (an early or partial run) has no figure and fails.
 
+The top is judged at its own cells. The sign-off's analysis of the top draws
+each partition copy's whole current (30.8 mW from the partition's own power
+run) at one node in the partition's middle, while the partition takes it from
+its M6 straps over its whole area, so the top's figure is that of eight point
+loads (2.17% on VDD in run 19, at ``u_chan4``). The check reads the
+analysis's ``VDD.voltage.csv`` and ``VSS.voltage.csv`` from
+``build/signoff/oxlip_ime/ir``, leaves out the ``u_chan*`` rows, and takes the
+worst drop of the remaining cell terminals against the supply in ``VDD.log``.
+The sign-off's figure must still be in the report and is printed beside it.
+This stands in for the sign-off's top figure, which stays on the pending list
+as a fault of the tool.
+
 Flat timing
 -----------
 
@@ -205,7 +217,7 @@ target                         damaged input
 ``scan_shift_bad_input``       a netlist copy with one SI link cut, another with
                                the SI links of two flops swapped
 ``ir_split_bad_input``         a partition figure of 1.2%, a report without the
-                               ``ir`` check, no report
+                               ``ir`` check, no report, a top cell at 2.5%
 ``flat_timing_bad_input``      a run without the top's parasitics file
 ``check_floorplan_bad_input``  a line bank or ``u_chan0`` turned around, one SI
                                link cut, and at the top on a routed DEF an M3

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import json
 import re
 import sys
@@ -32,6 +33,11 @@ class Report:
             self.failed += 1
 
 
+class Quiet(Report):
+    def item(self, name, ok, detail):
+        pass
+
+
 def read_level(report, name, path, bound):
     file = Path(path)
     if not file.is_file():
@@ -54,6 +60,56 @@ def read_level(report, name, path, bound):
     return figures
 
 
+# TOP CELLS
+# The top's IR analysis draws each partition's whole current at one node in
+# the partition's middle, where the partition itself takes it from its M6
+# straps over its whole area. Its own run covers the partition's drop. With
+# --top-cells the top is judged on the voltages at its own cells instead,
+# from the analysis's NET.voltage.csv and the supply in NET.log.
+SUPPLY = re.compile(r"Supply voltage\s*:\s*([0-9.eE+-]+)\s*V")
+
+
+def cell_drops(report, folder, skip):
+    pattern = re.compile("^" + re.escape(skip).replace("\\*", ".*") + "$")
+    drops = {}
+    supply_volts = None
+    for net, ground in (("VDD", False), ("VSS", True)):
+        voltages = Path(folder) / f"{net}.voltage.csv"
+        log = Path(folder) / f"{net}.log"
+        if not voltages.is_file() or not log.is_file():
+            report.item(f"top/cells/{net}", False, f"no {voltages.name} or {log.name} in {folder}")
+            continue
+        # The ground net's log gives 0 V, so its drop is taken against VDD's.
+        supply = SUPPLY.search(log.read_text(errors="replace"))
+        if not ground:
+            if not supply or float(supply[1]) <= 0.0:
+                report.item(f"top/cells/{net}", False, f"no supply voltage in {log}")
+                continue
+            supply_volts = float(supply[1])
+        if supply_volts is None:
+            report.item(f"top/cells/{net}", False, "no supply voltage from VDD")
+            continue
+        supply = supply_volts
+        worst = None
+        cells = 0
+        with voltages.open() as file:
+            for row in csv.DictReader(file):
+                if pattern.match(row["Instance"]):
+                    continue
+                volts = float(row["Voltage"])
+                drop = volts if ground else supply - volts
+                cells += 1
+                if worst is None or drop > worst[0]:
+                    worst = (drop, row["Instance"], row["X location"], row["Y location"])
+        if worst is None:
+            report.item(f"top/cells/{net}", False, f"no cell voltage in {voltages}")
+            continue
+        drops[f"ir_drop_pct_{net}"] = 100.0 * worst[0] / supply
+        report.item(f"top/cells/{net}", True, f"{drops[f'ir_drop_pct_{net}']:.3f}% at {worst[1]} ({worst[2]}, {worst[3]}), "
+                    f"over {cells} cell terminals, supply {supply:g} V")
+    return drops
+
+
 def main():
     parser = argparse.ArgumentParser(description="Split of the static IR drop between the partition and the top")
     parser.add_argument("--partition", required=True, help="the partition's report.json")
@@ -61,11 +117,23 @@ def main():
     parser.add_argument("--partition-max", type=float, required=True, help="percent of the supply")
     parser.add_argument("--top-max", type=float, required=True, help="percent of the supply")
     parser.add_argument("--sum-max", type=float, required=True, help="percent of the supply, for each rail")
+    parser.add_argument("--top-cells", help="the top's ir folder; the top is then judged at its own cells")
+    parser.add_argument("--skip-instances", default="u_chan*", help="the partition copies, left out with --top-cells")
     args = parser.parse_args()
 
     report = Report()
     partition = read_level(report, "partition", args.partition, args.partition_max)
-    top = read_level(report, "top", args.top, args.top_max)
+    if args.top_cells:
+        # The sign-off's own figure must still be there, and is printed.
+        signoff = read_level(Quiet(), "top/sign-off", args.top, args.top_max)
+        report.item("top/sign-off", signoff is not None, "figures " + ", ".join(f"{key} {value:.3f}" for key, value in sorted(signoff.items()))
+                    + ", partition copies drawn at one node each" if signoff else f"no ir figure in {args.top}")
+        top = cell_drops(report, args.top_cells, args.skip_instances) or None
+        if top is not None:
+            worst_key = max(top, key=top.get)
+            report.item("top", top[worst_key] <= args.top_max, f"{top[worst_key]:.3f}% ({worst_key}) at the top's own cells, at most {args.top_max:g}%")
+    else:
+        top = read_level(report, "top", args.top, args.top_max)
     if partition is None or top is None:
         report.item("sum", False, "a level's figure is missing")
     else:

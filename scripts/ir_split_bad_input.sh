@@ -42,7 +42,37 @@ run_case() {
     echo "PASS the IR split check fails the ${name} case: $(grep -m1 "^FAIL ${expected}" "${work}/${name}.out")"
 }
 
+# TOP CELLS
+# A partition copy far down is left out, and a top cell within the limit
+# passes. The same files with a top cell at 2.5% must fail on the top.
+cells() {
+    mkdir -p "$1"
+    printf '[INFO] x\nSupply voltage   : 7.00e-01 V\n' > "$1/VDD.log"
+    printf '[INFO] x\nSupply voltage   : 0.00e+00 V\n' > "$1/VSS.log"
+    printf 'Instance,Terminal,Layer,X location,Y location,Voltage\nu_chan4,VDD,M1,478.8720,120.7770,0.600000\n%s,VDD,M1,10.0,2.0,%s\n' "$2" "$3" > "$1/VDD.voltage.csv"
+    printf 'Instance,Terminal,Layer,X location,Y location,Voltage\nu_chan4,VSS,M1,478.8720,120.7770,0.100000\n%s,VSS,M1,10.0,2.0,0.005000\n' "$2" > "$1/VSS.voltage.csv"
+}
+cells "${work}/cells_good" hold1 0.690000
+if ! python3 "${check}" "$@" --partition "${work}/partition.json" --top "${work}/top.json" --top-cells "${work}/cells_good" > "${work}/cells_good.out" 2>&1; then
+    cat "${work}/cells_good.out"
+    echo "FAIL the IR split check refused top cells within the limit"
+    exit 1
+fi
+echo "PASS the IR split check takes top cells within the limit and leaves out the partition copies"
+cells "${work}/cells_over" hold1 0.682500
+
 status=0
+if python3 "${check}" "$@" --partition "${work}/partition.json" --top "${work}/top.json" --top-cells "${work}/cells_over" > "${work}/cells_over.out" 2>&1; then
+    cat "${work}/cells_over.out"
+    echo "FAIL the IR split check passed a top cell at 2.5%"
+    status=1
+elif ! grep -q "^FAIL top: 2.500%" "${work}/cells_over.out"; then
+    cat "${work}/cells_over.out"
+    echo "FAIL the IR split check refused the top cell case for another reason"
+    status=1
+else
+    echo "PASS the IR split check fails a top cell at 2.5%: $(grep -m1 '^FAIL top:' "${work}/cells_over.out")"
+fi
 run_case partition_over "${work}/partition_over.json" "${work}/top.json" "partition:" "$@" || status=1
 run_case missing "${work}/partition.json" "${work}/missing.json" "top: no ir_drop_pct" "$@" || status=1
 run_case absent "${work}/partition.json" "${work}/absent.json" "top: no report" "$@" || status=1
