@@ -63,8 +63,41 @@ flat shift, every check   setup met, hold -24.5  met (hold +10.2 ps)
 ========================  =====================  =====================
 
 The figures after the fix are from the layouts of commit 5085575 on the
-flow's views. The run on the sign-off's own extraction of each corner
-(``FLAT_VIEWS=final``) is part of ``make signoff``.
+flow's views.
+
+Sign-off views
+--------------
+
+``make flat_timing FLAT_VIEWS=final`` on the netlists and the per-corner
+extraction of run 19 (``make signoff`` on a clean clone of commit c96e878,
+whose layouts equal those of commit 5085575) passes all 28 items. Worst slack
+in ps:
+
+=====  ======  ==========  ===========  ==========  ===========
+mode   corner  setup       setup,       hold        hold,
+                           boundary                 boundary
+=====  ======  ==========  ===========  ==========  ===========
+func   SS      +20.7       +20.7        +36.3       +59.0
+func   FF      +273.7      +391.8       +12.2       +20.9
+shift  SS      +913.8      +6286.3      +36.3       +59.3
+shift  FF      +1091.6     +7114.2      +12.2       +20.9
+=====  ======  ==========  ===========  ==========  ===========
+
+The worst paths through a partition's pins, group ``clk``:
+
+- setup, func SS: ``ch5_cmd_ready`` (input, 440 ps budget) to
+  ``u_chan5/u_write_path.drain_lines[6]``, +20.7 ps;
+- hold, func SS: ``ch4_fill_data[43]`` to
+  ``u_chan4/u_intake.g_miss[0].word[43]``, +59.0 ps;
+- setup, func FF: ``ch4_rdat_tag[2]`` to ``u_chan4/u_read_path.head_busy``,
+  +391.8 ps;
+- hold, func FF: ``ch7_rdat_valid`` to
+  ``u_chan7/u_read_path.arrival_beat[0]``, +20.9 ps.
+
+The worst hold overall is inside the split (``u_split.g_beat[0].low_value``,
++12.2 ps at FF), and the ring's worst is +15.1 ps at FF. The asynchronous group
+(the core reset from the top's synchronizer to the partitions' synchronizers)
+has +326.7 ps of recovery at SS.
 
 Not covered
 -----------
