@@ -18,7 +18,9 @@ view                        levels               notes
 GDS                         top and partition    the top's GDS has the partitions merged
 LEF                         top and partition    abstract with pins, blockages and the M9
                                                  mesh
-Liberty                     top and partition    slow (SS 0.63 V 100 C) and fast (FF)
+Liberty                     top and partition    slow (SS 0.63 V 100 C), typical and fast
+                                                 (FF), each from extracted wires in a
+                                                 session with one corner loaded
 Verilog netlist             top and partition    with scan stitched
 SPEF                        top and partition    extracted from the final layout
 SDC                         top and partition    one per mode, ``func`` and ``shift``
@@ -26,7 +28,10 @@ technology set-up script    all                  builds the ASAP7 views without 
 Vt mix report               top and partition    instance count per Vt, zero SLVT
 ==========================  ===================  ==========================================
 
-The Makefile builds every view from a clean checkout. The SRAM macros have
+The Makefile builds every view from a clean checkout: ``make channel_final
+channel_views`` for the partition (in ``build/ime_channel/views``) and ``make
+top_handoff`` for the top (in ``build/oxlip_ime/views``, with the GDS in
+``build/oxlip_ime/final.gds``). The SRAM macros have
 typical Liberty views only, so the timing that rests on them is an estimate.
 
 Pins

@@ -137,6 +137,38 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(call top_stamps,flow/oxlip_ime/stre
 	  --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) $(CHANNEL_GDS) --out $@ > $(TOP_LOGS)/stream.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/stream.log; exit 1; }
 
+# HAND-OFF VIEWS
+# Liberty of each corner from the final layout and its extraction, each in a
+# session with one corner loaded, the LEF with the slow one, the netlist
+# without physical-only cells, the SPEF of the final stage and both modes'
+# constraints.
+TOP_HANDOFF := $(TOP_DIR)/views
+TOP_SDC_FILES := constraints/oxlip_ime_func.sdc constraints/oxlip_ime_shift.sdc
+
+$(TOP_HANDOFF)/oxlip_ime_%.lib: $(TOP_DIR)/final.odb $(PARTITION_VIEWS)/ime_channel_%.lib $(call top_stamps,flow/oxlip_ime/abstract.tcl $(TOP_SDC))
+	@mkdir -p $(@D) $(TOP_LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_SOURCE=$(TOP_DIR)/final.odb ABSTRACT_CORNER=$* ABSTRACT_SPEF=$(TOP_DIR)/final.spef \
+	ABSTRACT_SDC=$(ROOT)/$(TOP_SDC) ABSTRACT_DIR=$(TOP_HANDOFF) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	$(call place_route,$(ROOT)/flow/oxlip_ime/abstract.tcl,$(TOP_LOGS)/views_$*.log)
+
+$(TOP_HANDOFF)/oxlip_ime.lef: $(TOP_HANDOFF)/oxlip_ime_SS.lib
+
+$(TOP_HANDOFF)/oxlip_ime.v: $(TOP_DIR)/final.odb $(call top_stamps,flow/lib/write_netlist.tcl)
+	@mkdir -p $(@D) $(TOP_LOGS)
+	NETLIST_DATABASE=$< NETLIST_FILE=$@ \
+	$(call place_route,$(ROOT)/flow/lib/write_netlist.tcl,$(TOP_LOGS)/views_netlist.log)
+
+$(TOP_HANDOFF)/oxlip_ime.spef: $(TOP_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/final.spef $@
+
+$(TOP_HANDOFF)/%.sdc: $(call top_stamps,constraints/%.sdc)
+	@mkdir -p $(@D)
+	cp $(ROOT)/constraints/$*.sdc $@
+
+TOP_HANDOFF_FILES := $(PARTITION_CORNERS:%=$(TOP_HANDOFF)/oxlip_ime_%.lib) $(TOP_HANDOFF)/oxlip_ime.lef \
+	$(TOP_HANDOFF)/oxlip_ime.v $(TOP_HANDOFF)/oxlip_ime.spef $(TOP_HANDOFF)/oxlip_ime_func.sdc $(TOP_HANDOFF)/oxlip_ime_shift.sdc
+
 # PICTURES
 $(TOP_REPORTS)/placed.png: $(TOP_DIR)/place.odb $(call top_stamps,flow/oxlip_ime/picture.tcl)
 	LAYOUT_DEF=$(TOP_DIR)/place.def PARTITION_LEF=$(PARTITION_LEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -153,7 +185,8 @@ $(TOP_REPORTS)/routed.png: $(TOP_DIR)/final.def $(call top_stamps,flow/oxlip_ime
 
 # TARGETS
 .PHONY: top_views top_synth top_floorplan top_global_place top_place top_route_trial top_pictures top_clean
-.PHONY: top_clock top_route top_final top_gds
+.PHONY: top_clock top_route top_final top_gds top_handoff
+top_handoff: $(TOP_HANDOFF_FILES) $(TOP_DIR)/final.gds
 top_clock: $(TOP_DIR)/clock.odb
 top_route: $(TOP_DIR)/eco.odb
 top_final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_REPORTS)/routed.png $(PARTITION_CORNERS:%=$(PARTITION_VIEWS)/ime_channel_%.lib)
