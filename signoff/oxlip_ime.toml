@@ -1,6 +1,11 @@
 include = ["signoff/oxlip_ime.limits.toml", "signoff/oxlip_ime.bumps.toml"]
 design = "designs/oxlip_ime.json"
 
+# The timing audit behind clocks, sdc, constrained and exceptions had not
+# finished after 60 minutes on the filled top (run 19), so every time-out
+# is tripled.
+patience = 3
+
 [files]
 synth = "build/oxlip_ime/synth.v"
 def = "build/oxlip_ime/final.def"
