@@ -27,6 +27,11 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 16   oxlip_ime    routed, flat timing    +5.2      0.0       +10.2 (FF)  0         0    n/a         top_second_pass, flat_timing
 17   oxlip_ime    sign-off, partial      met       0.0       met         n/a       n/a  n/a         top_second_pass
 18   oxlip_ime    routed, GDS            +6.2      0.0       +11.8 (FF)  0         0    n/a         top_second_pass
+19   ime_channel  make signoff, open     +82.2     0.0       +8.4 (FF)   0         0    10,002      ime_channel_signoff
+19   oxlip_ime    make signoff, stopped  +10.9     0.0       +12.2 (FF)  0         n/a  n/a         oxlip_ime_signoff
+20   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         mutants
+21   oxlip_ime    gatesim, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         oxlip_ime_signoff
+22   both         own checks, final      +20.7     0.0       +12.2 (FF)  n/a       n/a  n/a         flat_timing, oxlip_ime_signoff
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in run 12, where the sign-off's DRC
@@ -41,7 +46,14 @@ RTL already had the one-cycle skid but not yet the six-beat return queue or
 the commanded-slot rule. Run 12 was made on the layout of commit e18e906,
 and read the working tree while the bench's slot-limit checks were being
 written (its gatesim and mutant results are for that bench). Runs 13 to 18
-name their commits in their records.
+name their commits in their records. Run 19 is ``make signoff`` with
+``SIGNOFF_RECORD=1`` on a clean clone of commit c96e878 whose ``build/`` was
+empty. Its final DEFs are those of the working build, on which run 22 ran the
+own checks (floorplan, Vt mix, scan shift, four-state, latency, IR split, flat
+timing on run 19's netlists and extraction) and run 21 the top's gatesim with
+the bench of commit 5693089. Run 20 is the landing checks on a clean clone of
+commit c96e878 (22 of 23 steps passed; the floorplan check stopped at a clock
+inverter in a scan link, mended in commit 82ac4aa).
 
 RTL freeze
 ----------
