@@ -85,8 +85,13 @@ Not finished
 ------------
 
 - ``sdc``, ``exceptions``, ``constrained`` and ``clocks`` rest on one timing
-  audit, which had not finished after its 60 minutes and reported an error
-  for all four. The configuration now sets ``patience = 3``.
+  audit, which reported an error for all four at its 60-minute time-out. Its
+  output shows it timing the ports one at a time: 559 of the 6,352 ports in
+  that hour, about 6 s each, so it would need about 11 hours. A second run
+  with ``patience = 3`` was stopped, because three hours would not do. The
+  four checks are listed as a limit of the tool. Flat timing stands in for
+  ``constrained`` (no register clock pin without a clock and no unconstrained
+  endpoint in either mode).
 - ``drc`` samples the die in windows of 10 um (624 cut) and had checked 96 of
   them, one a minute for each job, when the session ended. Their reports,
   read as they stood, break these rules beyond the stock blocks':

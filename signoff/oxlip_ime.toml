@@ -1,9 +1,9 @@
 include = ["signoff/oxlip_ime.limits.toml", "signoff/oxlip_ime.bumps.toml"]
 design = "designs/oxlip_ime.json"
 
-# The timing audit behind clocks, sdc, constrained and exceptions had not
-# finished after 60 minutes on the filled top (run 19), so every time-out
-# is tripled.
+# The top's checks run long on the filled layout, so every time-out is
+# tripled. The timing audit behind clocks, sdc, constrained and exceptions
+# needs far more even so (see the pending list).
 patience = 3
 
 [files]

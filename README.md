@@ -95,9 +95,11 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
   V6.S.1-2-3 (V6 cuts of the M6-to-M8 supply via stacks 34 nm apart, 45
   needed) and eight more rules (`signoff/pending`). The via stacks of the top's
   grid are the next change.
-- The top's timing audit (`sdc`, `exceptions`, `constrained`, `clocks`) did
-  not finish within its hour in run 19; the configuration now gives the top
-  three times the time-outs. Its setup, hold, slew and skew checks passed.
+- The top's timing audit (`sdc`, `exceptions`, `constrained`, `clocks`) times
+  each of the 6,352 ports on its own, about 6 s a port, and ended at its
+  one-hour time-out in run 19 after 559 ports. It would need about 11 hours,
+  so these four checks are listed as a limit of the tool. Flat timing stands
+  in for `constrained`, and the top's slack and electrical checks passed.
 - The top's IR figure from the sign-off (2.17% on VDD) comes from drawing each
   partition's whole current at one node; the top's own cells read 1.80%, and
   the pending row names it a fault of the tool.
