@@ -40,7 +40,7 @@ e18e906, where it is frozen.
 | partition utilization | 52% | 51.4% at the floorplan | `floorplan_size.rpt`, run 19 |
 | plain channels between partitions | at most 12 um | 11.664 um | floorplan check, run 22 |
 | keep-out 45 x 45 um at 0.4 W on the midline | no cells, signals only on M7 | centre (319.7, 190.1), no cell, no wire or via on M1 to M6 | floorplan check, run 22 |
-| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.36%; top 1.80% on VDD and 1.34% on VSS at its own cells (the sign-off's 2.17% on VDD is a point-load fault of the tool, listed); 2.16% in all | sign-off ir (run 19), IR split check (run 22) |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.36%; top 1.80% on VDD and 1.34% on VSS at its own cells (the sign-off's 2.17% on VDD is a point-load fault of the tool, listed); 2.16% in all. The IR split check itself failed one item, because the top's unfinished run wrote no report with its figure | sign-off ir (run 19), IR split check (run 22) |
 | DRC and LVS | clean | partition clean; top LVS clean, top DRC not finished, and its first windows break V6 spacing at the supply via stacks and eight more rules | sign-off drc and lvs, run 19 |
 | coverage, each level | 90% of lines and branches | partition 99.7% and 98.4%, top 99.8% and 98.9%, no exclusion | sign-off coverage, runs 19 and 20 |
 | mutants, each level | 26 of 30 and 14 of 20 | partition 24 of 30 (open) and 18 of 20, top 27 of 30 and 17 of 20 | sign-off mutants, runs 19 and 20 |
