@@ -52,8 +52,8 @@ empty. Its final DEFs are those of the working build, on which run 22 ran the
 own checks (floorplan, Vt mix, scan shift, four-state, latency, IR split, flat
 timing on run 19's netlists and extraction). All passed except one item of
 the IR split check, which found no report of the top's unfinished run (5 of
-6 items passed, the top's cells at 1.80%) and run 21 the top's gatesim with
-the bench of commit 5693089. Run 20 is the landing checks on a clean clone of
+6 items passed, the top's cells at 1.80%). Run 21 is the top's gatesim on
+the same layout with the bench of commit 5693089. Run 20 is the landing checks on a clean clone of
 commit c96e878 (22 of 23 steps passed; the floorplan check stopped at a clock
 inverter in a scan link, mended in commit 82ac4aa).
 
