@@ -14,6 +14,7 @@ oxlip_ime, 5699eee       27 of 30     17 of 20     749 s       pass
 ime_channel, 5699eee     22 of 30     passes       381 s       open
 ime_channel, 5085575     24 of 30     18 of 20     973 s       open
 oxlip_ime, 5085575       27 of 30     17 of 20     1249 s      pass
+oxlip_ime, 5693089       27 of 30     17 of 20     1333 s      pass
 =======================  ===========  ===========  ==========  ===========
 
 The rows of commit 5085575 come from the landing checks in a clean clone
