@@ -68,6 +68,7 @@ repository speaks of synthesis, the router and the simulator.
 | `make four_state` | four-state simulation of the block after reset |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make channel_final channel_views`, `make top_final` | the layout flows of the two levels to GDS, and the partition's hand-off views |
+| `make top_handoff` | the top's hand-off views: Liberty for each corner, LEF, netlist, SPEF, constraints and GDS |
 | `make signoff` | both levels to GDS, the sign-off of each, then the floorplan, Vt mix, scan shift, four-state, latency, IR split and flat timing checks on the final layouts (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`) |
 | `make own_checks` | Vt mix, scan shift, IR split and flat timing on the placed views |
 
