@@ -15,6 +15,7 @@ ime_channel, 5699eee     22 of 30     passes       381 s       open
 ime_channel, 5085575     24 of 30     18 of 20     973 s       open
 oxlip_ime, 5085575       27 of 30     17 of 20     1249 s      pass
 oxlip_ime, 5693089       27 of 30     17 of 20     1333 s      pass
+ime_channel, 5693089     25 of 30     18 of 20     846 s       open
 =======================  ===========  ===========  ==========  ===========
 
 The rows of commit 5085575 come from the landing checks in a clean clone
@@ -52,7 +53,8 @@ unit note, and each seen to fail once with a wrong expected count:
 
 They caught the slot that is never allocated, the changed free-slot choice,
 the write-slot count bit and the commanded flag that is never cleared (and
-two control mutants). Six survive, listed in ``signoff/pending``:
+two control mutants). Six survived in run 19, and five with the bench of
+commit 5693089, listed in ``signoff/pending``:
 
 - a consumer that never yields to a full skid. A model of the line-store
   rules over random patterns loses no word with it, because each consumer
@@ -65,6 +67,7 @@ two control mutants). Six survive, listed in ``signoff/pending``:
 - the reset bypass's ``test_off`` stuck at 1, the same function in both modes,
   whose proof did not finish;
 - a read-slot compare that an earlier draw proved equivalent, whose proof ran
-  out of time on a loaded machine.
+  out of time on a loaded machine (set aside in the draw of commit 5693089,
+  which caught the mutant drawn in its place).
 
-The partition stays on the pending list at 24 of 30.
+The partition stays on the pending list at 25 of 30.

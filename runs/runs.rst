@@ -33,6 +33,7 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 21   oxlip_ime    gatesim, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         oxlip_ime_signoff
 22   both         own checks, final      +20.7     0.0       +12.2 (FF)  n/a       n/a  n/a         flat_timing, oxlip_ime_signoff
 23   oxlip_ime    mutants, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         mutants
+24   ime_channel  mutants, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         mutants
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in run 12, where the sign-off's DRC
@@ -54,8 +55,9 @@ own checks (floorplan, Vt mix, scan shift, four-state, latency, IR split, flat
 timing on run 19's netlists and extraction). All passed except one item of
 the IR split check, which found no report of the top's unfinished run (5 of
 6 items passed, the top's cells at 1.80%). Run 21 is the top's gatesim on
-the same layout with the bench of commit 5693089, and run 23 the top's
-design, bench and mutant checks with that bench (27 of 30 and 17 of 20). Run 20 is the landing checks on a clean clone of
+the same layout with the bench of commit 5693089, and runs 23 and 24 the
+design, bench and mutant checks with that bench (top 27 of 30 and 17 of 20,
+partition 25 of 30 and 18 of 20, partition coverage passing). Run 20 is the landing checks on a clean clone of
 commit c96e878 (22 of 23 steps passed; the floorplan check stopped at a clock
 inverter in a scan link, mended in commit 82ac4aa).
 

@@ -43,7 +43,7 @@ e18e906, where it is frozen.
 | static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.36%; top 1.80% on VDD and 1.34% on VSS at its own cells (the sign-off's 2.17% on VDD is a point-load fault of the tool, listed); 2.16% in all. The IR split check itself failed one item, because the top's unfinished run wrote no report with its figure | sign-off ir (run 19), IR split check (run 22) |
 | DRC and LVS | clean | partition clean; top LVS clean, top DRC not finished, and its first windows break V6 spacing at the supply via stacks and eight more rules | sign-off drc and lvs, run 19 |
 | coverage, each level | 90% of lines and branches | partition 99.7% and 98.4%, top 99.8% and 98.9%, no exclusion | sign-off coverage, runs 19 and 20 |
-| mutants, each level | 26 of 30 and 14 of 20 | partition 24 of 30 (open) and 18 of 20, top 27 of 30 and 17 of 20 | sign-off mutants, runs 19, 20 and 23 |
+| mutants, each level | 26 of 30 and 14 of 20 | partition 25 of 30 (open) and 18 of 20, top 27 of 30 and 17 of 20 | sign-off mutants, runs 20, 23 and 24 |
 | partition size | about 24,000 instances | 28,706 synthesized cells, 39,684 standard cells placed, at `KEY_SLOTS` = 4 | run 19, `runs/keyslots.rst` |
 | top size | reported as it comes | 44,842 synthesized cells; 113,648 standard cells placed (88.3% RVT), 26,500 taps, 491,603 fill and decap cells, die 799.6 x 380.2 um | run 19 |
 
@@ -108,13 +108,10 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
   too early after a reset from a random start; with the bench mended it passes
   22 of 22 on the same layout (run 21).
 - The top's figures are not yet in `runs/signoff.csv`.
-- The partition's mutant draw was not run again after the bench's last change
-  (commit 5693089), which only moves the core-reset monitor by one edge; the
-  landing checks run it.
 - Writes alone peak at 51.2 GB/s, because a fabric port's write beats are taken
   one every two cycles.
-- The partition's mutant draw catches 24 of 30 (26 needed). The six survivors
-  and why no test at the pins reaches them are in `runs/mutants.rst`.
+- The partition's mutant draw catches 25 of 30 (26 needed). The survivors and
+  why no test at the pins reaches them are in `runs/mutants.rst`.
 - The SRAM Liberty views are typical only, so every figure that rests on them
   is an estimate.
 - The IR analysis of the top rests on an assumed bump grid (each rail every
