@@ -92,23 +92,24 @@ Not finished
   four checks are listed as a limit of the tool. Flat timing stands in for
   ``constrained`` (no register clock pin without a clock and no unconstrained
   endpoint in either mode).
-- ``drc`` samples the die in windows of 10 um (624 cut) and had checked 96 of
-  them, one a minute for each job, when the session ended. Their reports,
-  read as they stood, break these rules beyond the stock blocks':
+- ``drc`` samples the die in windows of 10 um (624 cut) and had checked 262
+  of them, one a minute for each job, when these figures were read. Their
+  reports, read as they stood, break these rules beyond the stock blocks':
 
   ================  ========  ========  ==================================
   rule              markers   windows   where
   ================  ========  ========  ==================================
-  V6.S.1-2-3        11,812    59        V6 cuts of the M6-to-M8 supply via
+  V6.S.1-2-3        36,964    179       V6 cuts of the M6-to-M8 supply via
                                         stacks, 34 nm apart (45 needed)
-  GCUT.AUX.1        391       45
-  M7.W.2            86        59
-  M4.W.5            64        20
-  M2.A.1            26        11
-  M5.W.5            12        4
-  V1.M2.EN.2        6         6
-  ACTIVE.AUX.1      4         1
-  M3.A.1            1         1
+  M7.W.2            268       179       the M7 pads of the same stacks
+  GCUT.AUX.1        701       89
+  M4.W.5            186       55
+  M2.A.1            45        26
+  M5.W.5            16        6
+  V1.M2.EN.2        13        12
+  ACTIVE.AUX.1      6         2
+  M3.A.1            2         2
+  M3.W.1            1         1
   ================  ========  ========  ==================================
 
   The partition's own DRC passed, so these come from the top's grid, its

@@ -41,7 +41,7 @@ e18e906, where it is frozen.
 | plain channels between partitions | at most 12 um | 11.664 um | floorplan check, run 22 |
 | keep-out 45 x 45 um at 0.4 W on the midline | no cells, signals only on M7 | centre (319.7, 190.1), no cell, no wire or via on M1 to M6 | floorplan check, run 22 |
 | static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.36%; top 1.80% on VDD and 1.34% on VSS at its own cells (the sign-off's 2.17% on VDD is a point-load fault of the tool, listed); 2.16% in all. The IR split check itself failed one item, because the top's unfinished run wrote no report with its figure | sign-off ir (run 19), IR split check (run 22) |
-| DRC and LVS | clean | partition clean; top LVS clean, top DRC not finished, and its first windows break V6 spacing at the supply via stacks and eight more rules | sign-off drc and lvs, run 19 |
+| DRC and LVS | clean | partition clean; top LVS clean; top DRC not finished, and its first 262 windows break V6 spacing and M7 width at the supply via stacks and eight more rules | sign-off drc and lvs, run 19 |
 | coverage, each level | 90% of lines and branches | partition 99.7% and 98.4%, top 99.8% and 98.9%, no exclusion | sign-off coverage, runs 19 and 20 |
 | mutants, each level | 26 of 30 and 14 of 20 | partition 25 of 30 (open) and 18 of 20, top 27 of 30 and 17 of 20 | sign-off mutants, runs 20, 23 and 24 |
 | partition size | about 24,000 instances | 28,706 synthesized cells, 39,684 standard cells placed, at `KEY_SLOTS` = 4 | run 19, `runs/keyslots.rst` |
@@ -92,10 +92,10 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
 ## Open items
 
 - The top's DRC did not finish in run 19: its deck checks about one sampled
-  10 um window a minute for each job. The 96 windows it had checked break
-  V6.S.1-2-3 (V6 cuts of the M6-to-M8 supply via stacks 34 nm apart, 45
-  needed) and eight more rules (`signoff/pending`). The via stacks of the top's
-  grid are the next change.
+  10 um window a minute for each job, and 624 were cut. The 262 windows it had
+  checked break V6.S.1-2-3 and M7.W.2 at the M6-to-M8 supply via stacks (V6
+  cuts 34 nm apart, 45 needed) and eight more rules (`signoff/pending`). The
+  via stacks of the top's grid are the next change.
 - The top's timing audit (`sdc`, `exceptions`, `constrained`, `clocks`) times
   each of the 6,352 ports on its own, about 6 s a port, and ended at its
   one-hour time-out in run 19 after 559 ports. It would need about 11 hours,
