@@ -63,7 +63,7 @@ reason = "pin resets, synchronized per domain"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.g_channel[*].u_bridge.request", "u_ring.g_channel[*].u_bridge.ack", "u_ring.g_channel[*].u_bridge.alive", "u_ring.u_bridge_top.request", "u_ring.u_bridge_top.ack", "u_ring.u_bridge_top.alive"]
-reason = "the bridges' four-phase request and acknowledge, and the core domain's out-of-reset bit, each through a two-flop synchronizer"
+reason = "the bridges' request and acknowledge, and the core domain's out-of-reset bit, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
