@@ -8,19 +8,7 @@ mkdir -p "$logs"
 results="$logs/results.txt"
 : > "$results"
 
-step() {
-  local name="$1"
-  shift
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    echo "PASS $name" >> "$results"
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    echo "FAIL $name" >> "$results"
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-    tail -15 "$logs/$name.log" | sed 's/^/    /'
-  fi
-}
+source scripts/steps.sh
 
 # The three lanes below share no build folder and run side by side, so that
 # the whole set stays near 20 minutes. The technology set-up comes first,
@@ -74,11 +62,4 @@ wait
 step latency_check python3 scripts/check_latency.py build/probe/keystream_latency/seed_1.log build/probe/keystream_latency/seed_2.log \
   build/probe/keystream_latency/seed_3.log build/ci/signoff_oxlip_ime/bench/run.test=latency.log
 
-passed=$(grep -c '^PASS' "$results")
-failed=$(grep -c '^FAIL' "$results")
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

@@ -18,19 +18,7 @@ if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
 
-step() {
-  local name="$1"
-  shift
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    echo "PASS $name" >> "$results"
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    echo "FAIL $name" >> "$results"
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-    tail -15 "$logs/$name.log" | sed 's/^/    /'
-  fi
-}
+source scripts/steps.sh
 
 # LAYOUTS
 step channel_layout make platform channel_final channel_views
@@ -57,11 +45,4 @@ step latency_check python3 scripts/check_latency.py build/probe/keystream_latenc
 step ir_split make ir_split
 step flat_timing make flat_timing FLAT_VIEWS=final
 
-passed=$(grep -c '^PASS' "$results")
-failed=$(grep -c '^FAIL' "$results")
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
