@@ -98,7 +98,7 @@ $(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.def $(call stamps,flow/lib/stream
 CHANNEL_VIEWS := $(CHANNEL_DIR)/views
 CHANNEL_CORNERS := SS TT FF
 
-$(CHANNEL_VIEWS)/ime_channel_%.lib: $(CHANNEL_DIR)/final.odb $(call stamps,flow/ime_channel/abstract.tcl $(CHANNEL_SDC))
+$(CHANNEL_VIEWS)/ime_channel_%.lib: $(CHANNEL_DIR)/final.odb $(call stamps,flow/ime_channel/abstract.tcl flow/lib/views.tcl $(CHANNEL_SDC))
 	@mkdir -p $(CHANNEL_LOGS)
 	PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_SOURCE=$(CHANNEL_DIR)/final.odb ABSTRACT_CORNER=$* \
 	ABSTRACT_SDC=$(ROOT)/$(CHANNEL_SDC) ABSTRACT_DIR=$(CHANNEL_VIEWS) \

@@ -61,7 +61,7 @@ $(PARTITION_VIEWS)/ime_channel_%.lib: $(CHANNEL_VIEW_STAMPS)
 	cmp -s $(CHANNEL_VIEWS)/ime_channel.lef $(PARTITION_LEF) || cp $(CHANNEL_VIEWS)/ime_channel.lef $(PARTITION_LEF)
 	echo "source $(CHANNEL_VIEWS)" > $(PARTITION_VIEWS)/source_$*.txt
 else
-$(PARTITION_VIEWS)/ime_channel_%.lib: $(PARTITION_SOURCE) $(call top_stamps,flow/ime_channel/abstract.tcl $(CHANNEL_SDC))
+$(PARTITION_VIEWS)/ime_channel_%.lib: $(PARTITION_SOURCE) $(call top_stamps,flow/ime_channel/abstract.tcl flow/lib/views.tcl $(CHANNEL_SDC))
 	@mkdir -p $(TOP_LOGS)
 	PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_SOURCE=$(PARTITION_SOURCE) ABSTRACT_CORNER=$* \
 	ABSTRACT_SDC=$(ROOT)/$(CHANNEL_SDC) ABSTRACT_DIR=$(PARTITION_VIEWS) \
@@ -145,7 +145,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(call top_stamps,flow/oxlip_ime/stre
 TOP_HANDOFF := $(TOP_DIR)/views
 TOP_SDC_FILES := constraints/oxlip_ime_func.sdc constraints/oxlip_ime_shift.sdc
 
-$(TOP_HANDOFF)/oxlip_ime_%.lib: $(TOP_DIR)/final.odb $(PARTITION_VIEWS)/ime_channel_%.lib $(call top_stamps,flow/oxlip_ime/abstract.tcl $(TOP_SDC))
+$(TOP_HANDOFF)/oxlip_ime_%.lib: $(TOP_DIR)/final.odb $(PARTITION_VIEWS)/ime_channel_%.lib $(call top_stamps,flow/oxlip_ime/abstract.tcl flow/lib/views.tcl $(TOP_SDC))
 	@mkdir -p $(@D) $(TOP_LOGS)
 	PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_SOURCE=$(TOP_DIR)/final.odb ABSTRACT_CORNER=$* ABSTRACT_SPEF=$(TOP_DIR)/final.spef \
 	ABSTRACT_SDC=$(ROOT)/$(TOP_SDC) ABSTRACT_DIR=$(TOP_HANDOFF) PARTITION_VIEWS=$(PARTITION_VIEWS) \

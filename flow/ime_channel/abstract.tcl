@@ -9,16 +9,8 @@ file mkdir $out_dir
 # LIBRARIES
 # One corner per session. With several corners loaded, every view gets the
 # slow corner's clock-to-output, which hides hold misses at the top.
-foreach vt {RVT LVT} {
-    foreach family {AO INVBUF OA SIMPLE SEQ} {
-        set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib]
-        if {[llength $found] != 1} {
-            puts "FLOW ERROR: expected one $family $vt Liberty file at corner $corner, found [llength $found]"
-            exit 1
-        }
-        read_liberty $found
-    }
-}
+source [file dirname [info script]]/../lib/views.tcl
+read_corner_cells $lib_dir $corner
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x34} {
     read_liberty $lib_dir/$macro.lib
 }
@@ -31,20 +23,7 @@ read_db $source_db
 # case analysis stays, so that the reset pin is timed to the synchronizer
 # alone and not through the test bypass. The scan arcs (scan_in to the first
 # flop, clk to scan_out) do not depend on it.
-set sdc_in [open $::env(ABSTRACT_SDC)]
-set sdc_text [read $sdc_in]
-close $sdc_in
-set kept {}
-foreach line [split $sdc_text "\n"] {
-    if {[regexp {^\s*set_driving_cell\M} $line]} {
-        continue
-    }
-    lappend kept $line
-}
-set view_sdc $out_dir/view_$corner.sdc
-set sdc_out [open $view_sdc w]
-puts $sdc_out [join $kept "\n"]
-close $sdc_out
+set view_sdc [write_view_sdc $::env(ABSTRACT_SDC) $out_dir/view_$corner.sdc]
 
 # Databases from the clock tree on carry a built tree.
 set built_tree [expr {$stage ni {floorplan global_place place}}]
