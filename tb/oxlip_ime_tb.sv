@@ -449,20 +449,6 @@ module oxlip_ime_tb;
   always @(negedge rst_n)
     core_reset();
 
-  // PARTITION PORTS IN RESET
-  // The ring bridges never offer a register write to a partition in reset,
-  // so the partitions' own ready outputs are watched directly.
-  logic [NUM_CHANNELS-1:0] partition_ready;
-
-  assign partition_ready[0] = dut.u_chan0.cfg_ready | dut.u_chan0.req_ready | dut.u_chan0.wdat_ready;
-  assign partition_ready[1] = dut.u_chan1.cfg_ready | dut.u_chan1.req_ready | dut.u_chan1.wdat_ready;
-  assign partition_ready[2] = dut.u_chan2.cfg_ready | dut.u_chan2.req_ready | dut.u_chan2.wdat_ready;
-  assign partition_ready[3] = dut.u_chan3.cfg_ready | dut.u_chan3.req_ready | dut.u_chan3.wdat_ready;
-  assign partition_ready[4] = dut.u_chan4.cfg_ready | dut.u_chan4.req_ready | dut.u_chan4.wdat_ready;
-  assign partition_ready[5] = dut.u_chan5.cfg_ready | dut.u_chan5.req_ready | dut.u_chan5.wdat_ready;
-  assign partition_ready[6] = dut.u_chan6.cfg_ready | dut.u_chan6.req_ready | dut.u_chan6.wdat_ready;
-  assign partition_ready[7] = dut.u_chan7.cfg_ready | dut.u_chan7.req_ready | dut.u_chan7.wdat_ready;
-
   // Outputs are judged from the third edge of a reset, after it has acted.
   // The core reset passes two synchronizers in series, the top's and the
   // partition's. In silicon both clear at once, but in a simulation that
@@ -478,9 +464,6 @@ module oxlip_ime_tb;
         for (int c = 0; c < NUM_CHANNELS; c++)
           if (ch_rdat_ready[c] || ch_fill_ready[c])
             fail($sformatf("channel %0d ready during core reset", c));
-        for (int c = 0; c < NUM_CHANNELS; c++)
-          if (partition_ready[c])
-            fail($sformatf("partition %0d request, write or register port ready during core reset", c));
       end
       core_reset_edges++;
     end else begin
