@@ -50,11 +50,11 @@ east     0
 =======  =====  ========================================================================
 
 The exact pin positions and layers are in the LEF. The block routes signals on
-M1 to M7 and carries its supply mesh on M8 and M9, so no signal of the chip
-passes over it. The keep-out (45 x 45 um, centred at 319.7, 190.1 in block
+M1 to M7, with supply straps on M7 too, and carries its supply mesh on M8 and
+M9, so no signal of the chip passes over it. The keep-out (45 x 45 um, centred at 319.7, 190.1 in block
 coordinates) is reserved for the die's voltage and thermal monitor. It holds no
-cells of the block, the block's signals cross it only on M7, and the M8 and M9
-mesh passes over it.
+cells of the block, the block's signals cross it only on M7, and the M7 supply
+straps and the M8 and M9 mesh pass over it.
 
 Clocks and resets
 -----------------

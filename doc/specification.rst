@@ -566,7 +566,8 @@ north band               0 to 700             220 to 350
 The floorplan script snaps these positions to the row and track grid.
 
 Keep-out. A placement blockage and M1 to M6 routing blockages cover it, so only
-M7 signals cross it and the M8 and M9 power mesh passes over it. It lies below
+M7 signals and the M7 supply straps cross it and the M8 and M9 power mesh
+passes over it. It lies below
 the band, so the crossbar never has to route around it. M7 is vertical, so
 anything that crosses the column east to west (the ring, scan hops) goes above
 or below the keep-out, where the column holds the ring stops of ``u_chan2`` and
@@ -628,10 +629,14 @@ M6 horizontal straps. The macros' supply pins are M4 strips, reached from the M5
 straps. The partition's supply pins are its M6 straps.
 
 At the top, M5 and M6 straps cover the top's own cells (band, strip, margins,
-channels and column). M8 and M9 carry a mesh over the whole die, joined to the
-partitions' M6 pins and the top's M6 straps through via stacks. The M8 straps
-run over the partitions' M6 straps, so their pitch is a multiple of the
-partition strap pitch and the stacks land.
+channels and column). The top's M6 straps follow the rows of the partitions'
+M6 straps. Vertical M7 straps, 0.544 um wide, one pair every 10.8 um, cross
+both and the M8 mesh over the whole die, and M8 and M9 carry the mesh, with
+1.6 um straps at 21.6 um. M6 and M8 run the same way, so they are joined only
+through M7. A direct stack between them would spread V6 cuts and one wide M7
+pad along the whole strap, which breaks the kit's V6 spacing and M7 width
+rules. The M7 straps take under 12% of the M7 tracks, and the top's signals
+use about 1% of them.
 
 Static IR drop is shared out between the levels, because their drops add:
 
@@ -655,7 +660,7 @@ Layers
 level       signals           power
 ==========  ================  ==================================================
 partition   M1 to M6          M1, M2 rails, M5, M6 straps, supply pins on M6
-top         M1 to M7          M5, M6 straps, M8, M9 mesh
+top         M1 to M7          M5, M6, M7 straps, M8, M9 mesh
 ==========  ================  ==================================================
 
 The top crosses partitions only on M7, which is vertical.

@@ -11,14 +11,17 @@ foreach corner $corners {
 }
 report_corner_timing eco_start
 
-# HOLD ROUND
+# SETUP AND HOLD ROUND
 # Only the nets that the repair touches are routed again. Slew is not
 # repaired here, because its buffers crowd the strip under the partitions,
 # where the port buffers stand, and the router then leaves markers there.
 # The fill is taken out for the repair and put back before the route, so
-# the router sees it.
+# the router sees it. Setup is repaired first with a 10 ps margin, because
+# the hold buffers of the route stage leave a few fabric split ends within a
+# few picoseconds of the period, and hold is then padded again.
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 place_top_fill

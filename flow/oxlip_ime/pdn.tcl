@@ -5,8 +5,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # PARTITION STRAPS
-# The partitions' supply pins are their M6 straps. The top's M6 and M8 straps
-# are laid on the same rows, so the via stacks land on them.
+# The partitions' supply pins are their M6 straps. The top's M6 straps follow
+# the same rows, and M7 straps cross both.
 proc strap_centres {master net} {
     set centres {}
     foreach mterm [$master getMTerms] {
@@ -48,6 +48,16 @@ set m6_width 0.288
 set m6_spacing [expr {$power_above_ground - $m6_width}]
 set m6_offset [expr {fmod($first_ground, $strap_pitch)}]
 
+# M7 straps join M6 to the mesh at every crossing. M8 and M6 run the same
+# way, so a direct M6 to M8 stack would spread V6 cuts and a wide M7 pad along
+# the whole strap, which the M7 width limit (0.64 um) and V6 spacing forbid.
+# Two 0.544 um straps every 10.8 um take under 12% of the M7 tracks, which the
+# top's signals use to about 1%.
+set m7_width 0.544
+set m7_pitch [expr {2 * $strap_pitch}]
+set m7_spacing [expr {$strap_pitch - $m7_width}]
+set m7_offset [expr {$strap_pitch / 2}]
+
 # M8 straps are 1.6 um wide at four partition pitches. VSS lies over a
 # partition VSS strap and VDD over the VDD strap one pitch above it.
 set mesh_width 1.6
@@ -62,21 +72,23 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $m9_spacing -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The stock via arrays break the cut spacing of V6 and V7 (0.046 um needs a
-# 0.078 um pitch) and of V8 (a 0.114 um pitch).
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+# The stock via arrays break the cut spacing of V6 (its wide cuts stand
+# 0.034 um apart in x, 0.045 needed), V7 (0.078 um pitch) and V8 (0.114 um).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-# The mesh passes over the partitions, which only need the stacks down to
-# their M6 pins.
+# The M7 straps and the mesh pass over the partitions, which only need the
+# V6 arrays down to their M6 pins.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells ime_channel
-add_pdn_connect -grid partition -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
