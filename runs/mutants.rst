@@ -16,6 +16,7 @@ ime_channel, 5085575     24 of 30     18 of 20     973 s       open
 oxlip_ime, 5085575       27 of 30     17 of 20     1249 s      pass
 oxlip_ime, 5693089       27 of 30     17 of 20     1333 s      pass
 ime_channel, 5693089     25 of 30     18 of 20     846 s       open
+ime_channel, 7c63a6c     26 of 30     18 of 20     530 s       fail
 =======================  ===========  ===========  ==========  ===========
 
 The rows of commit 5085575 come from the landing checks in a clean clone
@@ -71,3 +72,25 @@ commit 5693089, listed in ``signoff/pending``:
   which caught the mutant drawn in its place).
 
 The partition stays on the pending list at 25 of 30.
+
+Run 27 tried the ``cfg_ready`` survivor again. The interface note holds
+``cfg_ready`` low in reset, and commit 7c63a6c let the bench watch each
+partition's ready outputs from the third edge of a core reset. It passed on
+the RTL, failed every run on a copy with ``cfg_ready`` stuck at 1, and caught
+the mutant in the draw (26 of 30). The same run failed the design check,
+because the bench may not reach inside the design:
+
+.. code-block:: text
+
+   fail bench/inside: 24 places where the bench reaches inside the design:
+        tb/oxlip_ime_tb.sv:457 dut.u_chan0, ...
+
+The watch was reverted (commit 4264a63), and the row stays at 25 of 30.
+
+A probe on a scratch copy (not committed) checked whether a faster channel
+could show the skid-yield survivor at the pins. With the random channel's
+read latency lowered from 4 cycles to 1, the bench still passed on the
+mutant. The RTL's own assertion ``skid_waits_one_cycle`` failed in six runs,
+but the mutant is simulated on a netlist, which carries no assertion. The
+one-cycle skid bound is therefore held by that assertion and by the
+keystream latency probe alone, which is a known weakness of the bench.
