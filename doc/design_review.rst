@@ -9,7 +9,7 @@ and *Oxlip-IME interface*, and the run or check that covers it. A second pass
 over the fixed plan found R1 to R4. We keep the table as the record: a later
 change to the architecture gets the same review before work on it starts, and
 its findings are added here. A covering run that does not exist yet is marked
-"planned", and the mark is removed when the run lands. Rows V1 to V9 were
+"planned", and the mark is removed when the run lands. Rows V1 to V10 were
 found by the verification and layout runs after the plan was fixed, and are
 reviewed the same way. No requirement was
 eased.
@@ -259,3 +259,12 @@ eased.
      - minor
      - The tree is repaired with the case analysis lifted.
      - sign-off electrical at the top
+   * - V10 Supply stacks along whole straps
+     - The top joined its M6 straps and the partitions' M6 pins to the M8 mesh
+       with direct stacks. M6 and M8 run the same way, so each stack spread
+       V6 cuts 34 nm apart (45 needed) and one M7 pad along the whole strap
+       (0.64 um allowed), in 179 of 262 DRC windows, and fed only one
+       partition strap in four.
+     - serious
+     - Vertical M7 straps cross M6 and M8, with a via array at each crossing.
+     - sign-off drc and ir at the top, runs/top_supply_drc
