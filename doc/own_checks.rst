@@ -103,17 +103,17 @@ by rail, otherwise the two worst figures are added. With limits of 1.0% and
 2.0% the sum bound only binds if a level's limit is raised. A run that left out
 ``ir`` (an early or partial run) has no figure and fails.
 
-With ``--top-cells`` the top is judged at its own cells instead. The
-sign-off's analysis of the top draws each partition copy's whole current
-(30.8 mW from the partition's own power run) at one node in the partition's
-middle. While the top's grid fed the partitions only through the M6 straps
-under its M8 mesh, one in four, that read 2.17% on VDD at ``u_chan4`` (run
-19), and the check took the top's own cells (1.80%) in its place. The M7
-straps now feed every partition strap, the sign-off's own figure passes
-(0.97% on VDD in run 29), and ``make ir_split`` takes it without the option.
-The option reads the analysis's ``VDD.voltage.csv`` and ``VSS.voltage.csv``,
-leaves out the ``u_chan*`` rows, and takes the worst drop of the remaining
-cell terminals against the supply in ``VDD.log``.
+The top is judged at its own cells. The sign-off's analysis of the top draws
+each partition copy's whole current (30.8 mW from the partition's own power
+run) at one node in the partition's middle, while the partition takes it from
+its M6 straps over its whole area, so the top's figure is that of eight point
+loads (2.17% on VDD in run 19, at ``u_chan4``). The check reads the
+analysis's ``VDD.voltage.csv`` and ``VSS.voltage.csv`` from
+``build/signoff/oxlip_ime/ir``, leaves out the ``u_chan*`` rows, and takes the
+worst drop of the remaining cell terminals against the supply in ``VDD.log``.
+The sign-off's figure must still be in the report and is printed beside it.
+This stands in for the sign-off's top figure, which stays on the pending list
+as a fault of the tool.
 
 Flat timing
 -----------

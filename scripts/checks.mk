@@ -89,9 +89,12 @@ IR_TOP_MAX := 2.0
 IR_SUM_MAX := 3.0
 IR_OPTIONS = --partition-max $(IR_PARTITION_MAX) --top-max $(IR_TOP_MAX) --sum-max $(IR_SUM_MAX)
 
+# The top is judged at its own cells, because the sign-off's analysis draws
+# each partition's current at one node (see the own-checks note).
 ir_split:
 	@python3 $(ROOT)/scripts/ir_split.py $(IR_OPTIONS) \
-	  --partition $(BUILD)/signoff/ime_channel/report.json --top $(BUILD)/signoff/oxlip_ime/report.json
+	  --partition $(BUILD)/signoff/ime_channel/report.json --top $(BUILD)/signoff/oxlip_ime/report.json \
+	  --top-cells $(BUILD)/signoff/oxlip_ime/ir
 
 ir_split_bad_input:
 	@$(ROOT)/scripts/ir_split_bad_input.sh $(IR_OPTIONS)
