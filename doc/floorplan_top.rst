@@ -96,21 +96,27 @@ Power grid
 
 The top's own cells take M1 and M2 rails, M5 straps and M6 straps. The M6
 straps repeat the partitions' M6 straps (width 0.288 um, VDD 0.384 um above
-VSS, pitch 5.4 um), so that they lie on the same rows. M8 and M9 carry a mesh
-over the whole die, and its M9 straps are the block's supply pins.
+VSS, pitch 5.4 um), so that they lie on the same rows. Vertical M7 straps
+cross the top's and the partitions' M6 straps and the M8 mesh over the whole
+die. M8 and M9 carry the mesh, and its M9 straps are the block's supply pins.
 
 ======  ========  ==========  ==============================================
 layer   width     pitch       placement
 ======  ========  ==========  ==============================================
+M7      0.544     10.8        VDD and VSS 5.4 um apart, the first 2.7 um
+                              from the core edge
 M8      1.6       21.6        VSS over a partition VSS strap, VDD over the
                               partition VDD strap one pitch above it
 M9      1.6       21.6        10.8 um from the core edge
 ======  ========  ==========  ==============================================
 
-The M8 pitch is four partition strap pitches, so every M8 strap lands on a
-partition strap of its own net and the stacks from M8 down to the partition's
-M6 pins are placed over each of them. The stock via arrays break the cut
-spacing, so V6 and V7 cuts use a 0.078 um pitch and V8 cuts 0.114 um.
+M6 and M8 run the same way, so they meet only through M7, with a via array at
+each crossing. A direct stack from M8 to M6 would lay its V6 cuts and its M7
+pad along the whole strap, which breaks the V6 spacing and the M7 width limit
+of 0.64 um. The stock via arrays break the cut spacing too, so V6 cuts use a
+pitch of 0.34 x 0.08 um, V7 cuts 0.078 um and V8 cuts 0.114 um. The M7 straps
+take under 12% of the M7 tracks. The top's signals use 1.6% of the rest in
+the global route trial.
 
 Band
 ----

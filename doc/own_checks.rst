@@ -107,8 +107,8 @@ The top is judged at its own cells. The sign-off's analysis of the top draws
 each partition copy's whole current (30.8 mW from the partition's own power
 run) at one node in the partition's middle, while the partition takes it from
 its M6 straps over its whole area, so the top's figure is that of eight point
-loads (2.17% on VDD in run 19, at ``u_chan4``). The check reads the
-analysis's ``VDD.voltage.csv`` and ``VSS.voltage.csv`` from
+loads (2.17% on VDD in run 19 and 2.35% in run 32, at ``u_chan4``). The check
+reads the analysis's ``VDD.voltage.csv`` and ``VSS.voltage.csv`` from
 ``build/signoff/oxlip_ime/ir``, leaves out the ``u_chan*`` rows, and takes the
 worst drop of the remaining cell terminals against the supply in ``VDD.log``.
 The sign-off's figure must still be in the report and is printed beside it.

@@ -636,7 +636,7 @@ both and the M8 mesh over the whole die, and M8 and M9 carry the mesh, with
 through M7. A direct stack between them would spread V6 cuts and one wide M7
 pad along the whole strap, which breaks the kit's V6 spacing and M7 width
 rules. The M7 straps take under 12% of the M7 tracks, and the top's signals
-use about 1% of them.
+use under 2% of them.
 
 Static IR drop is shared out between the levels, because their drops add:
 

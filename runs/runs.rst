@@ -34,11 +34,20 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 22   both         own checks, final      +20.7     0.0       +12.2 (FF)  n/a       n/a  n/a         flat_timing, oxlip_ime_signoff
 23   oxlip_ime    mutants, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         mutants
 24   ime_channel  mutants, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         mutants
+25   oxlip_ime    tool rows, run 19      n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
+26   oxlip_ime    routed, M7 straps      -2.3      -4.4      +11.1 (FF)  0         0    n/a         top_supply_drc
+27   ime_channel  mutants, pin watch     n/a       n/a       n/a         n/a       n/a  n/a         mutants
+28   oxlip_ime    routed, setup round    +10.1     0.0       +11.1 (FF)  0         0    n/a         top_supply_drc
+29   ime_channel  sign-off, full, open   +82.2     0.0       +8.4 (FF)   0         0    10,002      top_supply_drc, mutants
+29   oxlip_ime    sign-off, full, open   +16.4     0.0       +8.2 (FF)   0         0    n/a         top_supply_drc
+30   both         clean-clone layouts    n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
+31   both         own checks, final      +23.4     0.0       +9.6 (FF)   n/a       n/a  n/a         flat_timing, top_supply_drc
+32   oxlip_ime    power, IR, levels      n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
-DRC is the router's own count, except in run 12, where the sign-off's DRC
-deck ran. Hold in rows 1 to 6 is before hold repair, which comes with the
-clock tree. Runs 8, 12 and 17 are the sign-off's own timing, run 14 is flat
+DRC is the router's own count, except in runs 12 and 29, where the sign-off's
+DRC deck ran. Hold in rows 1 to 6 is before hold repair, which comes with the
+clock tree. Runs 8, 12, 17 and 29 are the sign-off's own timing, run 14 is flat
 timing, and the other layout rows are the flow's. Area is the placed cell
 area without fill, where given.
 
@@ -60,6 +69,12 @@ design, bench and mutant checks with that bench (top 27 of 30 and 17 of 20,
 partition 25 of 30 and 18 of 20, partition coverage passing). Run 20 is the landing checks on a clean clone of
 commit c96e878 (22 of 23 steps passed; the floorplan check stopped at a clock
 inverter in a scan link, mended in commit 82ac4aa).
+
+Runs 25, 26 and 28 to 32 are described in ``runs/top_supply_drc.rst`` and run
+27 in ``runs/mutants.rst``. The layouts of
+runs 28 and 29 come from commit 960a350, and run 30 rebuilt both levels from
+an empty ``build/`` in a clean clone of commit 35c5302 with the same final DEFs
+and partition views.
 
 RTL freeze
 ----------
