@@ -168,3 +168,14 @@ over it), Vt mix (partition 98.6% RVT of 39,684, top 88.5% of 118,592, no
 SLVT), scan shift through the partition's eight chains, and flat timing on
 run 29's netlists and extraction (28 of 28: setup +23.4 ps at SS, hold +9.6
 ps at FF, both across a partition's pins too).
+
+The worst flat paths across a partition's pins in run 31:
+
+=========  =======  ======  =================================================
+check      corner   slack   path
+=========  =======  ======  =================================================
+setup      SS       +23.4   ``u_chan1/u_write_path.wdat_ready`` to
+                            ``u_split.g_beat[2].low_value[40]``
+hold       FF       +9.6    ``ch7_cmd_ready`` (input) to
+                            ``u_chan7/u_write_path.ch_cmd_valid``
+=========  =======  ======  =================================================
