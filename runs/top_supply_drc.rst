@@ -84,6 +84,15 @@ compare that an earlier draw proved equivalent ran out of proof time on the
 loaded machine (``runs/mutants.rst``). Its figures equal run 19's within the
 record check's 2%.
 
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 3242 s
+         fail all: 80 % (at least 85), 24 of 30 caught (2 others proved
+         equivalent, 2 set aside)
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN ime_channel (not signed off): 27 passed; open: mutants;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 The top's run (163 minutes) ended ``SIGNOFF OPEN``, 28 checks passed and
 open on ``levels`` alone. Every check that had failed or not finished in run
 19 passed, the timing audit too: version 1.6d finished ``sdc``,
@@ -104,6 +113,17 @@ gatesim      pass     22 of 22
 routing      pass     6 of 6
 lvs          pass     7 of 7
 ===========  =======  =======================================================
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8312 s
+         note: the deck ran on 624 of the die's 3120 windows; --seed draws others
+   PASS  sdc          21 of 21 items passed, 9760 s
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail ime_channel: no run of its own has judged this GDS
+   figures: ... setup_slack_ns=0.016414 hold_slack_ns=0.008188 ...
+   SIGNOFF OPEN oxlip_ime (not signed off): 28 passed; open: levels;
+   not applicable: frozen, antenna, rebuilt, faults, record
 
 Worst slack of the top by mode and corner, in ps, with the partitions timed by
 their views:
