@@ -15,7 +15,7 @@ period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M6"
@@ -25,3 +25,7 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_256x34 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 18817

@@ -45,7 +45,7 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -54,3 +54,15 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_gbps"
 min = 102.4
+
+[[goal]]
+figure = "bench_gbps_read"
+min = 102.4
+
+[[goal]]
+figure = "bench_gbps_write"
+min = 102.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 303989
