@@ -18,11 +18,14 @@ set line_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 set macros [list $tag_ram $counter_ram {*}$line_banks]
 
 # CORE SIZE
-# The core is sized from the synthesized cells, with every flop counted at
-# the size of its scan twin, and the macros at 52% utilization. The shape
-# follows the plan's 68 x 206 um partition.
-set utilization 0.52
-set aspect [expr {206.0 / 68.0}]
+# The outline is fixed at the specification's 79.920 x 235.440 um, with the
+# core 2.16 um inside it. The utilization of the synthesized cells, with every
+# flop counted at the size of its scan twin, is reported against the 52% plan.
+set die_width 79.920
+set die_height 235.440
+set margin 2.16
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set macro_area [cell_area $macros]
 set cell_insts {}
 foreach inst [$block getInsts] {
@@ -38,12 +41,6 @@ foreach flop [instances_of_master DFFHQNx*] {
     set growth [expr {[to_micron [$scan_master getWidth]] - [to_micron [[$flop getMaster] getWidth]]}]
     set scan_growth [expr {$scan_growth + $growth * [to_micron [[$flop getMaster] getHeight]]}]
 }
-set core_area [expr {($logic_area + $scan_growth + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $macro_grid_x) * $macro_grid_x}]
-set core_height [expr {ceil($core_width * $aspect / $macro_grid_y) * $macro_grid_y}]
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 
 set file [open $report_dir/floorplan_size.rpt w]
 puts $file [format "logic_area_um2 %.1f" $logic_area]

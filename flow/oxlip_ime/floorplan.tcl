@@ -35,21 +35,15 @@ set west_margin_least 24.5
 set east_margin_least 4.5
 
 # DIE SIZE
-# The keep-out centre is fixed at 40% of the die width and must fall in the
-# column between u_chan2 and u_chan3. With the east margin at its least, the
-# west margin that puts it there follows from the partition width. A west
-# margin below its least widens the east margin instead.
-set column_width [expr {$keepout_size + 2 * $keepout_gap}]
-set row_width [expr {8 * $partition_width + 6 * $channel_width + $column_width}]
-set west_of_column [expr {3 * $partition_width + 2 * $channel_width}]
-set east_margin $east_margin_least
-set west_margin [expr {(0.4 * ($row_width + $east_margin) - $west_of_column - $column_width / 2) / 0.6}]
-if {$west_margin < $west_margin_least} {
-    set west_margin $west_margin_least
-    set east_margin [expr {(0.6 * $west_margin + $west_of_column + $column_width / 2) / 0.4 - $row_width}]
+# The outline is fixed at the specification's 799.632 x 380.160 um. The
+# partition row is built outwards from the keep-out, and the margins that are
+# left must hold the ring bridge in the west and the edge cells in the east.
+set die_width 799.632
+set die_height 380.160
+set least_height [expr {$south_margin + $partition_height + $ring_strip + $band_height}]
+if {$least_height > $die_height + 1e-6} {
+    fail "the partition row, the ring strip and the band need $least_height um of the $die_height um die"
 }
-set die_width [snap_up [expr {$west_margin + $row_width + $east_margin}] $grid_x]
-set die_height [snap_up [expr {$south_margin + $partition_height + $ring_strip + $band_height}] $grid_y]
 
 # The core stays 1.08 um inside the die, so that the rails on its edge rows
 # do not cross the die edge.
@@ -98,6 +92,9 @@ for {set channel 1} {$channel >= 0} {incr channel -1} {
 
 set west_margin $partition_x(0)
 set east_margin [expr {$die_width - $partition_x(7) - $partition_width}]
+if {$west_margin < $west_margin_least - $grid_x} {
+    fail "west margin $west_margin um is below $west_margin_least um"
+}
 if {$east_margin < $east_margin_least - $grid_x} {
     fail "east margin $east_margin um is below $east_margin_least um"
 }
