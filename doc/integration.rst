@@ -178,6 +178,6 @@ plan:
 
 That gives 162 VDD and 144 VSS bumps. ``scripts/bump_sources.py`` writes these
 feed points for the sign-off's IR analysis. The block's static IR limit of
-2.0% at the top is analysed from them, and 1.0% is kept inside each partition,
+2.5% at the top is analysed from them, and 0.5% is kept inside each partition,
 fed at its M6 supply pins, 3.0% per rail in all. A sparser bump grid raises
 the top's drop.

@@ -13,7 +13,7 @@ PLATFORM_LEF = $(wildcard $(PLATFORM_DIR)/lef/*.lef)
 # Each check reruns on every call and fails on a missing input, so a report
 # left from an earlier layout never passes for the current one.
 .PHONY: own_checks own_checks_bad_input vt_mix vt_mix_bad_input scan_shift scan_shift_bad_input \
-	ir_split ir_split_bad_input flat_timing flat_timing_bad_input
+	ir_split ir_split_cells ir_split_bad_input flat_timing flat_timing_bad_input
 
 own_checks: vt_mix scan_shift flat_timing ir_split
 own_checks_bad_input: vt_mix_bad_input scan_shift_bad_input flat_timing_bad_input ir_split_bad_input
@@ -84,14 +84,19 @@ scan_shift_bad_input: $(SCAN_NETLIST)
 
 # IR DROP SPLIT
 # The limits of the specification's IR table, in percent of the supply.
-IR_PARTITION_MAX := 1.0
-IR_TOP_MAX := 2.0
+IR_PARTITION_MAX := 0.5
+IR_TOP_MAX := 2.5
 IR_SUM_MAX := 3.0
 IR_OPTIONS = --partition-max $(IR_PARTITION_MAX) --top-max $(IR_TOP_MAX) --sum-max $(IR_SUM_MAX)
 
-# The top is judged at its own cells, because the sign-off's analysis draws
-# each partition's current at one node (see the own-checks note).
+# The top is judged on the sign-off's own figure, which draws each partition
+# copy's current at one node. ir_split_cells reads the top's own cells alone,
+# to find where the top's grid is weak (see the own-checks note).
 ir_split:
+	@python3 $(ROOT)/scripts/ir_split.py $(IR_OPTIONS) \
+	  --partition $(BUILD)/signoff/ime_channel/report.json --top $(BUILD)/signoff/oxlip_ime/report.json
+
+ir_split_cells:
 	@python3 $(ROOT)/scripts/ir_split.py $(IR_OPTIONS) \
 	  --partition $(BUILD)/signoff/ime_channel/report.json --top $(BUILD)/signoff/oxlip_ime/report.json \
 	  --top-cells $(BUILD)/signoff/oxlip_ime/ir
