@@ -31,8 +31,9 @@ encrypts with the new value. A read decrypts with the value the line holds.
 A write travels as follows:
 
 - The fabric port sends a command and two 256-bit data beats. The split decodes
-  the channel from address bits [2:0], queues the command for that partition,
-  and steers the data through a 256-to-128 gearbox as four 128-bit beats.
+  the channel from address bits [2:0] and queues the command for that
+  partition. Each data beat moves whole to that partition's 256-to-128 gearbox,
+  which passes it on as two 128-bit beats.
 - The partition's intake looks up the counter, bumps it and issues the line to
   the two cipher cores, once all four data beats are held in the write-data
   FIFO.
@@ -63,14 +64,25 @@ at that rate, so a partition moves 64 bytes per 5 ns, 12.8 GB/s, which is the
 rate of one LPDDR5X-6400 x16 channel. Eight partitions give 102.4 GB/s. The rate
 is reached on counter hits.
 
+The rate holds for any mix of reads and writes, because a slot takes a line of
+either kind. The block therefore needs two lines per cycle at its fabric ports
+whatever the mix. With reads alone that is one 256-bit response beat per cycle
+on every port, and with writes alone one 256-bit write beat per cycle on every
+port, so both streams run the fabric ports at their full width and leave no
+cycle to lose.
+
 The figure is measured with a sustained workload of two reads to one write on a
 warm counter cache, with each fabric port walking through the channels in turn,
 so that every channel is loaded evenly. The testbench prints ``FIGURE gbps``
 over a steady-state window of whole slots, and the limit is ``bench_gbps`` of at
-least 102.4. The fabric ports are in order, so random channel bits lose
+least 102.4. The same walk with reads alone and with writes alone prints
+``FIGURE gbps_read`` and ``FIGURE gbps_write``, with the limits
+``bench_gbps_read`` and ``bench_gbps_write`` of at least 102.4. A read counts
+when its second beat reaches the fabric pin, and a write when its second data
+beat is taken. The fabric ports are in order, so random channel bits lose
 throughput to head-of-line blocking (plan estimates: 0.59 of peak without
-request queues, 0.74 and 0.81 with queues of two and four entries). The same run with random channel
-bits prints ``FIGURE gbps_random`` for information.
+request queues, 0.74 and 0.81 with queues of two and four entries). The 2:1 run
+with random channel bits prints ``FIGURE gbps_random`` for information.
 
 Partition
 ---------
@@ -328,7 +340,7 @@ unit (module)                   content
 request split                   channel decode from line address [2:0], a request
 (``fabric_split``)              queue of at least two entries per partition, a
                                 4-to-1 round-robin arbiter per partition, and a
-                                256-to-128 gearbox per port
+                                256-to-128 gearbox per partition
 read merge (``read_merge``)     a 128-to-256 pack per partition, then an 8-to-4
                                 crossbar of 256-bit beats, round-robin per
                                 fabric port, beat by beat
@@ -341,16 +353,84 @@ reset and test                  ``reset_sync`` for ``rst_n`` and for
 
 Split. A port's requests are taken in order, so a port whose next request goes
 to a busy partition waits. The partition's ``req_id`` is the fabric port number
-and the transaction id, ``{port[1:0], id[7:0]}``. Each port's write data goes
-to the partitions in the order of that port's write commands, and each partition
-takes write data in the order in which it granted commands. Both orders follow
-the grant order, so no cycle of waiting ports can form.
+and the transaction id, ``{port[1:0], id[7:0]}``. Write data is described
+below.
 
 Merge. The pack holds the even beat of a pair and joins it with the odd beat
 into one 256-bit fabric beat. The crossbar sends each fabric beat to the port in
 ``rsp_id[9:8]``. Per-line arbitration would carry only 64 bytes per three cycles
 per port, so the crossbar arbitrates beat by beat and lines may interleave on
 ``fabP_rsp``.
+
+Write data. A port whose writes walk the channels sends each partition the two
+beats of a line in consecutive cycles and then moves on to the next partition,
+so the port must take one 256-bit beat per cycle while each partition needs only
+one line every four cycles. The 256-to-128 conversion is therefore made at each
+partition's input, where the rate is low, and not at each port, where it would
+hold the port to one beat every two cycles (51.2 GB/s for the block). A beat
+takes these steps:
+
+1. The port's beat register takes the beat in a cycle in which the port owes
+   beats and its spare entry is empty. ``fabP_wdat_ready`` is the registered
+   state of the spare entry, so it never depends on the payload or on the
+   partitions.
+2. The beat moves whole to the gearbox of the partition at the head of the
+   port's destination FIFO. It moves only while that partition's source FIFO
+   has this port at its head and the gearbox's beat entry is empty or empties in
+   the same cycle.
+3. The gearbox puts the low half into the partition's ``wdat`` register and the
+   high half into its half register, which follows into ``wdat`` in the next
+   cycle. The beat entry is free again in the cycle that it splits.
+
+The order rules are these:
+
+- Each port's data goes to the partitions in the order of the port's write
+  commands (the destination FIFO), and each partition takes data in the order in
+  which it granted write commands (the source FIFO). Both FIFOs are pushed in
+  the cycle of the grant, so each write has one grant time that orders it both
+  among its port's writes and among its partition's writes. The oldest write
+  whose data is not yet sent heads both of its FIFOs, so no cycle of waits can
+  form between ports and partitions.
+- A partition's source FIFO moves on after the second beat of a line, so the two
+  beats of one line reach the gearbox back to back in the order beat 0, beat 1,
+  and the partition sees its four 128-bit beats in the order of its write
+  commands on ``req``, as its write-data FIFO requires.
+- A beat is taken only after its write command, and a port owes at most twelve
+  beats (six lines: the command register and its spare entry, and the four
+  entries of the destination FIFO).
+- A core reset clears every register of the path, and the ports owe nothing
+  after it. ``fabP_wdat_ready`` is low during the reset.
+
+The depths follow from the rates and from the round trip of each ready:
+
+==========================  ==============  ================================================
+queue                       depth           reason
+==========================  ==============  ================================================
+port beat register          2 beats         the ready is registered, so a beat offered in the
+                                            cycle in which the spare fills must still be
+                                            taken; one spare entry covers that cycle, and the
+                                            main entry passes one beat per cycle
+gearbox                     1 beat, 1 half  beat 0 enters at cycle t, splits at t+1 and frees
+                                            the entry for beat 1, which splits at t+3. The
+                                            next line can enter at t+3, one cycle before
+                                            ``wdat`` would run dry, and a partition takes one
+                                            line every four cycles
+partition ``wdat``          1 half          registered ahead of the partition's pins, read
+register                                    every cycle while ``wdat_ready`` is high
+destination FIFO, per port  4 lines         at one line every two cycles, four entries let a
+                                            port's data trail its grants by up to six cycles
+                                            without holding its commands
+source FIFO, per partition  4 lines         at one line every four cycles, four entries let
+                                            data reach the gearbox up to twelve cycles after
+                                            its grant without holding the partition's grants
+==========================  ==============  ================================================
+
+Read returns. With reads alone every fabric port must carry a response beat in
+every cycle, since the four ports together have exactly the eight partitions'
+rate. A cycle in which a port is idle while a beat for it waits behind a beat
+for another port is lost for good. The merge therefore never holds a partition's
+beats behind a busy port longer than the partition's own rate allows, and its
+queues cover the round trip of ``rsp_ready``.
 
 Ring. Packets enter at ``ring_in``, pass the top's stop and the stops of
 channels 0 to 7, and leave at ``ring_out``. Each stop has a bridge whose ring
@@ -375,13 +455,6 @@ again, which is harmless because every register write is idempotent.
 
 Rules settled while the top was built:
 
-- A port's write data is taken at most one 256-bit beat every two cycles,
-  because each beat leaves as two 128-bit partition beats. The 2:1 workload
-  needs a third of that. A stream of writes alone peaks at 51.2 GB/s for the
-  block, which is a known limit of this gearbox (see the README's open items).
-- ``fabP_wdat_ready`` is high only while the port has write commands whose
-  beats are still owed, up to six lines ahead. The order FIFOs hold four
-  entries per port and per partition.
 - ``fabP_rsp_err`` is the OR of the ``err`` bits of the two partition beats in
   the fabric beat.
 - The ring decodes the register before it checks the core domain. A read of a
@@ -643,8 +716,8 @@ Static IR drop is shared out between the levels, because their drops add:
 ========================================  =====
 level                                     limit
 ========================================  =====
-partition, from its M6 supply pins        1.0%
-top, from the bump points on M9           2.0%
+partition, from its M6 supply pins        0.5%
+top, from the bump points on M9           2.5%
 together, per rail                        3.0%
 ========================================  =====
 
