@@ -15,14 +15,17 @@ CHANNEL_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its file changes, so a
-# stage reruns on a real edit and not on a touch or a fresh checkout.
+# stage reruns on a real edit and not on a touch or a fresh checkout. The
+# stamp lines carry + so that they run under make -n too, which then lists
+# only the stages whose inputs really changed (and not what a rerun of a
+# stage would change further down).
 stamps = $(addprefix $(CHANNEL_STAMPS)/,$(addsuffix .md5,$(1)))
 
 $(CHANNEL_STAMPS)/%.md5: FORCE
-	@mkdir -p $(@D)
-	@test -f $(ROOT)/$* || { echo "missing input $*"; exit 1; }
-	@md5sum < $(ROOT)/$* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@+mkdir -p $(@D)
+	@+test -f $(ROOT)/$* || { echo "missing input $*"; exit 1; }
+	@+md5sum < $(ROOT)/$* > $@.new
+	@+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
 FORCE:

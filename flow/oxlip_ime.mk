@@ -22,10 +22,10 @@ TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROO
 top_stamps = $(addprefix $(TOP_STAMPS)/,$(addsuffix .md5,$(1)))
 
 $(TOP_STAMPS)/%.md5: FORCE
-	@mkdir -p $(@D)
-	@test -f $(ROOT)/$* || { echo "missing input $*"; exit 1; }
-	@md5sum < $(ROOT)/$* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@+mkdir -p $(@D)
+	@+test -f $(ROOT)/$* || { echo "missing input $*"; exit 1; }
+	@+md5sum < $(ROOT)/$* > $@.new
+	@+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
 FORCE:
