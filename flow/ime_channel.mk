@@ -114,12 +114,19 @@ $(CHANNEL_VIEWS)/ime_channel.v: $(CHANNEL_DIR)/final.odb $(call stamps,flow/lib/
 	NETLIST_DATABASE=$< NETLIST_FILE=$@ \
 	$(call place_route,$(ROOT)/flow/lib/write_netlist.tcl,$(CHANNEL_LOGS)/views_netlist.log)
 
+# The netlist for LVS keeps the physical-only cells and the supply pins.
+$(CHANNEL_VIEWS)/ime_channel_physical.v: $(CHANNEL_DIR)/final.odb $(call stamps,scripts/physical_netlist.tcl)
+	@mkdir -p $(@D) $(CHANNEL_LOGS)
+	NETLIST_DATABASE=$< NETLIST_FILE=$@ \
+	$(call place_route,$(ROOT)/scripts/physical_netlist.tcl,$(CHANNEL_LOGS)/views_physical_netlist.log)
+
 $(CHANNEL_VIEWS)/%.sdc: $(call stamps,constraints/%.sdc)
 	@mkdir -p $(@D)
 	cp $(ROOT)/constraints/$*.sdc $@
 
 CHANNEL_VIEW_FILES := $(CHANNEL_CORNERS:%=$(CHANNEL_VIEWS)/ime_channel_%.lib) $(CHANNEL_VIEWS)/ime_channel.lef \
-	$(CHANNEL_VIEWS)/ime_channel.v $(CHANNEL_VIEWS)/ime_channel_func.sdc $(CHANNEL_VIEWS)/ime_channel_shift.sdc
+	$(CHANNEL_VIEWS)/ime_channel.v $(CHANNEL_VIEWS)/ime_channel_physical.v \
+	$(CHANNEL_VIEWS)/ime_channel_func.sdc $(CHANNEL_VIEWS)/ime_channel_shift.sdc
 
 # CHECKS AND PICTURE
 # The check fails on an unconstrained endpoint, a constraint that names

@@ -140,8 +140,8 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(call top_stamps,flow/oxlip_ime/stre
 # HAND-OFF VIEWS
 # Liberty of each corner from the final layout and its extraction, each in a
 # session with one corner loaded, the LEF with the slow one, the netlist
-# without physical-only cells, the SPEF of the final stage and both modes'
-# constraints.
+# without physical-only cells and the one with them, the SPEF of the final
+# stage and both modes' constraints.
 TOP_HANDOFF := $(TOP_DIR)/views
 TOP_SDC_FILES := constraints/oxlip_ime_func.sdc constraints/oxlip_ime_shift.sdc
 
@@ -158,6 +158,11 @@ $(TOP_HANDOFF)/oxlip_ime.v: $(TOP_DIR)/final.odb $(call top_stamps,flow/lib/writ
 	NETLIST_DATABASE=$< NETLIST_FILE=$@ \
 	$(call place_route,$(ROOT)/flow/lib/write_netlist.tcl,$(TOP_LOGS)/views_netlist.log)
 
+$(TOP_HANDOFF)/oxlip_ime_physical.v: $(TOP_DIR)/final.odb $(call top_stamps,scripts/physical_netlist.tcl)
+	@mkdir -p $(@D) $(TOP_LOGS)
+	NETLIST_DATABASE=$< NETLIST_FILE=$@ \
+	$(call place_route,$(ROOT)/scripts/physical_netlist.tcl,$(TOP_LOGS)/views_physical_netlist.log)
+
 $(TOP_HANDOFF)/oxlip_ime.spef: $(TOP_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $(TOP_DIR)/final.spef $@
@@ -167,7 +172,8 @@ $(TOP_HANDOFF)/%.sdc: $(call top_stamps,constraints/%.sdc)
 	cp $(ROOT)/constraints/$*.sdc $@
 
 TOP_HANDOFF_FILES := $(PARTITION_CORNERS:%=$(TOP_HANDOFF)/oxlip_ime_%.lib) $(TOP_HANDOFF)/oxlip_ime.lef \
-	$(TOP_HANDOFF)/oxlip_ime.v $(TOP_HANDOFF)/oxlip_ime.spef $(TOP_HANDOFF)/oxlip_ime_func.sdc $(TOP_HANDOFF)/oxlip_ime_shift.sdc
+	$(TOP_HANDOFF)/oxlip_ime.v $(TOP_HANDOFF)/oxlip_ime_physical.v $(TOP_HANDOFF)/oxlip_ime.spef \
+	$(TOP_HANDOFF)/oxlip_ime_func.sdc $(TOP_HANDOFF)/oxlip_ime_shift.sdc
 
 # PICTURES
 $(TOP_REPORTS)/placed.png: $(TOP_DIR)/place.odb $(call top_stamps,flow/oxlip_ime/picture.tcl)
