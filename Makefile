@@ -6,6 +6,7 @@ include tools/equiv.mk
 include tools/four_state.mk
 -include flow/oxlip_ime.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := help
 
@@ -15,6 +16,7 @@ help:
 	@echo "make unit      unit benches of the cipher core, intake, datapath and top logic"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean build to GDS, then the sign-off"
+	@echo "make handoff   both levels to GDS, then their views and manifest in build/handoff"
 
 # CHECKS ON EVERY LANDING
 .PHONY: ci unit model
