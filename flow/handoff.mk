@@ -41,6 +41,13 @@ $(HANDOFF_TOP)/oxlip_ime.gds: $(TOP_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The abstract blocks every layer over the whole die. The hand-off's copy has
+# the keep-out opened on M1 to M6 and the device layers, which the layout
+# leaves clear for the chip's monitor.
+$(HANDOFF_TOP)/oxlip_ime.lef: $(TOP_HANDOFF)/oxlip_ime.lef $(TOP_DIR)/final.def $(ROOT)/scripts/lef_keepout.py
+	@mkdir -p $(@D)
+	python3 $(ROOT)/scripts/lef_keepout.py --lef $< --def $(TOP_DIR)/final.def --out $@
+
 $(HANDOFF_TOP)/oxlip_ime_%.spef: $(TOP_HANDOFF)/oxlip_ime.spef
 	@mkdir -p $(@D)
 	cp $< $@

@@ -68,6 +68,18 @@ declare -A expected=(
 )
 
 status=0
+
+# KEEP-OUT
+# The LEF of a layout without the keep-out's blockages must not be written.
+printf 'UNITS DISTANCE MICRONS 1000 ;\nEND DESIGN\n' > "${work}/no_keepout.def"
+if python3 "${root}/scripts/lef_keepout.py" --lef "${handoff}/oxlip_ime/oxlip_ime.lef" --def "${work}/no_keepout.def" \
+        --out "${work}/no_keepout.lef" > "${work}/no_keepout.out" 2>&1; then
+    echo "FAIL the keep-out cut wrote a LEF for a layout without the keep-out"
+    status=1
+else
+    echo "PASS the keep-out cut refuses a layout without the keep-out: $(head -1 "${work}/no_keepout.out")"
+fi
+
 for case in missing empty supply slvt merge; do
     if "${python}" "${check}" --dir "${work}/${case}" --run bad_input --out "${work}/${case}.txt" > "${work}/${case}.out" 2>&1; then
         cat "${work}/${case}.out"
