@@ -83,6 +83,18 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_CHANNEL)/,$(call level_views,ime_channel)
 handoff_views: $(HANDOFF_FILES)
 	$(PYTHON_EXE) $(ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)"
 
+# CLOCK AT THE PARTITION PINS
+# The arrival at each copy's clk pin on the final layout, at every corner,
+# for the integration notes.
+CLOCK_ARRIVAL_REPORT := $(CHECKS_DIR)/partition_clock_arrival.rpt
+
+.PHONY: partition_clock_arrival
+partition_clock_arrival: $(TOP_DIR)/final.odb $(TOP_HANDOFF)/oxlip_ime.spef
+	@mkdir -p $(CHECKS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_VIEWS=$(PARTITION_VIEWS) ARRIVAL_DATABASE=$(TOP_DIR)/final.odb \
+	ARRIVAL_SPEF=$(TOP_HANDOFF)/oxlip_ime.spef ARRIVAL_SDC=$(ROOT)/$(TOP_SDC) ARRIVAL_REPORT=$(CLOCK_ARRIVAL_REPORT) \
+	$(call place_route,$(ROOT)/scripts/partition_clock_arrival.tcl,$(CHECKS_DIR)/partition_clock_arrival.log)
+
 handoff_bad_input:
 	$(ROOT)/scripts/handoff_manifest_bad_input.sh $(HANDOFF_DIR)
 
