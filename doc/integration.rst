@@ -1,96 +1,351 @@
 Integration notes
 =================
 
-Oxlip-IME (``oxlip_ime``) is a hard block of about 800 x 380 um that encrypts
-the lines between four 256-bit fabric ports and eight LPDDR5X-6400 channel
-controllers. It contains eight copies of the channel partition ``ime_channel``
-and runs on ``clk`` (800 MHz) with a 100 MHz register ring on ``ring_clk``. These
-notes are for the owner of the chip's top level. The ports and registers are
-specified in *Oxlip-IME interface*, and the design in *Oxlip-IME
-specification*.
+Oxlip-IME (``oxlip_ime``) is a hard block of 799.632 x 380.160 um that
+encrypts the lines between four 256-bit fabric ports and eight LPDDR5X-6400
+channel controllers. It contains eight copies of the channel partition
+``ime_channel`` (``u_chan0`` to ``u_chan7``, west to east along the south
+edge) and runs on ``clk`` (800 MHz) with a 100 MHz register ring on
+``ring_clk``. These notes are for the owner of the chip's top level. The ports
+and registers are specified in *Oxlip-IME interface*, and the design in
+*Oxlip-IME specification*.
+
+The block is not signed off yet (see Open items). The top's RTL and layout
+will change again, so every figure below names the run that made it, and the
+table under Refreshing lists what a new top layout makes stale.
 
 Views
 -----
 
-==========================  ===================  ==========================================
-view                        levels               notes
-==========================  ===================  ==========================================
-GDS                         top and partition    the top's GDS has the partitions merged
-LEF                         top and partition    abstract with pins, blockages and the M9
-                                                 mesh
-Liberty                     top and partition    slow (SS 0.63 V 100 C), typical and fast
-                                                 (FF), each from extracted wires in a
-                                                 session with one corner loaded
-Verilog netlist             top and partition    with scan stitched
-SPEF                        top and partition    extracted from the final layout
-SDC                         top and partition    one per mode, ``func`` and ``shift``
-technology set-up script    all                  builds the ASAP7 views without SLVT
-Vt mix report               top and partition    instance count per Vt, zero SLVT
-==========================  ===================  ==========================================
+``make handoff`` builds both levels to GDS and writes the views into
+``build/handoff/ime_channel`` and ``build/handoff/oxlip_ime``. On a checkout
+whose ``build/`` is empty it runs the whole flow, the partition first.
 
-The Makefile builds every view from a clean checkout: ``make channel_final
-channel_views`` for the partition (in ``build/ime_channel/views``) and ``make
-top_handoff`` for the top (in ``build/oxlip_ime/views``, with the GDS in
-``build/oxlip_ime/final.gds``). The SRAM macros have
-typical Liberty views only, so the timing that rests on them is an estimate.
+=================  ====================================  ============================================
+view               files (each level)                    made from
+=================  ====================================  ============================================
+GDS                ``LEVEL.gds``                         the final DEF, streamed with the cell
+                                                         layouts. The top's has the partition's
+                                                         layout merged into its eight copies.
+LEF abstract       ``LEVEL.lef``                         the final database: signal pins, supply
+                                                         pins (partition M6, top M9) and
+                                                         obstructions over every layer in use. The
+                                                         top's has the keep-out opened.
+Liberty            ``LEVEL_SS.lib``, ``_TT``, ``_FF``    the final database and its extraction, one
+                                                         session per corner with only that corner
+                                                         loaded, from the ``func`` constraints
+                                                         without ``set_driving_cell``
+netlist            ``LEVEL.v``                           logic only, scan stitched
+netlist for LVS    ``LEVEL_physical.v``                  every instance, taps, fill and decap
+                                                         included, with supply pins
+SPEF               ``LEVEL_SS.spef``, ``_TT``, ``_FF``   the final layout's extraction (see below)
+SDC                ``LEVEL_func.sdc``, ``LEVEL_shift``   the constraints of each mode
+technology         ``setup_platform.sh``,                the script that builds the set-up without
+                   ``platform_views.txt``                SLVT from the installed ASAP7 kit, and the
+                                                         list of its output with checksums
+Vt mix             ``vt_mix_LEVEL.txt``                  the final DEF
+manifest           ``build/handoff/manifest.txt``        every file above with size and sha256, the
+                                                         commit and the run
+=================  ====================================  ============================================
+
+The manifest script checks the hand-off before it writes anything. It fails on
+a missing or empty view, a LEF without its supply pins, obstructions or
+signal pins, a Liberty file whose library is not named for its level and
+corner, an SLVT file in the set-up's list, a top GDS whose partition cell is
+empty or placed other than eight times, and a file that no view names. The
+bad-input test (``make handoff_bad_input``) shows each of these failing on a
+damaged copy.
+
+Points the views do not show by themselves:
+
+- The flow extracts with one RC rule set, the kit's only one. The three SPEF
+  files of a level are therefore the same extraction: the top's are one file
+  copied, and the partition's were extracted again in each corner's view
+  session and agree except for rounding in the last digit and the numbering
+  of a few internal nodes. Corners differ in cell delay only, not in wire
+  RC.
+- The SRAM macros have typical Liberty views only. Every timing, power and IR
+  figure that includes them is an estimate. The partition's constraints
+  derate their cell delays by 10% (early 0.90, late 1.10) at every corner.
+- The SDC files read the sign-off tool's helper (``source
+  /opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which gives the register
+  whose clock arrives nearest the mean as the reference pin of every port
+  delay. The chip's flow needs that file or a reference pin of its own.
+- Run 33 rebuilt both levels from an empty ``build/``, with final DEFs
+  identical to those that run 29 judged. Its GDS files equal run 29's in
+  every cell, shape and instance (``strmcmp``), but their date records
+  differ, so their checksums differ from those in run 29's sign-off report.
 
 Pins
 ----
 
-=======  =====  ========================================================================
-edge     pins   content
-=======  =====  ========================================================================
-north    2,346  ``fab0_`` to ``fab3_`` from west to east (586 each), ``clk`` and
-                ``rst_n`` at the middle
-south    3,952  ``ch0_`` to ``ch7_`` from west to east (494 each), each group under its
-                partition
-west     60     ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``,
-                ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+Every port budget is the chip's share of the cycle at the block's pin, counted
+from the mean clock arrival at the block's own registers. The minimum delay
+is 0 at every port, so each side meets hold with its own paths.
+
+=======  =====  =====  ======================================  =========  ==========
+edge     pins   layer  content                                 ``func``   ``shift``
+=======  =====  =====  ======================================  =========  ==========
+north    2,346  M5     ``fab0_`` to ``fab3_`` west to east     625 ps     2 ns
+                       (586 each), ``clk`` and ``rst_n`` at
+                       the middle
+south    3,952  M5     ``ch0_`` to ``ch7_`` west to east (494  440 ps     2 ns
+                       each), each group under its partition
+west     60     M4     ``ring_in_*``, ``ring_out_*``,          4.5 ns     2 ns
+                       ``ring_clk``, ``ring_rst_n``
+                       ``scan_in[8:0]``, ``scan_out[8:0]``,    see below  2 ns
+                       ``scan_en``, ``test_mode``
 east     0
-=======  =====  ========================================================================
+=======  =====  =====  ======================================  =========  ==========
 
-The exact pin positions and layers are in the LEF. The block routes signals on
-M1 to M7, with supply straps on M7 too, and carries its supply mesh on M8 and
-M9, so no signal of the chip passes over it. The keep-out (45 x 45 um, centred at 319.7, 190.1 in block
-coordinates) is reserved for the die's voltage and thermal monitor. It holds no
-cells of the block, the block's signals cross it only on M7, and the M7 supply
-straps and the M8 and M9 mesh pass over it.
+The resets have no input delay. Their assertion is bounded by one core period
+(1.25 ns) from the pin to the clear pins of the two synchronizers, with no
+hold check. In ``func`` the scan outputs are false paths and ``scan_in[7:0]``
+take the fabric budget, ``scan_in[8]`` the ring budget.
 
-Clocks and resets
------------------
+The partition's own pins are for the hard macro and need nothing from the
+chip: 567 on its north edge and 494 ``ch_`` pins on its south edge, all on M5,
+with its supply pins on M6.
 
-==============  ===============================================================
-pin             requirement
-==============  ===============================================================
-``clk``         1.25 ns in ``func``, 10 ns in ``shift``. The Liberty view gives
-                the insertion delay to balance the channel controllers and the
-                fabric against.
-``ring_clk``    10 ns in both modes, with no phase relation to ``clk``.
-``rst_n``       Low for at least 8 ``clk`` cycles. Assertion and release may be
-                asynchronous. It must be the core-domain reset of the fabric
-                ends and of the channel controllers too.
-``ring_rst_n``  Low for at least 4 ``ring_clk`` cycles, independent of
-                ``rst_n``.
-==============  ===============================================================
+Supply and bumps
+----------------
 
-In ``test_mode`` the reset synchronizers are bypassed, so the tester must change
-the reset pins away from clock edges. In functional use ``scan_en`` and
-``test_mode`` are tied to 0.
+The block's supply pins are its M9 straps, 1.6 um wide and running north to
+south over the whole height. VDD and VSS alternate every 10.8 um (VDD centred
+at x = 22.68 + 21.6 k, VSS at x = 11.88 + 21.6 k). M8 below carries the other
+direction of the mesh. No signal of the chip may pass over the block.
 
-After ``rst_n`` rises, the partitions take requests again after their counter
-caches have been swept, within 300 cycles.
+We assume that the chip feeds the mesh from bumps on a regular grid. The
+package plan must confirm it, because the IR figures below rest on it:
 
-The constraints budget the chip's side of each port as follows (``func``, input
-and output delay from the clock at the block's pin):
+- each rail has a bump every 43.2 um in x and y, VDD from (22.68, 21.6) and
+  VSS from (33.48, 43.2), so the two rails form a checkerboard (162 VDD and
+  144 VSS bumps);
+- each bump lands on an M9 strap of its rail, and its 16 um pad is taken as
+  three feed points 6 um apart along the strap.
 
-========================  ===========
-ports                     budget
-========================  ===========
-``ch*``                   440 ps
-``fab*``                  625 ps
-``ring_in*``,             4.5 ns
-``ring_out*``
-========================  ===========
+``scripts/bump_sources.py`` writes these feed points for the sign-off's IR
+analysis. A sparser grid raises the top's drop.
+
+Keep-out
+--------
+
+The keep-out is reserved for the die's voltage and thermal monitor. It is
+45 x 45 um, from (297.180, 167.580) to (342.180, 212.580) in block
+coordinates (centre 319.68, 190.08). The block places no cell in it and has
+placement and M1 to M6 routing blockages over it. The floorplan check of run
+31 found no cell and no wire, patch or via on M1 to M6 inside it.
+
+Crossing rule: the block's signals cross the keep-out only on M7, the M7
+supply straps (0.544 um, a VDD and VSS pair every 10.8 um) cross it, and the
+M8 and M9 mesh passes over it. The chip's monitor and its wiring must stay on
+M1 to M6 inside the keep-out. The top's LEF opens exactly that window on M1 to
+M6 and on the threshold-voltage layers, and keeps M7 to M9 obstructed over
+it. How the chip's wires reach the monitor is not settled here, because every
+layer around the window belongs to the block.
+
+Clocks
+------
+
+==============  ================  ====================================================
+clock           period            source and reach
+==============  ================  ====================================================
+``clk``         1.25 ns (func),   north edge middle. The top's tree feeds the band
+                10 ns (shift)     and the eight partition ``clk`` pins, and each
+                                  partition has its own tree.
+``ring_clk``    10 ns             west edge, along the ring strip to the nine stops.
+                                  No phase relation to ``clk``.
+==============  ================  ====================================================
+
+Both modes use 35 ps of setup and 10 ps of hold uncertainty and 5% OCV
+(early 0.95, late 1.05 on cells and nets). The chip adds its own uncertainty
+for jitter outside the block.
+
+Insertion delay from each level's clock pin to its registers, as its Liberty
+view gives it (rising edge, 0 ps input transition, in ps, views of run 33 on
+the layouts of run 29):
+
+============  ======  ==================  ==================  ==================
+level         clock   SS min to max       TT min to max       FF min to max
+============  ======  ==================  ==================  ==================
+top           clk     679.2 to 749.7      485.8 to 537.9      372.8 to 415.4
+top           ring    576.5 to 604.5      420.2 to 441.9      329.3 to 346.9
+partition     clk     250.5 to 301.0      178.9 to 215.1      136.6 to 165.4
+============  ======  ==================  ==================  ==================
+
+The top's figures include the partitions' own trees. The chip must balance
+the clocks of the fabric ends and the channel controllers against the top's
+``clk`` figures (about 714 ps at SS, 512 ps at TT and 394 ps at FF in the
+middle of the range), and the ring's master against the ``ring_clk``
+figures. The port budgets above assume that balance.
+
+The top balances its partitions' ``clk`` pins against the insertion delay of
+the partition's view. Arrival of the rising edge at the eight ``clk`` pins on
+the final top layout, with the 5% derates, in ps (``make
+partition_clock_arrival``, run 33):
+
+======  ===============  ===============  ======================
+corner  early            late             spread of late arrival
+======  ===============  ===============  ======================
+SS      404.5 to 418.8   454.6 to 470.8   16.2
+TT      290.1 to 301.6   326.2 to 339.1   12.9
+FF      224.1 to 233.6   252.1 to 263.0   10.9
+======  ===============  ===============  ======================
+
+Flat timing across both levels (run 31) met setup by +23.4 ps at SS and hold
+by +9.6 ps at FF, both worst on paths across a partition's pins.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer per domain. The core reset passes a second
+synchronizer in each partition.
+
+==============  ==============  ========================================================
+pin             shortest pulse  a reset of this domain alone
+==============  ==============  ========================================================
+``rst_n``       8 ``clk``       clears every core register of the top and every
+                cycles          register of the partitions, keys and enables included.
+                                Outstanding reads, fills and write lines are lost. The
+                                ring keeps running and answers an access to a channel
+                                in reset with status 1.
+``ring_rst_n``  4 ``ring_clk``  clears the ring stops and the ring halves of the
+                cycles          bridges. Core state and keys are kept, and a write whose
+                                handshake was under way is performed in the core domain
+                                or not at all.
+==============  ==============  ========================================================
+
+``rst_n`` must also reset the fabric ends and the channel controllers, which
+must answer nothing that they took before a core reset. In ``test_mode`` the
+synchronizers are bypassed, so the pulse reaches the registers as it is and
+the tester must change the reset pins away from clock edges.
+
+At power-up both resets are held low until the supplies are stable and both
+clocks have run for at least the pulse lengths above. They may then be
+released in either order, because a ring access to a core in reset completes
+with status 1. After ``rst_n`` rises the partitions sweep their counter
+caches and take requests again within 300 cycles (278 in the bench run of run
+29). Software then clears each channel's counter region and loads the keys,
+as described under Software rules.
+
+Scan
+----
+
+=========  ============  =================================================  ==========
+chain      clock         path                                               flops
+                                                                            (segments)
+=========  ============  =================================================  ==========
+0          ``clk``       top segment 0, then chain 0 of ``u_chan0`` to      9,639
+                         ``u_chan7``, to ``scan_out[0]`` on the west edge
+1, 2, 4,   ``clk``       the same for chain c                               9,647
+5, 6
+3, 7       ``clk``       the same for chain c                               9,648
+8          ``ring_clk``  the ring stops and the ring halves of the          1,903
+                         bridges, top only
+=========  ============  =================================================  ==========
+
+A partition has eight chains of its own (1,004 flops in chain 0, 1,005 in
+each other), and the top's segments hold 1,607 or 1,608 flops (the stitchers'
+reports of the run 29 layouts). Every chain starts and ends on the west edge.
+ASAP7's scan flop has only an inverted output, so every flop inverts the
+data that it passes on, and the test program must take each chain's parity
+from the netlist.
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` = 1 and ``test_mode`` =
+1 (the ``shift`` constraints). In functional use both pins are tied to 0.
+``scan_en`` drives the test enable of every clock gate. The shift mode met
++932.1 ps setup and +8.2 ps hold at the top and +7,129 ps and +8.4 ps in the
+partition (sign-off of run 29). The partition's eight chains were shifted in
+simulation on the final netlist (run 31). The top's chains were traced through
+all eight partitions by the floorplan check (run 31) but not shifted in
+simulation.
+
+Power
+-----
+
+Power is the throughput workload (2:1 reads to writes at 102.5 GB/s) at TT,
+from the sign-off's power analysis:
+
+==================  ==========  ===========  ====================================
+level               power (mW)  SRAMs (mW)   run
+==================  ==========  ===========  ====================================
+partition, each     30.82       24.19        29, the partition's sign-off
+top, its own cells  15.37       none         29, the top's sign-off
+block               261.91      193.52       32, eight partitions at 30.82 each
+                                             and the top's own cells
+==================  ==========  ===========  ====================================
+
+The SRAM figures come from their typical-only Liberty views and are
+estimates.
+
+Static IR drop is shared out between the levels, in percent of the 0.7 V
+supply:
+
+==============================  =====  =======================================  ============
+level                           limit  measured                                 run
+==============================  =====  =======================================  ============
+partition, from its M6 pins     0.5%   0.36% (2.52 mV)                          29
+top, from the bump points       2.5%   1.91% on VDD, 1.24% on VSS at its own    32
+                                       cells, south-east corner of the south
+                                       edge
+together, per rail              3.0%   2.27%                                    32
+==============================  =====  =======================================  ============
+
+The sign-off's own analysis of the top reads 2.35% on VDD at one node in the
+middle of ``u_chan4``, because it draws each partition copy's whole current
+at a single M1 node. The partition takes its current from its M6 straps over
+its whole area, so the top's own cells are the figure that we judge, and the
+sign-off figure is a pending row. Run 32 judged the top against the earlier
+share of 2.0%.
+
+Open items
+----------
+
+The block is not signed off. These rows of the pending list are open:
+
+=========================  ============================================================
+row                        state
+=========================  ============================================================
+``oxlip_ime:levels``       the partition's own run is open, so the top's is open too
+``oxlip_ime:ir:drop/VDD``  the sign-off reads 2.35% at ``u_chan4`` (run 32), from its
+                           point load (listed as a fault of the tool), the top's own
+                           cells read 1.91%
+``ime_channel:mutants``    24 of 30 mutants caught in run 29 (25 in run 24), 26
+                           needed
+=========================  ============================================================
+
+Also not checked for this hand-off:
+
+- LVS of ``LEVEL_physical.v`` against the GDS. The sign-off's LVS (run 29,
+  clean at both levels) compared its own netlist.
+- The Liberty views against flat timing of the chip. Flat timing of the
+  block alone passed in run 31.
+- The bump plan, which is an assumption until the package plan confirms it.
+- The monitor's connections through the keep-out.
+
+Refreshing
+----------
+
+The partition is frozen with its RTL. The top will be laid out again, and
+then these figures must be read again from the new runs:
+
+==========================================  ===============  ======================
+figure                                      run              after a new top layout
+==========================================  ===============  ======================
+top die, pins, keep-out position            31               unchanged unless the
+                                                             floorplan changes
+top insertion delay, both clocks            33 (views)       refresh
+arrival and spread at the partition pins    33               refresh
+top shift slack, flat timing                29, 31           refresh
+top power, block power                      29, 32           refresh
+top IR at its own cells, sum of the levels  32               refresh
+top scan chain lengths                      29 (stitcher)    refresh
+partition insertion delay, chains, power,   29, 31, 33       unchanged
+IR, shift slack
+manifest                                    33               rewritten by
+                                                             ``make handoff``
+==========================================  ===============  ======================
 
 Channel controllers
 -------------------
@@ -161,23 +416,3 @@ after it.
 
 Ring reset. Core state and keys are kept. A request that got no response is
 sent again, which is safe because every register write is idempotent.
-
-Power
------
-
-The block's supply is the M9 mesh, with M8 below it. The M9 straps are 1.6 um
-wide and run north to south, VDD and VSS alternating every 10.8 um (VDD at
-x = 22.68 + 21.6 k, VSS at x = 11.88 + 21.6 k). We assume that the chip feeds
-the mesh from bumps on a regular grid, to be confirmed by the chip's package
-plan:
-
-- each rail has a bump every 43.2 um in x and y, VDD from (22.68, 21.6) and
-  VSS from (33.48, 43.2), so the two rails form a checkerboard;
-- each bump lands on an M9 strap of its rail, and its 16 um pad is taken as
-  three feed points 6 um apart along the strap.
-
-That gives 162 VDD and 144 VSS bumps. ``scripts/bump_sources.py`` writes these
-feed points for the sign-off's IR analysis. The block's static IR limit of
-2.0% at the top is analysed from them, and 1.0% is kept inside each partition,
-fed at its M6 supply pins, 3.0% per rail in all. A sparser bump grid raises
-the top's drop.

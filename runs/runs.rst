@@ -43,6 +43,7 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 30   both         clean-clone layouts    n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
 31   both         own checks, final      +23.4     0.0       +9.6 (FF)   n/a       n/a  n/a         flat_timing, top_supply_drc
 32   oxlip_ime    power, IR, levels      n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
+33   both         hand-off, clean build  n/a       n/a       n/a         n/a       n/a  n/a         handoff
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
@@ -71,7 +72,10 @@ commit c96e878 (22 of 23 steps passed; the floorplan check stopped at a clock
 inverter in a scan link, mended in commit 82ac4aa).
 
 Runs 25, 26 and 28 to 32 are described in ``runs/top_supply_drc.rst`` and run
-27 in ``runs/mutants.rst``. The layouts of
+27 in ``runs/mutants.rst``. Run 33 is described in *Hand-off views*. It is
+``make handoff`` on a clean clone with an empty ``build/`` at four threads, at
+commit 8bdea71 for the layouts and 8b3f08c for the views and manifest. Its
+final DEFs equal those of runs 29 to 32. The layouts of
 runs 28 and 29 come from commit 960a350, and run 30 rebuilt both levels from
 an empty ``build/`` in a clean clone of commit 35c5302 with the same final DEFs
 and partition views.

@@ -71,7 +71,8 @@ repository speaks of synthesis, the router and the simulator.
 | `make four_state` | four-state simulation of the block after reset |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make channel_final channel_views`, `make top_final` | the layout flows of the two levels to GDS, and the partition's hand-off views |
-| `make top_handoff` | the top's hand-off views: Liberty for each corner, LEF, netlist, SPEF, constraints and GDS |
+| `make top_handoff` | the top's hand-off views: Liberty for each corner, LEF, netlists, SPEF, constraints and GDS |
+| `make handoff` | both levels to GDS, then every view that the chip's top level takes, with a checked manifest, in `build/handoff/<level>` (`HANDOFF_RUN` names the run; `make handoff_bad_input` shows the manifest failing) |
 | `make signoff` | both levels to GDS, the sign-off of each, then the floorplan, Vt mix, scan shift, four-state, latency, IR split and flat timing checks on the final layouts (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`) |
 | `make own_checks` | Vt mix, scan shift, IR split and flat timing on the placed views |
 
@@ -86,7 +87,7 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
 - `doc/partition_units.rst`: the units of the partition and the signals between them
 - `doc/budgets.rst`: the partition's port budgets
 - `doc/floorplan_top.rst`: the top floorplan rule
-- `doc/integration.rst`: integration notes for the chip's top level, with the bump plan
+- `doc/integration.rst`: integration notes for the chip's top level: the hand-off views, pins, bump plan, keep-out, clocks, resets, scan and power
 - `doc/own_checks.rst`: the checks that the sign-off command does not make
 - `doc/design_review.rst`: the design review table
 - `doc/protocol_models.rst`: the Murphi models and what they found
