@@ -30,6 +30,10 @@ $(CHANNEL_STAMPS)/%.md5: FORCE
 .PHONY: FORCE
 FORCE:
 
+# A stamp reached only through a pattern rule would count as an intermediate
+# file and be deleted after the run, and its copy would then rerun every time.
+.PRECIOUS: $(CHANNEL_STAMPS)/%.md5
+
 CHANNEL_FLOW_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl)
 CHANNEL_SETUP := $(call stamps,$(patsubst $(ROOT)/%,%,$(CHANNEL_FLOW_LIB)) flow/ime_channel/setup.tcl $(CHANNEL_SDC))
 

@@ -30,6 +30,10 @@ $(TOP_STAMPS)/%.md5: FORCE
 .PHONY: FORCE
 FORCE:
 
+# A stamp reached only through a pattern rule would count as an intermediate
+# file and be deleted after the run, and its copy would then rerun every time.
+.PRECIOUS: $(TOP_STAMPS)/%.md5
+
 TOP_SETUP := $(call top_stamps,$(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/flow/lib/*.tcl)) flow/oxlip_ime/setup.tcl $(TOP_SDC))
 
 # PARTITION VIEWS
