@@ -10,6 +10,13 @@ its ``build/handoff`` are those of commit 8b3f08c.
 What make handoff adds
 ----------------------
 
+Before the second call, ``make -n handoff`` listed no layout or view stage,
+only the copies of the shift constraints, the Vt mix check, the keep-out cut
+and the manifest. The shift constraints were copied again on every call,
+because make deleted their stamps as intermediate files. The stamps are kept
+since commit ee9f273, and a dry run on the working build then lists
+nothing for either level.
+
 The target runs the existing rules in three make calls, the partition's
 layout and views first, then the top's, then the Vt mix check on the final
 DEFs, and copies the results into ``build/handoff/<level>``. The partition
@@ -114,6 +121,3 @@ Not checked
 
 - LVS of the netlists for LVS against the GDS.
 - The views against a chip-level flow. No chip netlist exists here.
-- The shift constraints' copy reruns on every call, because make deletes the
-  stamp of ``constraints/*_shift.sdc`` as an intermediate file. It costs a
-  copy and changes no content.
