@@ -7,15 +7,15 @@ whose ``build/`` was empty. It built both levels to GDS at commit 8bdea71 in
 keep-out opened (46 s, no layout stage reran). The views and the manifest in
 its ``build/handoff`` are those of commit 8b3f08c.
 
-What make handoff adds
-----------------------
-
 Before the second call, ``make -n handoff`` listed no layout or view stage,
 only the copies of the shift constraints, the Vt mix check, the keep-out cut
 and the manifest. The shift constraints were copied again on every call,
 because make deleted their stamps as intermediate files. The stamps are kept
 since commit ee9f273, and a dry run on the working build then lists
 nothing for either level.
+
+What make handoff adds
+----------------------
 
 The target runs the existing rules in three make calls, the partition's
 layout and views first, then the top's, then the Vt mix check on the final
