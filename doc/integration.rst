@@ -67,7 +67,7 @@ Points the views do not show by themselves:
 - The SRAM macros have typical Liberty views only. Every timing, power and IR
   figure that includes them is an estimate. The partition's constraints
   derate their cell delays by 10% (early 0.90, late 1.10) at every corner.
-- The SDC files read the sign-off tool's helper (``source
+- The SDC files read the sign-off tool's SDC procedures (``source
   /opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which gives the register
   whose clock arrives nearest the mean as the reference pin of every port
   delay. The chip's flow needs that file or a reference pin of its own.
