@@ -15,17 +15,24 @@ CHANNEL_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its file changes, so a
-# stage reruns on a real edit and not on a touch or a fresh checkout.
+# stage reruns on a real edit and not on a touch or a fresh checkout. The
+# stamp lines carry + so that they run under make -n too, which then lists
+# only the stages whose inputs really changed (and not what a rerun of a
+# stage would change further down).
 stamps = $(addprefix $(CHANNEL_STAMPS)/,$(addsuffix .md5,$(1)))
 
 $(CHANNEL_STAMPS)/%.md5: FORCE
-	@mkdir -p $(@D)
-	@test -f $(ROOT)/$* || { echo "missing input $*"; exit 1; }
-	@md5sum < $(ROOT)/$* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@+mkdir -p $(@D)
+	@+test -f $(ROOT)/$* || { echo "missing input $*"; exit 1; }
+	@+md5sum < $(ROOT)/$* > $@.new
+	@+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
 FORCE:
+
+# A stamp reached only through a pattern rule would count as an intermediate
+# file and be deleted after the run, and its copy would then rerun every time.
+.PRECIOUS: $(CHANNEL_STAMPS)/%.md5
 
 CHANNEL_FLOW_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl)
 CHANNEL_SETUP := $(call stamps,$(patsubst $(ROOT)/%,%,$(CHANNEL_FLOW_LIB)) flow/ime_channel/setup.tcl $(CHANNEL_SDC))
@@ -111,12 +118,19 @@ $(CHANNEL_VIEWS)/ime_channel.v: $(CHANNEL_DIR)/final.odb $(call stamps,flow/lib/
 	NETLIST_DATABASE=$< NETLIST_FILE=$@ \
 	$(call place_route,$(ROOT)/flow/lib/write_netlist.tcl,$(CHANNEL_LOGS)/views_netlist.log)
 
+# The netlist for LVS keeps the physical-only cells and the supply pins.
+$(CHANNEL_VIEWS)/ime_channel_physical.v: $(CHANNEL_DIR)/final.odb $(call stamps,scripts/physical_netlist.tcl)
+	@mkdir -p $(@D) $(CHANNEL_LOGS)
+	NETLIST_DATABASE=$< NETLIST_FILE=$@ \
+	$(call place_route,$(ROOT)/scripts/physical_netlist.tcl,$(CHANNEL_LOGS)/views_physical_netlist.log)
+
 $(CHANNEL_VIEWS)/%.sdc: $(call stamps,constraints/%.sdc)
 	@mkdir -p $(@D)
 	cp $(ROOT)/constraints/$*.sdc $@
 
 CHANNEL_VIEW_FILES := $(CHANNEL_CORNERS:%=$(CHANNEL_VIEWS)/ime_channel_%.lib) $(CHANNEL_VIEWS)/ime_channel.lef \
-	$(CHANNEL_VIEWS)/ime_channel.v $(CHANNEL_VIEWS)/ime_channel_func.sdc $(CHANNEL_VIEWS)/ime_channel_shift.sdc
+	$(CHANNEL_VIEWS)/ime_channel.v $(CHANNEL_VIEWS)/ime_channel_physical.v \
+	$(CHANNEL_VIEWS)/ime_channel_func.sdc $(CHANNEL_VIEWS)/ime_channel_shift.sdc
 
 # CHECKS AND PICTURE
 # The check fails on an unconstrained endpoint, a constraint that names
