@@ -174,7 +174,10 @@ cycle is left for a fifth cipher stage, which the cipher does not need (its
 worst stage has 74 ps of slack at the slow corner).
 
 Read beat to fabric. Without contention, a read beat taken on ``chC_rdat`` is
-registered at ``fabP_rsp`` within 8 cycles.
+registered at ``fabP_rsp`` within 8 cycles. The bound assumes that the
+controller sends the beats of a line in consecutive cycles, as the channel
+model does. A gap between the two beats of a pair holds the first beat in the
+pack register for as long as the gap lasts.
 
 ====================================================  ==========  =====
 register                                              level       total
@@ -371,9 +374,9 @@ hold the port to one beat every two cycles (51.2 GB/s for the block). A beat
 takes these steps:
 
 1. The port's beat register takes the beat in a cycle in which the port owes
-   beats and its spare entry is empty. ``fabP_wdat_ready`` is the registered
-   state of the spare entry, so it never depends on the payload or on the
-   partitions.
+   beats and its spare entry is empty. ``fabP_wdat_ready`` is formed from
+   registers alone (the spare entry's state and the count of beats owed), so it
+   never depends on the payload or on the partitions.
 2. The beat moves whole to the gearbox of the partition at the head of the
    port's destination FIFO. It moves only while that partition's source FIFO
    has this port at its head and the gearbox's beat entry is empty or empties in
