@@ -29,38 +29,28 @@
     "sync": false
   },
   "bench": {
-    "top": "oxlip_ime_tb",
+    "top": "ime_channel_tb",
     "files": [
-      "rtl/sync_bit.sv",
-      "rtl/fabric_split.sv",
-      "rtl/read_merge.sv",
-      "rtl/ring_stop.sv",
-      "rtl/ring_bridge.sv",
-      "rtl/reg_ring.sv",
-      "rtl/oxlip_ime.sv",
       "tb/prince_ref_pkg.sv",
-      "tb/ime_ref_pkg.sv",
-      "tb/ime_fabric_master.sv",
-      "tb/ime_channel_model.sv",
-      "tb/ime_ring_master.sv",
-      "tb/oxlip_ime_tb.sv"
+      "tb/ime_channel_ref_pkg.sv",
+      "tb/ime_channel_ctrl.sv",
+      "tb/ime_channel_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_chan0",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random",
       "+test=latency",
+      "+test=yield",
       "+test=collide",
       "+test=keys",
+      "+test=counters",
       "+test=stalls",
-      "+test=merge",
+      "+test=slots",
+      "+test=flush",
       "+test=core_reset",
-      "+test=ring_reset",
-      "+test=both_resets +verilator+rand+reset+2",
-      "+test=flush"
+      "+test=min_reset +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",
