@@ -472,9 +472,10 @@ module ime_channel_tb;
     driver_clear = 1'b1;
   end
 
-  // Ready outputs are judged from the third edge of a reset, since the first
-  // gated edge after an asynchronous assertion can be lost, and for two edges
-  // after it, while the partition's synchronizer still holds the reset.
+  // Ready outputs are judged from the second edge of a reset, and for two
+  // edges after it while the partition's synchronizer still holds the reset.
+  // The reset falls half a cycle before an edge, so the first edge clears the
+  // gated registers too.
   always @(posedge clk) begin
     automatic bit in_reset = rst_n !== 1'b1;
     if (in_reset) begin
@@ -483,7 +484,7 @@ module ime_channel_tb;
     end else begin
       release_edges++;
     end
-    if ((in_reset && reset_edges > 2) || (!in_reset && release_edges <= 2)) begin
+    if ((in_reset && reset_edges > 1) || (!in_reset && release_edges <= 2)) begin
       if (req_ready || wdat_ready || cfg_ready || ch_rdat_ready || ch_fill_ready)
         fail($sformatf("ready during reset: req %0d wdat %0d cfg %0d ch_rdat %0d ch_fill %0d",
                        req_ready, wdat_ready, cfg_ready, ch_rdat_ready, ch_fill_ready));
@@ -1051,7 +1052,7 @@ module ime_channel_tb;
     return_only = RETURN_NONE;
     first = command_count;
     beats = data_beats;
-    for (int n = 0; n < 100; n++)
+    for (int n = 0; n < 136; n++)
       op_read(line(0, 160 + n % 4, (n / 4) % 4), 4'(n % 2));
     wait_commands(first + 64);
     repeat (200) @(posedge clk);
@@ -1060,7 +1061,7 @@ module ime_channel_tb;
                      command_count - first));
     if (data_beats != beats)
       fail("a data beat moved while the controller held them");
-    for (int tag = 0; tag < 36; tag++) begin
+    for (int tag = 0; tag < 64; tag++) begin
       return_only = tag;
       wait_commands(first + 65 + tag, 400);
       repeat (24) @(posedge clk);
@@ -1070,6 +1071,18 @@ module ime_channel_tb;
     end
     return_only = RETURN_ANY;
     wait_quiet();
+
+    // Every read slot turns over while the returns come late, in order and
+    // then in any order.
+    for (int round = 0; round < 2; round++) begin
+      ctrl.read_latency_min = round == 0 ? 300 : 150;
+      ctrl.read_latency_max = 300;
+      ctrl.reorder = round == 1;
+      for (int n = 0; n < 200; n++)
+        op_read(line(0, 160 + n % 4, (n / 4) % 4), 4'(n % 2));
+      wait_quiet();
+    end
+    ctrl_steady();
 
     // With ch_wdat_ready low, 64 write slots and one line in the ch_wdat queue.
     ctrl.data_idle_pct = 100;
@@ -1236,6 +1249,23 @@ module ime_channel_tb;
       wait_quiet();
       check_status($sformatf("reset round %0d", round));
       cmd_ready_steady = 1'b1;
+    end
+
+    // a reset in each cycle of a slot of a full-rate read stream
+    for (int phase = 0; phase < 4; phase++) begin
+      longint unsigned taken;
+      warm_up();
+      for (int n = 0; n < 120; n++)
+        op_read(warm_line((n * 5) % 64), 1);
+      repeat (60) @(posedge clk);
+      taken = requests_taken;
+      while (requests_taken == taken)
+        @(posedge clk);
+      repeat (phase) @(posedge clk);
+      assert_reset();
+      release_reset(8);
+      load_keys();
+      wait_until_cycle(release_cycle + 280);
     end
 
     // a reset inside the sweep, then one during a register write
