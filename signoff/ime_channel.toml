@@ -23,6 +23,13 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x34"
 
+# POWER
+# The steady window of the partition's own 2:1 workload at full rate.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # PORT BUDGETS
 # Derived from the block's pin budgets in the partition timing budget note.
 [[timing.port]]

@@ -442,9 +442,10 @@ package ime_channel_ref_pkg;
     entry = commanded_writes.pop_front();
     if (entry.addr[44:3] != addr)
       fail($sformatf("write data for line %h, the command was for %h", {addr, CHANNEL}, entry.addr));
-    if (data != entry.data)
-      fail($sformatf("write line %h key %0d: cipher %h, expected %h", entry.addr, entry.key_id,
-                     data[127:0], entry.data[127:0]));
+    for (int b = 0; b < 4; b++)
+      if (data[128*b +: 128] != entry.data[128*b +: 128])
+        fail($sformatf("write line %h key %0d beat %0d: cipher %h, expected %h", entry.addr,
+                       entry.key_id, b, data[128*b +: 128], entry.data[128*b +: 128]));
     writes_checked++;
   endfunction
 
