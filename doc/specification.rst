@@ -707,3 +707,50 @@ than the plan's estimate.
 The top is estimated at about 18,000 synthesized cells, and repeaters on the
 long band buses may bring it to about 30,000 placed (plan estimates). Its count
 is reported as it is, neither padded nor cut.
+
+Verification
+------------
+
+Read-hit bound at the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 13-cycle keystream bound is inside the partition, so the partition bench
+checks what it implies at the pins. Edges are counted as in Latency budgets,
+from the edge that takes the read on ``req``. We take a controller at its least
+latency: ``ch_cmd_ready`` is held high, and beat 0 of a read is registered on
+the edge that takes its command.
+
+==================================================  ======  ==========
+step                                                cycles  edge
+==================================================  ======  ==========
+last keystream word in the line store (bound)       13      13
+``ch_cmd`` queue entry, once all four words are in  1       14
+``ch_cmd`` output register                          1       15
+controller takes ``ch_cmd`` and registers beat 0    1       16
+``ch_rdat`` input register                          1       17
+line-store read                                     1       18
+XOR register                                        1       19
+``rsp`` register                                    1       20
+==================================================  ======  ==========
+
+The first ``rsp`` beat of a read hit is therefore registered within 20
+cycles, and it leaves on the next edge when ``rsp_ready`` is high. Without a
+skid wait the keystream is in on edge 12, the command is taken on edge 15 and
+the beat is registered on edge 19.
+
+The bound covers a read hit on a set with no pending miss and a free read
+slot, as the keystream bound does. The return path adds the condition that the
+consumer port is free for the return, because a drain line or another return
+that holds the port delays it by up to a line. The bench therefore checks the
+bound in two parts:
+
+- lone read hits, with nothing else on the consumer port, must have their first
+  beat registered within 20 cycles (run ``+test=latency``);
+- every read hit of a full-rate 2:1 stream, in which the consumer port is busy
+  and the skid is in use, must have its command taken within 16 cycles (runs
+  ``+test=latency`` and ``+test=yield``). A word that waited two cycles in the
+  skid would move the command to edge 17.
+
+On the bench of commit 5abe72b (folder ``build/so_bench3``) the lone reads
+measured 19 cycles (``FIGURE read_hit_cycles``), and the stream reached the
+command bound of 16 cycles (``FIGURE read_command_cycles``).
