@@ -17,6 +17,9 @@ oxlip_ime, 5085575       27 of 30     17 of 20     1249 s      pass
 oxlip_ime, 5693089       27 of 30     17 of 20     1333 s      pass
 ime_channel, 5693089     25 of 30     18 of 20     846 s       open
 ime_channel, 7c63a6c     26 of 30     18 of 20     530 s       fail
+ime_channel, 1f8a8ce     25 of 30     18 of 20     320 s       open
+ime_channel, 0477b24     26 of 30     19 of 20     286 s       pass
+ime_channel, 5abe72b     27 of 30     19 of 20     262 s       pass
 =======================  ===========  ===========  ==========  ===========
 
 The rows of commit 5085575 come from the landing checks in a clean clone
@@ -94,3 +97,80 @@ mutant. The RTL's own assertion ``skid_waits_one_cycle`` failed in six runs,
 but the mutant is simulated on a netlist, which carries no assertion. The
 one-cycle skid bound is therefore held by that assertion and by the
 keystream latency probe alone, which is a known weakness of the bench.
+
+Partition bench at its own pins
+-------------------------------
+
+From commit 1f8a8ce the partition's sign-off runs a bench of its own
+(``ime_channel_tb``) instead of the top's bench with ``u_chan0`` named as
+instance. It drives ``req``, ``wdat`` and ``cfg``, checks ``rsp``, ``sts`` and
+every ``ch_`` port against a partition-level model of the line cipher, the
+counters and the counter cache, and runs a controller model with the modes of
+the top's bench (direction held per line, late DRAM commit, the sync
+barrier). Its eleven runs take about 3 s together in the simulator. The draw is
+the same as in run 29, because the RTL has not changed.
+
+Two survivors of run 29 needed nothing but the pins:
+
+- ``cfg_ready`` stuck at 1. Every ready output is watched from the second edge
+  of a reset until two edges after it, and ``req_ready`` through the 256-set
+  sweep.
+- a consumer that never yields to a full skid. Every read hit of a full-rate
+  2:1 stream must leave on ``ch_cmd`` by edge 16 (*Oxlip-IME specification*,
+  Read-hit bound at the partition pins). The word that waits a second cycle
+  moves the command to edge 17.
+
+The first version of the bench (commit 1f8a8ce) lost the free-slot choice
+(mutant 33), which the top's bench had caught, because it released only 36 of
+the 64 held tags one at a time. Commit 0477b24 releases all 64, turns every
+read slot over behind late returns, and asserts the reset in each cycle of a
+slot, which also catches ``req_ready`` without its reset (mutant 98, control).
+From the runs of ``build/so_mutants2``:
+
+.. code-block:: text
+
+   7: BENCH FAIL cycle 2: ready during reset: req 0 wdat 0 cfg 1 ch_rdat 0 ch_fill 0
+   5: BENCH FAIL cycle 1186: read hit id 062 line 0000000001b5 left on ch_cmd 17 cycles after the request, bound 16
+   33: BENCH FAIL cycle 2986: 107 line commands left, expected 108 within 400 cycles
+   98: BENCH FAIL cycle 10034: ready during reset: req 1 wdat 0 cfg 0 ch_rdat 0 ch_fill 0
+
+The full-path bound of 20 cycles was not reached by any mutant. A copy of the
+bench with the bound set to 18 failed on the first lone read
+(``first beat registered 19 cycles after the request, bound 18``).
+
+=======================  ==========================  ===========================
+item                     top's bench, run 29         own bench, build/so_mutants3
+=======================  ==========================  ===========================
+all modules              24 of 30                    27 of 30
+control logic            18 of 20                    19 of 20
+lines, branches          99.7%, 98.4%                99.7%, 99.4%
+=======================  ==========================  ===========================
+
+The final bench is commit 5abe72b (folders ``build/so_bench3`` and
+``build/so_mutants3``), the last row of the run table. It differs from commit 0477b24
+only in a fail message and the ``[power]`` entry. Its score is one higher
+because the read-slot compare (15) was set aside by rule in that run and the
+mutant drawn in its place was caught. In ``build/so_mutants2`` the same
+mutant was a survivor with an undecided proof.
+
+Four mutants survive the final run: 2, 9 and 13 in the draw over all modules
+and 93 in control logic. None of their proofs decided. The logs of 2, 9 and 93
+are empty and 13 stopped at its conflict limit (``Reached local conflict limit
+(500)``), on a machine at a load of 6 to 17 on its 15 cores during the runs.
+Each counts as a miss and none is listed as proved. Each also passed all eleven
+runs on a scratch build of the mutated netlist with this bench.
+
+- 2, the reset of ``iss_key_ok``: written with every issue before it is read.
+- 9, the reset bypass's ``test_off`` stuck at 1: the same function in both
+  modes, and the bench holds ``test_mode`` at 0.
+- 13, ``replay_index`` inverted: restored before its only use.
+- 15 (survivor in ``build/so_mutants2`` only), a read-slot compare that the
+  draw of run 24 proved equivalent.
+- 93 (control), bit 2 of the flush index in the walk's hold branch. A flush
+  with ``ch_meta_ready`` high in 35% of cycles and, on a scratch copy, all
+  256 sets dirty still flushed every word on the mutant.
+
+Not checked here: gatesim with this bench, and the power and IR checks on
+the new ``[power]`` window, which need a full run of the partition. The
+full-path bound is judged on lone reads only, because a return that meets a
+drain line waits for it.

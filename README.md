@@ -46,7 +46,7 @@ commit e18e906, where it is frozen.
 | static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.36%; top 1.91% on VDD and 1.24% on VSS at its own cells, 2.27% in all (the sign-off's 2.35% on VDD at a partition's middle node is a point load of the tool, listed) | sign-off ir, runs 29 and 32; IR split check, run 32 |
 | DRC and LVS | clean | clean at both levels (the deck's sampled windows: 39 of 192 and 624 of 3,120) | sign-off drc and lvs, run 29 |
 | coverage, each level | 90% of lines and branches | partition 99.7% and 98.4%, top 99.8% and 98.9%, no exclusion | sign-off coverage, run 29 |
-| mutants, each level | 26 of 30 and 14 of 20 | partition 24 of 30 (open; 25 in run 24) and 18 of 20, top 27 of 30 and 17 of 20 | sign-off mutants, runs 24 and 29 |
+| mutants, each level | 26 of 30 and 14 of 20 | partition 27 of 30 and 19 of 20 with its own bench (24 of 30 in run 29 with the top's), top 27 of 30 and 17 of 20 | sign-off mutants, `build/so_mutants3` at commit 5abe72b and run 29 |
 | partition size | about 24,000 instances | 28,706 synthesized cells, 39,684 standard cells placed, at `KEY_SLOTS` = 4 | run 29, `runs/keyslots.rst` |
 | top size | reported as it comes | 44,834 synthesized cells; 118,592 standard cells placed (88.5% RVT), die 799.6 x 380.2 um | run 29 |
 
@@ -100,10 +100,11 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
   south-east corner of the south edge. The pending row names it a fault of the
   tool.
 - The top stays open while the partition's own run is open (`levels`).
-- The partition's mutant draw catches 24 of 30 in run 29 and 25 of 30 in run
-  24 (26 needed). The survivors and why no test at the pins reaches them are in
-  `runs/mutants.rst`. The one-cycle skid bound is held by an RTL assertion and
-  the keystream latency probe, and not by the bench at the pins.
+- The partition is judged by its own bench at its pins (`tb/ime_channel_tb.sv`),
+  which catches 27 of 30 and 19 of 20 mutants in the mutant check alone, and
+  holds the one-cycle skid bound through the read-hit bound at the pins. Its
+  full sign-off has not run with that bench yet, so run 29 stays open. The
+  survivors, whose proofs were undecided, are in `runs/mutants.rst`.
 - `make signoff` has not run whole on a clean checkout since run 19. The
   layouts it would build now equal the working build's (run 30), and both
   sign-offs and the own checks ran on those layouts (runs 29, 31 and 32). A
