@@ -170,7 +170,17 @@ runs on a scratch build of the mutated netlist with this bench.
   with ``ch_meta_ready`` high in 35% of cycles and, on a scratch copy, all
   256 sets dirty still flushed every word on the mutant.
 
-Not checked here: gatesim with this bench, and the power and IR checks on
-the new ``[power]`` window, which need a full run of the partition. The
-full-path bound is judged on lone reads only, because a return that meets a
-drain line waits for it.
+The power check alone (``--only power``, folder ``build/so_power``, commit
+5abe72b, on copies of the run 29 layout) takes its activity from the new
+window of the workload run and gives 36.585 mW, against the 30.8 mW a
+partition drew at the top in run 32:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 311 s
+           note: activity is counted from 1665.62 to 4165.62 ns of the run's 7343.12
+   figures: power_mw=36.585
+
+Not checked here: gatesim with this bench, the IR check at the new power,
+and the top's IR with it. The full-path bound is judged on lone reads only,
+because a return that meets a drain line waits for it.
