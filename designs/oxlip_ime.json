@@ -63,6 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
+      "+test=stream",
       "+test=latency",
       "+test=collide",
       "+test=keys",

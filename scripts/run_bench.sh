@@ -8,6 +8,7 @@ mkdir -p "$out"
 runs=(
   "+test=workload"
   "+test=random"
+  "+test=stream"
   "+test=latency"
   "+test=collide"
   "+test=keys"

@@ -540,8 +540,24 @@ module oxlip_ime_tb;
 
   // WORKLOAD
   // Port p walks the channels starting at channel 2p and keeps to its own sixteen
-  // lines per channel, which the warm-up brings into the counter cache.
-  task automatic test_workload(bit random_channels);
+  // lines per channel, which the warm-up brings into the counter cache. The read
+  // and write streams take sets from first_set on, so each phase warms its own.
+  typedef enum int {
+    WALK_MIXED,
+    WALK_RANDOM,
+    WALK_READS,
+    WALK_WRITES
+  } walk_t;
+
+  function automatic longint unsigned walk_lines(walk_t walk);
+    case (walk)
+      WALK_READS: return reads_completed;
+      WALK_WRITES: return writes_taken;
+      default: return lines_completed;
+    endcase
+  endfunction
+
+  task automatic test_walk(walk_t walk, int first_set = 0);
     localparam int WINDOW = 2000;
     int count;
     longint unsigned start_lines;
@@ -555,19 +571,25 @@ module oxlip_ime_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       for (int ch = 0; ch < NUM_CHANNELS; ch++)
         for (int w = 0; w < 4; w++)
-          ops::op_read(p, line(ch, 0, 4 * p + w, 0));
+          ops::op_read(p, line(ch, 0, first_set + 4 * p + w, 0));
     ops::wait_quiet();
 
-    count = random_channels ? 900 : 1400;
+    count = walk == WALK_RANDOM ? 900 : 1400;
     for (int p = 0; p < NUM_PORTS; p++)
       for (int n = 0; n < count; n++) begin
         int ch;
         int index;
+        bit write;
         line_addr_t addr;
-        ch = random_channels ? int'($urandom_range(7)) : (n + 2 * p) % NUM_CHANNELS;
-        index = random_channels ? int'($urandom_range(15)) : (n / NUM_CHANNELS) % 16;
-        addr = line(ch, 0, 4 * p + index / 4, index % 4);
-        if (n % 3 == 2)
+        ch = walk == WALK_RANDOM ? int'($urandom_range(7)) : (n + 2 * p) % NUM_CHANNELS;
+        index = walk == WALK_RANDOM ? int'($urandom_range(15)) : (n / NUM_CHANNELS) % 16;
+        addr = line(ch, 0, first_set + 4 * p + index / 4, index % 4);
+        case (walk)
+          WALK_READS: write = 1'b0;
+          WALK_WRITES: write = 1'b1;
+          default: write = n % 3 == 2;
+        endcase
+        if (write)
           ops::op_write(p, addr, 0, random_line());
         else
           ops::op_read(p, addr, 0);
@@ -576,7 +598,7 @@ module oxlip_ime_tb;
     repeat (400) @(posedge clk);
     while (cycle % 4 != 0)
       @(posedge clk);
-    start_lines = lines_completed;
+    start_lines = walk_lines(walk);
     start_cycle = cycle;
     start_ns = $realtime;
     start_commands = command_count;
@@ -592,17 +614,36 @@ module oxlip_ime_tb;
       if (fabric_queue[p].size() == 0)
         fail($sformatf("port %0d ran out of requests inside the window", p));
 
-    gbps = real'(lines_completed - start_lines) * 64.0 / (real'(cycle - start_cycle) * period_ns);
-    $display("window %0d cycles, %0d lines", cycle - start_cycle, lines_completed - start_lines);
-    if (random_channels) begin
-      $display("FIGURE gbps_random %.3f", gbps);
-    end else begin
-      $display("FIGURE gbps %.3f", gbps);
-      $display("FIGURE workload_start_ns %.3f", start_ns);
-      $display("FIGURE workload_end_ns %.3f", $realtime);
-      if (gbps < 102.4)
-        $display("workload below 102.4 GB/s");
-    end
+    // The streams drop the requests that no port has offered yet, so a slow
+    // write stream does not stretch the run while its queue drains.
+    if (walk == WALK_READS || walk == WALK_WRITES)
+      for (int p = 0; p < NUM_PORTS; p++)
+        fabric_queue[p].delete();
+
+    gbps = real'(walk_lines(walk) - start_lines) * 64.0 / (real'(cycle - start_cycle) * period_ns);
+    $display("window %0d cycles, %0d lines", cycle - start_cycle, walk_lines(walk) - start_lines);
+    case (walk)
+      WALK_RANDOM: begin
+        $display("FIGURE gbps_random %.3f", gbps);
+      end
+      WALK_READS: begin
+        $display("FIGURE gbps_read %.3f", gbps);
+        if (gbps < 102.4)
+          $display("reads alone below 102.4 GB/s");
+      end
+      WALK_WRITES: begin
+        $display("FIGURE gbps_write %.3f", gbps);
+        if (gbps < 102.4)
+          $display("writes alone below 102.4 GB/s");
+      end
+      default: begin
+        $display("FIGURE gbps %.3f", gbps);
+        $display("FIGURE workload_start_ns %.3f", start_ns);
+        $display("FIGURE workload_end_ns %.3f", $realtime);
+        if (gbps < 102.4)
+          $display("workload below 102.4 GB/s");
+      end
+    endcase
     ops::wait_quiet(40000);
   endtask
 
@@ -1439,6 +1480,7 @@ module oxlip_ime_tb;
     TEST_NONE,
     TEST_WORKLOAD,
     TEST_RANDOM,
+    TEST_STREAM,
     TEST_LATENCY,
     TEST_COLLIDE,
     TEST_KEYS,
@@ -1466,6 +1508,7 @@ module oxlip_ime_tb;
     case (test_name)
       "workload": chosen = TEST_WORKLOAD;
       "random": chosen = TEST_RANDOM;
+      "stream": chosen = TEST_STREAM;
       "latency": chosen = TEST_LATENCY;
       "collide": chosen = TEST_COLLIDE;
       "keys": chosen = TEST_KEYS;
@@ -1478,7 +1521,7 @@ module oxlip_ime_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     case (chosen)
-      TEST_WORKLOAD, TEST_RANDOM: watchdog_limit = 30000;
+      TEST_WORKLOAD, TEST_RANDOM, TEST_STREAM: watchdog_limit = 30000;
       TEST_CORE_RESET: watchdog_limit = 80000;
       default: watchdog_limit = 60000;
     endcase
@@ -1490,13 +1533,20 @@ module oxlip_ime_tb;
 
   initial begin
     wait (started == TEST_WORKLOAD);
-    test_workload(1'b0);
+    test_walk(WALK_MIXED);
     finish_run();
   end
 
   initial begin
     wait (started == TEST_RANDOM);
-    test_workload(1'b1);
+    test_walk(WALK_RANDOM);
+    finish_run();
+  end
+
+  initial begin
+    wait (started == TEST_STREAM);
+    test_walk(WALK_READS);
+    test_walk(WALK_WRITES, 16);
     finish_run();
   end
 
