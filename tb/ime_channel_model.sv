@@ -367,6 +367,7 @@ module ime_channel_model #(
       if (ch_sync_valid && ch_sync_ready) begin
         ch_sync_ready <= 1'b0;
         barrier_open = 1'b0;
+        sync_commands[CH] = command_count[CH];
         ime_ref_pkg::check_flushed(CH);
       end else if (ch_sync_valid) begin
         if (!barrier_open) begin

@@ -211,6 +211,7 @@ package ime_ref_pkg;
   bit channel_read_midline [NUM_CHANNELS];
   bit channel_write_midline [NUM_CHANNELS];
   int sync_count [NUM_CHANNELS];
+  longint unsigned sync_commands [NUM_CHANNELS];  // line commands taken before the last ch_sync
   longint unsigned last_command_cycle [NUM_CHANNELS];
   longint unsigned command_count [NUM_CHANNELS];
   longint unsigned data_beats [NUM_CHANNELS];
@@ -608,6 +609,7 @@ package ime_ref_pkg;
       channel_read_midline[ch] = 1'b0;
       channel_write_midline[ch] = 1'b0;
       sync_count[ch] = 0;
+      sync_commands[ch] = 0;
       last_command_cycle[ch] = 0;
       command_count[ch] = 0;
       data_beats[ch] = 0;

@@ -846,6 +846,29 @@ module oxlip_ime_tb;
     ops::wait_quiet();
     ops::check_status(6);
 
+    // slot 2 changed while slots 0 and 1 carry traffic on the same channel
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < 96; n++) begin
+        line_addr_t addr;
+        addr = line(2, 0, 24 + n % 4, (n / 4) % 4);
+        ops::op_write(n % 4, addr, 4'(n % 2), random_line(), 0, 0, 4);
+        ops::op_read((n + 1) % 4, addr, 4'(n % 2), 0, 4);
+      end
+      if (round == 0) begin
+        ops::write_key(2, 2, random_key());
+        ops::set_enable(2, 16'h0007);
+      end else begin
+        ops::set_enable(2, 16'h0003);
+      end
+      if (quiet())
+        fail("the traffic on slots 0 and 1 ended before the slot 2 change was answered");
+      ops::op_write(0, line(2, 0, 28, round), 2, random_line());
+      ops::op_read(1, line(2, 0, 28, round), 2);
+      ops::op_read(2, line(2, 0, 28, 1 - round), 2);
+      ops::wait_quiet();
+    end
+    ops::check_status(2);
+
     // register errors
     if (slots < 15)
       ops::ring_write(1, slots, random_key(), ST_ERROR);
@@ -1307,10 +1330,35 @@ module oxlip_ime_tb;
   endtask
 
   // RING RESET
+  // The pulse starts a given number of ring cycles after the last flit of a
+  // KEY_ENABLE write to channel 0, and the write must then be performed whole
+  // or not at all.
+  task automatic ring_sweep_step(int offset, logic [15:0] old_value, logic [15:0] new_value,
+                                 output bit performed);
+    longint unsigned flits;
+    logic [15:0] value;
+    int handle;
+    flits = ring_in_flits;
+    handle = ring.send(0, 1'b0, REG_KEY_ENABLE, 128'(new_value), ST_ANY);
+    while (ring_in_flits < flits + 2)
+      @(posedge clk);
+    repeat (offset) @(posedge ring_clk);
+    pulse_ring_reset(4);
+    ops::ring_read(0, REG_KEY_ENABLE, value);
+    if (value != old_value && value != new_value)
+      fail($sformatf("ring reset %0d ring cycles into a write of %h over %h: KEY_ENABLE reads %h",
+                     offset, new_value, old_value, value));
+    performed = value == new_value;
+    key_enable[0] = value;
+  endtask
+
   task automatic test_ring_reset();
+    localparam int RING_SWEEP_CYCLES = 12;
     logic [15:0] value;
     logic [127:0] clean;
     int handle;
+    bit performed;
+    string outcomes;
     longint unsigned started;
 
     // pass-through and a packet cut short
@@ -1345,6 +1393,17 @@ module oxlip_ime_tb;
       ops::op_read(k, line(5, 0, 41, k), 0);
     end
     ops::wait_quiet();
+
+    // reset swept over the bridge handshake of a register write
+    outcomes = "";
+    for (int offset = 0; offset <= RING_SWEEP_CYCLES; offset++) begin
+      ring_sweep_step(offset, key_enable[0], key_enable[0] ^ 16'h0004, performed);
+      outcomes = {outcomes, performed ? "1" : "0"};
+    end
+    $display("ring reset sweep, write performed by offset: %s", outcomes);
+    if (outcomes[0] != "0" || outcomes[RING_SWEEP_CYCLES] != "1")
+      fail("the ring reset sweep does not span the handshake of the register write");
+    ops::set_enable(0, 16'h0003);
 
     // reset with several packets on the ring, then an access in its first cycle
     for (int ch = 0; ch < NUM_CHANNELS; ch++)
@@ -1401,6 +1460,7 @@ module oxlip_ime_tb;
     logic [3:0] key_of [line_addr_t];
     logic [127:0] saved [NUM_CHANNELS][2];
     int syncs [NUM_CHANNELS];
+    longint unsigned commands [NUM_CHANNELS];
 
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
       channel_steady(ch);
@@ -1417,17 +1477,34 @@ module oxlip_ime_tb;
       end
     ops::wait_quiet();
 
+    // a read offered to each channel while its flush runs
+    // The evictions stay undurable for long after the set walk, so the barrier
+    // holds the flush open while the read waits in the partition.
+    for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
+      channel_config[ch].durable_delay_min = 1500;
+      channel_config[ch].durable_delay_max = 1500;
+    end
     syncs = sync_count;
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+    for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
       ops::ring_write(ch, REG_CONTROL, 128'h1);
-    ops::op_read(0, line(0, 0, 130, 0), 0);
+      commands[ch] = command_count[ch];
+      if (sync_count[ch] != syncs[ch])
+        fail($sformatf("channel %0d flush ended before a read could be offered during it", ch));
+      ops::op_read(ch % 4, line(ch, 0, 130, 0), 0);
+    end
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
       ops::wait_flush(ch, syncs[ch]);
+      if (sync_commands[ch] != commands[ch])
+        fail($sformatf("channel %0d sent %0d line commands while its flush ran", ch,
+                       sync_commands[ch] - commands[ch]));
       check_flushed(ch);
     end
     ops::wait_quiet();
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+    for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
       ops::check_status(ch);
+      channel_config[ch].durable_delay_min = 30;
+      channel_config[ch].durable_delay_max = 150;
+    end
 
     // second flush with nothing dirty
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
