@@ -780,3 +780,320 @@ than the plan's estimate.
 The top is estimated at about 18,000 synthesized cells, and repeaters on the
 long band buses may bring it to about 30,000 placed (plan estimates). Its count
 is reported as it is, neither padded nor cut.
+
+Verification
+------------
+
+We verify the block at two levels. The top testbench (``oxlip_ime_tb``)
+drives ``oxlip_ime`` at its pins with four fabric masters, one channel
+controller model per channel and a ring master. It compares every read beat at
+a fabric port with the reference model, decrypts every write line that reaches
+a channel and matches it with the write it came from, and checks every eviction
+against the model's counters. A run passes when it ends in ``BENCH PASS``, and
+its watchdog fails a run that hangs. The partition's own testbench
+(``ime_channel_tb``) drives one ``ime_channel`` at its pins. The four-state run
+and the scan shift are own checks, described in *Own checks*.
+
+The testbench prints the throughput figures and does not judge them. A figure
+under 102.4 GB/s prints a line that says so, the run still passes, and the
+sign-off judges the figure against its goal.
+
+Test rules
+~~~~~~~~~~
+
+Every result below comes from commit 78b9bf2, in these folders of the working
+build:
+
+=================================  =================================  ===========================
+run                                folder                             result
+=================================  =================================  ===========================
+top testbench, all twelve runs     ``build/bench``                    12 of 12 ``BENCH PASS``
+(``scripts/run_bench.sh``)
+sign-off, lock, design and bench   ``build/so_bench``                 3 of 3 checks pass, bench
+                                                                      16 of 16 items
+four-state, ``make four_state``    ``build/probe/four_state``         pass
+scan shift, ``make scan_shift``    ``build/checks/scan/final``        10 of 10 items
+keystream probe, seeds 1 to 3      ``build/probe/keystream_latency``  pass on each seed
+=================================  =================================  ===========================
+
+The scan shift ran on the partition's final layout of the working build
+(``SCAN_STAGE=final``). A top run is ``+test=NAME`` of the top testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 48 20
+
+   * - rule
+     - level and run
+     - what is checked
+     - last result
+   * - ``rst_n`` alone in mid-traffic
+     - top, ``core_reset``
+     - An 8-cycle pulse while random traffic on every channel has a fill, a
+       read return and a write line open at once. Afterwards ``KEY_ENABLE``
+       reads 0 on every channel, ``STATUS`` matches the model, and traffic
+       with new keys passes every data check.
+     - pass, ``build/bench``
+   * - ``ring_rst_n`` alone in mid-traffic
+     - top, ``ring_reset``
+     - A 4-cycle pulse after each of the nine flits of a key write to channel
+       5, with fabric traffic to the other channels started just before the
+       first pulse, and once with a ``STATUS`` read queued to every stop. The key is then written again and
+       used, and ``STATUS`` of every channel matches the model. The outcome
+       of each cut key write is not checked.
+     - pass, ``build/bench``
+   * - access in the first cycle after ``rst_n`` ends
+     - top, ``core_reset``
+     - Reads to all eight channels and one write are queued at the release,
+       so every port offers its first request in the first ``clk`` cycle
+       after it. The first command must reach each
+       channel within 300 cycles of the release (278 on channel 1). The keys
+       are cleared, so the reads must return ``err`` with data 0 and the write
+       must be dropped.
+     - pass, ``build/bench``
+   * - access in the first cycle after ``ring_rst_n`` ends
+     - top, ``ring_reset``
+     - A ``SLOTS`` read offered in the first ``ring_clk`` cycle after the
+       release must return ``KEY_SLOTS``.
+     - pass, ``build/bench``
+   * - ``rst_n`` alone in mid-traffic and an access in the first cycle after
+       it, at the partition's pins
+     - partition bench, to be filled
+     -
+     -
+   * - each reset alone at its minimum length
+     - top, ``core_reset`` and ``ring_reset``
+     - Every ``rst_n`` pulse of ``core_reset`` lasts 8 ``clk`` cycles, except
+       the 800-cycle pulse under which the ring accesses of the last collision
+       row are made. Every ``ring_rst_n`` pulse of ``ring_reset`` lasts 4
+       ``ring_clk`` cycles. The other reset stays high.
+     - pass, ``build/bench``
+   * - both resets together at their minimum lengths
+     - top, ``both_resets``
+     - Both fall in one ``clk`` cycle, 300 cycles into random traffic with
+       the channel models in three direction modes, ``rst_n`` for 8 ``clk`` cycles and
+       ``ring_rst_n`` for 4 ``ring_clk`` cycles. Keys are loaded again and new
+       traffic passes every data check. Every run also starts with both resets
+       together at their minimum lengths.
+     - pass, ``build/bench``
+   * - resets from a random start state
+     - top, ``both_resets`` (``+verilator+rand+reset+2``)
+     - Every register, memory and testbench variable starts random, and the
+       start-up applies both resets together at their minimum lengths. Each
+       reset alone from a random start is not run, because a random start
+       leaves both domains unknown.
+     - pass for both together, ``build/bench``
+   * - ``rst_n`` in each cycle of a transfer between the clocks
+     - top, ``core_reset``
+     - An 8-cycle pulse starts 0 to 200 ``clk`` cycles after the last flit of
+       a ``KEY_ENABLE`` write to channel 1, in steps of 8 cycles (one
+       ``ring_clk`` cycle, at one phase) and in single cycles across each
+       change of outcome, 47 steps in all. The status must be done or error,
+       ``KEY_ENABLE`` must then read 0 or the written value, and an error
+       status must never come with the write performed. Single cycles away
+       from a change of outcome are not run.
+     - pass, write performed in 13 of 47 steps, ``build/bench``
+   * - ``ring_rst_n`` in each cycle of a transfer between the clocks
+     - top, ``ring_reset``
+     - A 4-cycle pulse starts 0 to 12 ``ring_clk`` cycles after the last flit
+       of a ``KEY_ENABLE`` write to channel 0, one step per ring cycle.
+       ``KEY_ENABLE`` must then read the old or the new value, and the sweep
+       must hold both outcomes.
+     - pass, write performed from 4 cycles on, ``build/bench``
+   * - both resets together in each cycle of a transfer between the clocks
+     - not run
+     - The ``both_resets`` pulse falls at one point of random traffic only.
+     -
+   * - resets at minimum length and from a random start, at the partition's
+       pins
+     - partition bench, to be filled
+     - The partition has one clock, so the rule on transfers between the
+       clocks is for the top alone.
+     -
+   * - no port takes a transfer in reset, at the block's pins
+     - top, every run
+     - From the third ``clk`` edge of a core reset on, ``fabP_req_ready``,
+       ``fabP_wdat_ready``, ``chC_rdat_ready`` and ``chC_fill_ready`` must be
+       low. From the second ``ring_clk`` edge of a ring reset on,
+       ``ring_in_ready`` must be low. The first edges are not judged, because
+       the reset reaches the registers through the synchronizers, and in a
+       run from a random start the partitions' registers can clear one edge
+       after the top's.
+     - pass, ``build/bench``
+   * - no port takes a transfer in reset, at the partition's pins
+       (``req_ready``, ``wdat_ready``, ``ch_rdat_ready``, ``ch_fill_ready``,
+       ``cfg_ready``)
+     - partition bench, to be filled
+     -
+     -
+   * - same line from two fabric ports
+     - top, ``collide``
+     - All four ports write and read one line of channel 1 in four rounds.
+       Every read must return a version no older than the line held when the
+       read was taken and no older than its own port's earlier write. The
+       read after the traffic must return the last write that reached the
+       channel. The order is judged against the order in which writes reach
+       the channel, not against the split's grants.
+     - pass, ``build/bench``
+   * - read after write, one port, same line
+     - top, ``collide``
+     - Port 3 writes and reads one line of every channel (write, read, write,
+       write, read, with two keys), and port 1 issues a write and a read of
+       one line inside a read stream on channel 5. A read fails when it
+       returns before its port's earlier write reached the channel or returns
+       an older version. The pair inside the stream must finish within 300
+       cycles (80).
+     - pass, ``build/bench``
+   * - two lines on one counter word
+     - top, ``collide``
+     - Two ports write and read the four lines of one counter word of channel
+       2. Every write line must match its own line's counter plus one, so each
+       write bumps its own counter.
+     - pass, ``build/bench``
+   * - hit behind a pending miss, other set
+     - top, ``collide``
+     - With a fill latency of 250 cycles on channel 6, four reads to other
+       sets, one of them behind a write to its line, must finish before the
+       missing read.
+     - pass, ``build/bench``
+   * - any request to a set with a pending miss
+     - top, ``collide``
+     - A write and a read to the set of a pending miss on channel 7 must
+       finish after the miss. ``ch_meta`` must carry exactly the eviction of
+       the dirty victim, the miss read and the victim's word read again, and
+       the three lines then read back their data.
+     - pass, ``build/bench``
+   * - miss with a dirty victim
+     - top, ``collide``
+     - Four sets of channel 3 take two tags each, written and then read.
+       ``ch_meta`` must carry exactly the expected sequence for each set, with
+       each dirty victim's eviction before the miss read that replaces it and
+       no eviction of a clean victim.
+     - pass, ``build/bench``
+   * - ring write racing traffic
+     - top, ``keys``
+     - Key 2 of channel 2 is written and enabled while 192 reads and writes
+       on slots 0 and 1 of that channel run, and later disabled under the
+       same traffic. Requests on slot 2 offered after each response must
+       decrypt with the new key, and once the slot is disabled they must
+       return ``err`` with data 0 and drop the write. Which requests in flight
+       see a change is free, so no request uses slot 2 during a change and
+       that part is not checked.
+     - pass, ``build/bench``
+   * - flush
+     - top, ``flush``
+     - Twelve dirty lines per channel are flushed. At each ``ch_sync``
+       transfer every counter in the model's DRAM must equal the model's
+       counter, and flush done must not come before that transfer. A read
+       offered to each channel after its flush started must not reach
+       ``ch_cmd`` before the transfer. A second flush with nothing dirty must
+       send nothing on ``ch_meta``, and after a planned reset every line in
+       DRAM must decrypt with its counter in DRAM.
+     - pass, ``build/bench``
+   * - fill or read return whose tag names no outstanding request
+     - top, ``keys``
+     - A fill and a four-beat return injected on channel 4, and 64 returns to
+       a read slot whose command has not left on channel 0, must be dropped
+       and counted in ``STATUS`` (saturating at 255). The read that holds the
+       slot must still complete.
+     - pass, ``build/bench``
+   * - packet cut short by a new first flit
+     - top, ``ring_reset``
+     - A key write to stop 5 is cut after three data flits by a ``SLOTS``
+       read. The cut write must get no response and the read must return
+       ``KEY_SLOTS``. Packets to stops 9 and 12 must leave at ``ring_out``
+       unchanged.
+     - pass, ``build/bench``
+   * - ring access to a partition in reset
+     - top, ``core_reset``
+     - During an 800-cycle core reset, a write and a read to channel 2 and a
+       ``SUMMARY`` read of the top must complete with status 1.
+     - pass, ``build/bench``
+   * - collisions at the partition's pins
+     - partition bench, to be filled
+     -
+     -
+   * - four-state run after reset, top
+     - own check, ``make four_state``
+     - The block's RTL runs from unknown in the four-state simulator, both
+       resets at their minimum lengths, then 1,197 ``clk`` and 147
+       ``ring_clk`` cycles with one write and one read. No control output of
+       the block may be unknown once reset has acted.
+     - pass, ``build/probe/four_state``
+   * - four-state run after reset, partition
+     - not run
+     - The partitions run inside the block only, and their own pins are not
+       judged.
+     -
+   * - scan shift, partition chains
+     - own check, ``make scan_shift``
+     - Each of the eight chains of the partition's final netlist (1,004 flops
+       and seven of 1,005, 8,039 in all) must show its pattern and the
+       complement after its stitched length.
+     - pass, ``build/checks/scan/final``
+   * - scan shift, top chains 0 to 8
+     - not run
+     - No check shifts through the top's segments and the partitions in
+       chain order, or through the ring chain.
+     -
+   * - read request to keystream, at most 13 cycles
+     - partition, keystream probe (``scripts/run_keystream_latency.sh``)
+     - Every read hit of the probe, about 1,050 a seed, from the edge that
+       takes the request to the edge that writes the last keystream word.
+     - 13 on seeds 1 to 3, ``build/probe/keystream_latency``
+   * - read beat to fabric, at most 8 cycles
+     - top, ``latency``
+     - One read at a time on each of the 32 pairs of channel and port, each
+       once before and once after a write to its line. The cycles from the
+       ``chC_rdat`` transfer of partition beats 0 and 2 to the fabric
+       transfer of beats 0 and 1 must not exceed 8.
+     - 8, ``build/bench``
+   * - throughput, two reads to one write
+     - top, ``workload``
+     - ``FIGURE gbps`` over a window of 2,000 cycles that starts on a slot
+       boundary, with each port walking the channels from channel 2p on 16
+       warm lines per channel. The run fails when a port runs out of requests
+       inside the window.
+     - 102.502 GB/s, ``build/bench``
+   * - throughput, reads alone
+     - top, ``stream``
+     - ``FIGURE gbps_read`` over the same walk and window with reads only.
+       Each phase warms its own lines.
+     - 102.400 GB/s, ``build/bench``
+   * - throughput, writes alone
+     - top, ``stream``
+     - ``FIGURE gbps_write`` over the same walk and window with writes only.
+     - 51.200 GB/s, under the goal, ``build/bench``
+
+The 2:1 walk with random channel bits (``random``) gave 68.275 GB/s in
+``build/bench`` and 65.587 GB/s in ``build/so_bench``, whose runs seed the
+random generator differently.
+
+The checks added to the ``stream``, ``ring_reset``, ``flush`` and ``keys``
+runs for this table were each seen to fail on a damaged copy of the RTL:
+
+======================  ============================================  ==================================
+run                     damage                                        failure
+======================  ============================================  ==================================
+``stream``, reads       bit 0 of ``rsp_data`` inverted                first read beat matches no version
+``stream``, writes      bit 0 of ``ch_wdat_data`` inverted            first write line matches no write,
+                                                                      after the read phase passed
+``ring_reset``          the ring half's request not cleared by the    a ring read inside the sweep is
+                        ring reset                                    never answered
+``flush``               ``req_ready`` no longer held low in a flush   channel 0 sends a line command
+                                                                      during its flush
+``keys``                a ``KEY_ENABLE`` write lost whenever the key  a slot 2 write passes after the
+                        id being looked up is odd                     slot was disabled
+======================  ============================================  ==================================
+
+Not covered yet:
+
+- Each reset alone from a random start, and both resets together over each
+  cycle of a transfer between the clocks, are not run.
+- The core reset sweep runs single cycles only across each change of outcome.
+- The first two ``clk`` edges of a core reset and the first ``ring_clk`` edge
+  of a ring reset are not judged at the ready outputs.
+- The top's scan chains and a four-state run at the partition's pins have no
+  check.
+- The write figure stays under its goal until the fabric ports take one
+  write beat per cycle.
