@@ -1423,15 +1423,7 @@ module oxlip_ime_tb;
   endtask
 
   // BOTH RESETS
-  task automatic test_both_resets();
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
-      channel_random(ch, ch % 3 == 0 ? DIRECTION_FREE : (ch % 3 == 1 ? DIRECTION_READ_LINE
-                                                                      : DIRECTION_WRITE_LINE));
-    ops::random_traffic(80, -1, 3);
-    ops::wait_quiet(40000);
-
-    ops::random_traffic(80, -1, 3);
-    repeat (300) @(posedge clk);
+  task automatic pulse_both_resets();
     @(negedge clk);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1447,11 +1439,60 @@ module oxlip_ime_tb;
         ring_rst_n = 1'b1;
       end
     join
+  endtask
+
+  // Both resets start a given number of ring cycles after the last flit of a
+  // KEY_ENABLE write to channel 0. The core reset clears the enables, so the
+  // register must read 0 or the value of this write.
+  task automatic both_sweep_step(int offset, logic [15:0] new_value, output bit performed);
+    longint unsigned flits;
+    logic [15:0] value;
+    int handle;
+    flits = ring_in_flits;
+    handle = ring.send(0, 1'b0, REG_KEY_ENABLE, 128'(new_value), ST_ANY);
+    while (ring_in_flits < flits + 2)
+      @(posedge clk);
+    repeat (offset) @(posedge ring_clk);
+    pulse_both_resets();
+    ops::ring_read(0, REG_KEY_ENABLE, value);
+    if (value != 16'h0000 && value != new_value)
+      fail($sformatf("both resets %0d ring cycles into a write of %h: KEY_ENABLE reads %h",
+                     offset, new_value, value));
+    performed = value == new_value;
+    key_enable[0] = value;
+  endtask
+
+  task automatic test_both_resets();
+    localparam int BOTH_SWEEP_CYCLES = 12;
+    bit performed;
+    string outcomes;
+
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      channel_random(ch, ch % 3 == 0 ? DIRECTION_FREE : (ch % 3 == 1 ? DIRECTION_READ_LINE
+                                                                      : DIRECTION_WRITE_LINE));
+    ops::random_traffic(80, -1, 3);
+    ops::wait_quiet(40000);
+
+    ops::random_traffic(80, -1, 3);
+    repeat (300) @(posedge clk);
+    pulse_both_resets();
     ops::read_slots();
     ops::load_keys();
     wait_until_cycle(core_release_cycle + 300);
     ops::random_traffic(80, -1, 3);
     ops::wait_quiet(40000);
+
+    // both resets swept over the bridge handshake of a register write
+    outcomes = "";
+    for (int offset = 0; offset <= BOTH_SWEEP_CYCLES; offset++) begin
+      both_sweep_step(offset, 16'(offset % 3 + 1), performed);
+      outcomes = {outcomes, performed ? "1" : "0"};
+    end
+    $display("both resets sweep, write performed by offset: %s", outcomes);
+    ops::load_keys();
+    wait_until_cycle(core_release_cycle + 300);
+    ops::random_traffic(20, -1, 2, 35, 0, 1'b0);
+    ops::wait_quiet();
   endtask
 
   // FLUSH
