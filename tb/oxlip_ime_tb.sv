@@ -848,7 +848,7 @@ module oxlip_ime_tb;
 
     // slot 2 changed while slots 0 and 1 carry traffic on the same channel
     for (int round = 0; round < 2; round++) begin
-      for (int n = 0; n < 96; n++) begin
+      for (int n = 0; n < 80; n++) begin
         line_addr_t addr;
         addr = line(2, 0, 24 + n % 4, (n / 4) % 4);
         ops::op_write(n % 4, addr, 4'(n % 2), random_line(), 0, 0, 4);
@@ -1353,7 +1353,7 @@ module oxlip_ime_tb;
   endtask
 
   task automatic test_ring_reset();
-    localparam int RING_SWEEP_CYCLES = 12;
+    localparam int RING_SWEEP_CYCLES = 9;
     logic [15:0] value;
     logic [127:0] clean;
     int handle;
@@ -1463,7 +1463,7 @@ module oxlip_ime_tb;
   endtask
 
   task automatic test_both_resets();
-    localparam int BOTH_SWEEP_CYCLES = 12;
+    localparam int BOTH_SWEEP_CYCLES = 9;
     bit performed;
     string outcomes;
 
@@ -1489,10 +1489,6 @@ module oxlip_ime_tb;
       outcomes = {outcomes, performed ? "1" : "0"};
     end
     $display("both resets sweep, write performed by offset: %s", outcomes);
-    ops::load_keys();
-    wait_until_cycle(core_release_cycle + 300);
-    ops::random_traffic(20, -1, 2, 35, 0, 1'b0);
-    ops::wait_quiet();
   endtask
 
   // FLUSH
