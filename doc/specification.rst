@@ -801,7 +801,7 @@ sign-off judges the figure against its goal.
 Test rules
 ~~~~~~~~~~
 
-Every result below comes from commit 78b9bf2, in these folders of the working
+Every result below comes from commit bc09059, in these folders of the working
 build:
 
 =================================  =================================  ===========================
@@ -838,9 +838,9 @@ The scan shift ran on the partition's final layout of the working build
      - top, ``ring_reset``
      - A 4-cycle pulse after each of the nine flits of a key write to channel
        5, with fabric traffic to the other channels started just before the
-       first pulse, and once with a ``STATUS`` read queued to every stop. The key is then written again and
-       used, and ``STATUS`` of every channel matches the model. The outcome
-       of each cut key write is not checked.
+       first pulse, and once with a ``STATUS`` read queued to every stop. The
+       key is then written again and used, and ``STATUS`` of every channel
+       matches the model. The outcome of each cut key write is not checked.
      - pass, ``build/bench``
    * - access in the first cycle after ``rst_n`` ends
      - top, ``core_reset``
@@ -895,15 +895,19 @@ The scan shift ran on the partition's final layout of the working build
      - pass, write performed in 13 of 47 steps, ``build/bench``
    * - ``ring_rst_n`` in each cycle of a transfer between the clocks
      - top, ``ring_reset``
-     - A 4-cycle pulse starts 0 to 12 ``ring_clk`` cycles after the last flit
+     - A 4-cycle pulse starts 0 to 9 ``ring_clk`` cycles after the last flit
        of a ``KEY_ENABLE`` write to channel 0, one step per ring cycle.
        ``KEY_ENABLE`` must then read the old or the new value, and the sweep
        must hold both outcomes.
      - pass, write performed from 4 cycles on, ``build/bench``
    * - both resets together in each cycle of a transfer between the clocks
-     - not run
-     - The ``both_resets`` pulse falls at one point of random traffic only.
-     -
+     - top, ``both_resets``
+     - Both pulses start together 0 to 9 ``ring_clk`` cycles after the last
+       flit of a ``KEY_ENABLE`` write to channel 0, one step per ring cycle,
+       each write with a value other than the one before. ``KEY_ENABLE`` must
+       then read 0 or the value of this write, and the next ring access must
+       be answered.
+     - pass, write performed in none of the 10 steps, ``build/bench``
    * - resets at minimum length and from a random start, at the partition's
        pins
      - partition bench, to be filled
@@ -972,7 +976,7 @@ The scan shift ran on the partition's final layout of the working build
      - pass, ``build/bench``
    * - ring write racing traffic
      - top, ``keys``
-     - Key 2 of channel 2 is written and enabled while 192 reads and writes
+     - Key 2 of channel 2 is written and enabled while 160 reads and writes
        on slots 0 and 1 of that channel run, and later disabled under the
        same traffic. Requests on slot 2 offered after each response must
        decrypt with the new key, and once the slot is disabled they must
@@ -1069,8 +1073,9 @@ The 2:1 walk with random channel bits (``random``) gave 68.275 GB/s in
 ``build/bench`` and 65.587 GB/s in ``build/so_bench``, whose runs seed the
 random generator differently.
 
-The checks added to the ``stream``, ``ring_reset``, ``flush`` and ``keys``
-runs for this table were each seen to fail on a damaged copy of the RTL:
+The checks added to the ``stream``, ``ring_reset``, ``both_resets``, ``flush``
+and ``keys`` runs for this table were each seen to fail on a damaged copy of
+the RTL:
 
 ======================  ============================================  ==================================
 run                     damage                                        failure
@@ -1080,6 +1085,8 @@ run                     damage                                        failure
                                                                       after the read phase passed
 ``ring_reset``          the ring half's request not cleared by the    a ring read inside the sweep is
                         ring reset                                    never answered
+``both_resets``         bit 1 of the enables kept through a core      the first sweep step reads 0002
+                        reset                                         after a write of 0001
 ``flush``               ``req_ready`` no longer held low in a flush   channel 0 sends a line command
                                                                       during its flush
 ``keys``                a ``KEY_ENABLE`` write lost whenever the key  a slot 2 write passes after the
@@ -1088,8 +1095,7 @@ run                     damage                                        failure
 
 Not covered yet:
 
-- Each reset alone from a random start, and both resets together over each
-  cycle of a transfer between the clocks, are not run.
+- Each reset alone from a random start is not run.
 - The core reset sweep runs single cycles only across each change of outcome.
 - The first two ``clk`` edges of a core reset and the first ``ring_clk`` edge
   of a ring reset are not judged at the ready outputs.
