@@ -540,8 +540,24 @@ module oxlip_ime_tb;
 
   // WORKLOAD
   // Port p walks the channels starting at channel 2p and keeps to its own sixteen
-  // lines per channel, which the warm-up brings into the counter cache.
-  task automatic test_workload(bit random_channels);
+  // lines per channel, which the warm-up brings into the counter cache. The read
+  // and write streams take sets from first_set on, so each phase warms its own.
+  typedef enum int {
+    WALK_MIXED,
+    WALK_RANDOM,
+    WALK_READS,
+    WALK_WRITES
+  } walk_t;
+
+  function automatic longint unsigned walk_lines(walk_t walk);
+    case (walk)
+      WALK_READS: return reads_completed;
+      WALK_WRITES: return writes_taken;
+      default: return lines_completed;
+    endcase
+  endfunction
+
+  task automatic test_walk(walk_t walk, int first_set = 0);
     localparam int WINDOW = 2000;
     int count;
     longint unsigned start_lines;
@@ -555,19 +571,25 @@ module oxlip_ime_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       for (int ch = 0; ch < NUM_CHANNELS; ch++)
         for (int w = 0; w < 4; w++)
-          ops::op_read(p, line(ch, 0, 4 * p + w, 0));
+          ops::op_read(p, line(ch, 0, first_set + 4 * p + w, 0));
     ops::wait_quiet();
 
-    count = random_channels ? 900 : 1400;
+    count = walk == WALK_RANDOM ? 900 : 1400;
     for (int p = 0; p < NUM_PORTS; p++)
       for (int n = 0; n < count; n++) begin
         int ch;
         int index;
+        bit write;
         line_addr_t addr;
-        ch = random_channels ? int'($urandom_range(7)) : (n + 2 * p) % NUM_CHANNELS;
-        index = random_channels ? int'($urandom_range(15)) : (n / NUM_CHANNELS) % 16;
-        addr = line(ch, 0, 4 * p + index / 4, index % 4);
-        if (n % 3 == 2)
+        ch = walk == WALK_RANDOM ? int'($urandom_range(7)) : (n + 2 * p) % NUM_CHANNELS;
+        index = walk == WALK_RANDOM ? int'($urandom_range(15)) : (n / NUM_CHANNELS) % 16;
+        addr = line(ch, 0, first_set + 4 * p + index / 4, index % 4);
+        case (walk)
+          WALK_READS: write = 1'b0;
+          WALK_WRITES: write = 1'b1;
+          default: write = n % 3 == 2;
+        endcase
+        if (write)
           ops::op_write(p, addr, 0, random_line());
         else
           ops::op_read(p, addr, 0);
@@ -576,7 +598,7 @@ module oxlip_ime_tb;
     repeat (400) @(posedge clk);
     while (cycle % 4 != 0)
       @(posedge clk);
-    start_lines = lines_completed;
+    start_lines = walk_lines(walk);
     start_cycle = cycle;
     start_ns = $realtime;
     start_commands = command_count;
@@ -592,17 +614,36 @@ module oxlip_ime_tb;
       if (fabric_queue[p].size() == 0)
         fail($sformatf("port %0d ran out of requests inside the window", p));
 
-    gbps = real'(lines_completed - start_lines) * 64.0 / (real'(cycle - start_cycle) * period_ns);
-    $display("window %0d cycles, %0d lines", cycle - start_cycle, lines_completed - start_lines);
-    if (random_channels) begin
-      $display("FIGURE gbps_random %.3f", gbps);
-    end else begin
-      $display("FIGURE gbps %.3f", gbps);
-      $display("FIGURE workload_start_ns %.3f", start_ns);
-      $display("FIGURE workload_end_ns %.3f", $realtime);
-      if (gbps < 102.4)
-        $display("workload below 102.4 GB/s");
-    end
+    // The streams drop the requests that no port has offered yet, so a slow
+    // write stream does not stretch the run while its queue drains.
+    if (walk == WALK_READS || walk == WALK_WRITES)
+      for (int p = 0; p < NUM_PORTS; p++)
+        fabric_queue[p].delete();
+
+    gbps = real'(walk_lines(walk) - start_lines) * 64.0 / (real'(cycle - start_cycle) * period_ns);
+    $display("window %0d cycles, %0d lines", cycle - start_cycle, walk_lines(walk) - start_lines);
+    case (walk)
+      WALK_RANDOM: begin
+        $display("FIGURE gbps_random %.3f", gbps);
+      end
+      WALK_READS: begin
+        $display("FIGURE gbps_read %.3f", gbps);
+        if (gbps < 102.4)
+          $display("reads alone below 102.4 GB/s");
+      end
+      WALK_WRITES: begin
+        $display("FIGURE gbps_write %.3f", gbps);
+        if (gbps < 102.4)
+          $display("writes alone below 102.4 GB/s");
+      end
+      default: begin
+        $display("FIGURE gbps %.3f", gbps);
+        $display("FIGURE workload_start_ns %.3f", start_ns);
+        $display("FIGURE workload_end_ns %.3f", $realtime);
+        if (gbps < 102.4)
+          $display("workload below 102.4 GB/s");
+      end
+    endcase
     ops::wait_quiet(40000);
   endtask
 
@@ -804,6 +845,29 @@ module oxlip_ime_tb;
     ops::op_read(3, line(6, 0, 22, 0), 0);
     ops::wait_quiet();
     ops::check_status(6);
+
+    // slot 2 changed while slots 0 and 1 carry traffic on the same channel
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < 80; n++) begin
+        line_addr_t addr;
+        addr = line(2, 0, 24 + n % 4, (n / 4) % 4);
+        ops::op_write(n % 4, addr, 4'(n % 2), random_line(), 0, 0, 4);
+        ops::op_read((n + 1) % 4, addr, 4'(n % 2), 0, 4);
+      end
+      if (round == 0) begin
+        ops::write_key(2, 2, random_key());
+        ops::set_enable(2, 16'h0007);
+      end else begin
+        ops::set_enable(2, 16'h0003);
+      end
+      if (quiet())
+        fail("the traffic on slots 0 and 1 ended before the slot 2 change was answered");
+      ops::op_write(0, line(2, 0, 28, round), 2, random_line());
+      ops::op_read(1, line(2, 0, 28, round), 2);
+      ops::op_read(2, line(2, 0, 28, 1 - round), 2);
+      ops::wait_quiet();
+    end
+    ops::check_status(2);
 
     // register errors
     if (slots < 15)
@@ -1266,10 +1330,35 @@ module oxlip_ime_tb;
   endtask
 
   // RING RESET
+  // The pulse starts a given number of ring cycles after the last flit of a
+  // KEY_ENABLE write to channel 0, and the write must then be performed whole
+  // or not at all.
+  task automatic ring_sweep_step(int offset, logic [15:0] old_value, logic [15:0] new_value,
+                                 output bit performed);
+    longint unsigned flits;
+    logic [15:0] value;
+    int handle;
+    flits = ring_in_flits;
+    handle = ring.send(0, 1'b0, REG_KEY_ENABLE, 128'(new_value), ST_ANY);
+    while (ring_in_flits < flits + 2)
+      @(posedge clk);
+    repeat (offset) @(posedge ring_clk);
+    pulse_ring_reset(4);
+    ops::ring_read(0, REG_KEY_ENABLE, value);
+    if (value != old_value && value != new_value)
+      fail($sformatf("ring reset %0d ring cycles into a write of %h over %h: KEY_ENABLE reads %h",
+                     offset, new_value, old_value, value));
+    performed = value == new_value;
+    key_enable[0] = value;
+  endtask
+
   task automatic test_ring_reset();
+    localparam int RING_SWEEP_CYCLES = 9;
     logic [15:0] value;
     logic [127:0] clean;
     int handle;
+    bit performed;
+    string outcomes;
     longint unsigned started;
 
     // pass-through and a packet cut short
@@ -1305,6 +1394,17 @@ module oxlip_ime_tb;
     end
     ops::wait_quiet();
 
+    // reset swept over the bridge handshake of a register write
+    outcomes = "";
+    for (int offset = 0; offset <= RING_SWEEP_CYCLES; offset++) begin
+      ring_sweep_step(offset, key_enable[0], key_enable[0] ^ 16'h0004, performed);
+      outcomes = {outcomes, performed ? "1" : "0"};
+    end
+    $display("ring reset sweep, write performed by offset: %s", outcomes);
+    if (outcomes[0] != "0" || outcomes[RING_SWEEP_CYCLES] != "1")
+      fail("the ring reset sweep does not span the handshake of the register write");
+    ops::set_enable(0, 16'h0003);
+
     // reset with several packets on the ring, then an access in its first cycle
     for (int ch = 0; ch < NUM_CHANNELS; ch++)
       handle = ring.send(ch, 1'b1, REG_STATUS, '0, ST_ANY);
@@ -1323,15 +1423,7 @@ module oxlip_ime_tb;
   endtask
 
   // BOTH RESETS
-  task automatic test_both_resets();
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
-      channel_random(ch, ch % 3 == 0 ? DIRECTION_FREE : (ch % 3 == 1 ? DIRECTION_READ_LINE
-                                                                      : DIRECTION_WRITE_LINE));
-    ops::random_traffic(80, -1, 3);
-    ops::wait_quiet(40000);
-
-    ops::random_traffic(80, -1, 3);
-    repeat (300) @(posedge clk);
+  task automatic pulse_both_resets();
     @(negedge clk);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1347,11 +1439,56 @@ module oxlip_ime_tb;
         ring_rst_n = 1'b1;
       end
     join
+  endtask
+
+  // Both resets start a given number of ring cycles after the last flit of a
+  // KEY_ENABLE write to channel 0. The core reset clears the enables, so the
+  // register must read 0 or the value of this write.
+  task automatic both_sweep_step(int offset, logic [15:0] new_value, output bit performed);
+    longint unsigned flits;
+    logic [15:0] value;
+    int handle;
+    flits = ring_in_flits;
+    handle = ring.send(0, 1'b0, REG_KEY_ENABLE, 128'(new_value), ST_ANY);
+    while (ring_in_flits < flits + 2)
+      @(posedge clk);
+    repeat (offset) @(posedge ring_clk);
+    pulse_both_resets();
+    ops::ring_read(0, REG_KEY_ENABLE, value);
+    if (value != 16'h0000 && value != new_value)
+      fail($sformatf("both resets %0d ring cycles into a write of %h: KEY_ENABLE reads %h",
+                     offset, new_value, value));
+    performed = value == new_value;
+    key_enable[0] = value;
+  endtask
+
+  task automatic test_both_resets();
+    localparam int BOTH_SWEEP_CYCLES = 9;
+    bit performed;
+    string outcomes;
+
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      channel_random(ch, ch % 3 == 0 ? DIRECTION_FREE : (ch % 3 == 1 ? DIRECTION_READ_LINE
+                                                                      : DIRECTION_WRITE_LINE));
+    ops::random_traffic(80, -1, 3);
+    ops::wait_quiet(40000);
+
+    ops::random_traffic(80, -1, 3);
+    repeat (300) @(posedge clk);
+    pulse_both_resets();
     ops::read_slots();
     ops::load_keys();
     wait_until_cycle(core_release_cycle + 300);
     ops::random_traffic(80, -1, 3);
     ops::wait_quiet(40000);
+
+    // both resets swept over the bridge handshake of a register write
+    outcomes = "";
+    for (int offset = 0; offset <= BOTH_SWEEP_CYCLES; offset++) begin
+      both_sweep_step(offset, 16'(offset % 3 + 1), performed);
+      outcomes = {outcomes, performed ? "1" : "0"};
+    end
+    $display("both resets sweep, write performed by offset: %s", outcomes);
   endtask
 
   // FLUSH
@@ -1360,6 +1497,7 @@ module oxlip_ime_tb;
     logic [3:0] key_of [line_addr_t];
     logic [127:0] saved [NUM_CHANNELS][2];
     int syncs [NUM_CHANNELS];
+    longint unsigned commands [NUM_CHANNELS];
 
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
       channel_steady(ch);
@@ -1376,17 +1514,34 @@ module oxlip_ime_tb;
       end
     ops::wait_quiet();
 
+    // a read offered to each channel while its flush runs
+    // The evictions stay undurable for long after the set walk, so the barrier
+    // holds the flush open while the read waits in the partition.
+    for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
+      channel_config[ch].durable_delay_min = 1500;
+      channel_config[ch].durable_delay_max = 1500;
+    end
     syncs = sync_count;
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+    for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
       ops::ring_write(ch, REG_CONTROL, 128'h1);
-    ops::op_read(0, line(0, 0, 130, 0), 0);
+      commands[ch] = command_count[ch];
+      if (sync_count[ch] != syncs[ch])
+        fail($sformatf("channel %0d flush ended before a read could be offered during it", ch));
+      ops::op_read(ch % 4, line(ch, 0, 130, 0), 0);
+    end
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
       ops::wait_flush(ch, syncs[ch]);
+      if (sync_commands[ch] != commands[ch])
+        fail($sformatf("channel %0d sent %0d line commands while its flush ran", ch,
+                       sync_commands[ch] - commands[ch]));
       check_flushed(ch);
     end
     ops::wait_quiet();
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+    for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
       ops::check_status(ch);
+      channel_config[ch].durable_delay_min = 30;
+      channel_config[ch].durable_delay_max = 150;
+    end
 
     // second flush with nothing dirty
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
@@ -1439,6 +1594,7 @@ module oxlip_ime_tb;
     TEST_NONE,
     TEST_WORKLOAD,
     TEST_RANDOM,
+    TEST_STREAM,
     TEST_LATENCY,
     TEST_COLLIDE,
     TEST_KEYS,
@@ -1466,6 +1622,7 @@ module oxlip_ime_tb;
     case (test_name)
       "workload": chosen = TEST_WORKLOAD;
       "random": chosen = TEST_RANDOM;
+      "stream": chosen = TEST_STREAM;
       "latency": chosen = TEST_LATENCY;
       "collide": chosen = TEST_COLLIDE;
       "keys": chosen = TEST_KEYS;
@@ -1478,7 +1635,7 @@ module oxlip_ime_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     case (chosen)
-      TEST_WORKLOAD, TEST_RANDOM: watchdog_limit = 30000;
+      TEST_WORKLOAD, TEST_RANDOM, TEST_STREAM: watchdog_limit = 30000;
       TEST_CORE_RESET: watchdog_limit = 80000;
       default: watchdog_limit = 60000;
     endcase
@@ -1490,13 +1647,20 @@ module oxlip_ime_tb;
 
   initial begin
     wait (started == TEST_WORKLOAD);
-    test_workload(1'b0);
+    test_walk(WALK_MIXED);
     finish_run();
   end
 
   initial begin
     wait (started == TEST_RANDOM);
-    test_workload(1'b1);
+    test_walk(WALK_RANDOM);
+    finish_run();
+  end
+
+  initial begin
+    wait (started == TEST_STREAM);
+    test_walk(WALK_READS);
+    test_walk(WALK_WRITES, 16);
     finish_run();
   end
 
