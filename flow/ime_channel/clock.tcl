@@ -101,6 +101,11 @@ read_budgets_again
 # 50 ps hold check in the SRAM view, so its pins take most of the buffers.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15
+
+# HOLD BEFORE REPAIR
+report_clock_branches clock
+report_hold_groups clock_before_repair FF 10.0
+
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -190,3 +190,187 @@ proc report_stage_timing {name} {
     report_wns -digits 1 >> $report_dir/${name}_tns.rpt
     report_design_area > $report_dir/${name}_area.rpt
 }
+
+# HOLD PATHS BY KIND
+# A register counts as gated when its clock pin reaches a clock gate through
+# buffers and inverters of the tree.
+proc clock_pin_gating {iterm} {
+    upvar #0 ::clock_net_gating known
+    set net [$iterm getNet]
+    set trail {}
+    set kind other
+    while {$net ne "NULL" && $net ne ""} {
+        set name [$net getName]
+        if {[info exists known($name)]} {
+            set kind $known($name)
+            break
+        }
+        lappend trail $name
+        if {[llength [$net getBTerms]]} {
+            set kind ungated
+            break
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            set kind gated
+            break
+        }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach name $trail {
+        set known($name) $kind
+    }
+    return $kind
+}
+
+proc hold_pin_kind {pin} {
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+        regsub {\[.*$} $name {} name
+        regsub {^(ch|fab)[0-9]+_} $name {\1_} name
+        return "port [lindex [split $name _] 0]"
+    }
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        if {[string match fakeram* [$master getName]]} {
+            return sram
+        }
+        return partition
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || $clock eq ""} {
+        return logic
+    }
+    set kind "[clock_pin_gating $clock] reg"
+    switch -- [get_property $pin name] {
+        SI { return "$kind SI" }
+        RESETN - SETN { return "$kind reset" }
+    }
+    return $kind
+}
+
+# The clock pin of the register or macro that a path starts from, if any.
+proc start_clock_pin {pin} {
+    if {[get_property $pin is_port]} {
+        return ""
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    foreach name {CLK clk} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+            return [get_pins [get_full_name [get_property $pin instance]]/$name]
+        }
+    }
+    return ""
+}
+
+# Early or late arrival of the rising clock at a pin in one corner.
+proc clock_arrival {pin corner side} {
+    with_output_to_variable text {
+        report_arrival -scene $corner -digits 3 $pin
+    }
+    if {![regexp {\(\S+ \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+        return ""
+    }
+    return [set $side]
+}
+
+# Every end under the limit is put in a group by the kinds of its start and
+# end. Launch is the early clock at the start's register, or for a port the
+# reference register's early arrival. Capture is the late clock at the end,
+# and skew is their difference, before CRPR.
+proc report_hold_groups {name corner {limit 10.0}} {
+    global report_dir
+    set groups {}
+    set total 0
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        set key "[hold_pin_kind $start] -> [hold_pin_kind $end]"
+        set slack [get_property $path slack]
+        set launch [get_property [lindex [get_property $path points] 0] arrival]
+        set start_clock [start_clock_pin $start]
+        if {$start_clock ne ""} {
+            set launch [clock_arrival $start_clock $corner early]
+        }
+        set data [expr {[get_property $path arrival] - $launch}]
+        set window [expr {[get_property $path required] - $launch}]
+        set skew ""
+        set clock_pin [get_property $path endpoint_clock_pin]
+        if {$clock_pin ne "" && $clock_pin ne "NULL"} {
+            set capture [clock_arrival $clock_pin $corner late]
+            if {$capture ne ""} {
+                set skew [expr {$capture - $launch}]
+            }
+        }
+        dict lappend groups $key [list $slack $data $window $skew]
+        incr total
+    }
+    set file [open $report_dir/${name}_hold_groups.rpt w]
+    puts $file [format "%s %s: %d ends under %.1f ps of hold slack" $name $corner $total $limit]
+    puts $file [format "%-36s %6s %8s %8s %8s %8s %8s %8s" group ends worst mean data window skew "max skew"]
+    set order {}
+    dict for {key rows} $groups {
+        lappend order [list [llength $rows] $key]
+    }
+    foreach entry [lsort -integer -decreasing -index 0 $order] {
+        set key [lindex $entry 1]
+        set rows [dict get $groups $key]
+        set slacks [lmap row $rows {lindex $row 0}]
+        set datas [lmap row $rows {lindex $row 1}]
+        set windows [lmap row $rows {lindex $row 2}]
+        set skews [lsearch -all -inline -not [lmap row $rows {lindex $row 3}] {}]
+        set mean_skew [expr {[llength $skews] ? [tcl::mathop::+ {*}$skews] / [llength $skews] : 0}]
+        set max_skew [expr {[llength $skews] ? [tcl::mathfunc::max {*}$skews] : 0}]
+        puts $file [format "%-36s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $key [llength $rows] \
+            [tcl::mathfunc::min {*}$slacks] [expr {[tcl::mathop::+ {*}$slacks] / [llength $rows]}] \
+            [expr {[tcl::mathop::+ {*}$datas] / [llength $rows]}] \
+            [expr {[tcl::mathop::+ {*}$windows] / [llength $rows]}] $mean_skew $max_skew]
+    }
+    close $file
+    puts "$name $corner: $total ends under $limit ps of hold slack"
+}
+
+# Rising clock latency of the registers, gated and ungated, and of the macro
+# clock pins, in one corner.
+proc report_clock_branches {name} {
+    global report_dir corners
+    set block [ord::get_db_block]
+    set file [open $report_dir/${name}_clock_branches.rpt w]
+    foreach corner $corners {
+        set latencies {}
+        foreach pin [all_registers -clock_pins] {
+            set inst [$block findInst [get_full_name [get_property $pin instance]]]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                set kind [expr {[string match fakeram* [$master getName]] ? "sram" : "partition"}]
+            } else {
+                set clock [$inst findITerm CLK]
+                if {$clock eq "NULL" || $clock eq ""} continue
+                set kind "[clock_pin_gating $clock] reg"
+            }
+            set late [clock_arrival $pin $corner late]
+            if {$late ne ""} {
+                dict lappend latencies $kind $late
+            }
+        }
+        dict for {kind values} $latencies {
+            puts $file [format "%s %-12s %6d sinks, late latency %.1f to %.1f ps, mean %.1f ps" $corner $kind \
+                [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        }
+    }
+    close $file
+}

@@ -33,6 +33,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 15
+
+# HOLD BEFORE REPAIR
+report_clock_branches clock
+report_hold_groups clock_before_repair FF 15.0
+
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 
 # SHIFT HOLD

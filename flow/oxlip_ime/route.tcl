@@ -14,6 +14,8 @@ global_route -guide_file $out_dir/route.guide \
 estimate_parasitics -global_routing
 report_stage_timing global_route
 report_corner_timing global_route
+report_clock_branches global_route
+report_hold_groups global_route_before_repair FF 10.0
 
 # REPAIR ON GLOBAL ROUTES
 # The routes are updated around the repair, so the guides stay true.
