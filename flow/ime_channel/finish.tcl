@@ -13,3 +13,25 @@ read_budgets_again
 report_stage_timing final
 report_corner_timing final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+
+# COUNTS AND POWER
+# Hold buffers are the repair's hold* cells and the pads. Power uses the
+# timer's default activity, so it compares layouts and is no sign-off figure.
+set cells 0
+set hold_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match TAPCELL* $master] || [[$inst getMaster] isBlock]} continue
+    incr cells
+    if {[string match hold* [$inst getName]]} {
+        lappend hold_cells $inst
+    }
+}
+set file [open $report_dir/final_counts.rpt w]
+puts $file "cells $cells"
+puts $file "hold_buffers [llength $hold_cells]"
+puts $file [format "hold_buffer_area_um2 %.1f" [cell_area $hold_cells]]
+close $file
+foreach corner $corners {
+    report_power -corner $corner -digits 4 > $report_dir/final_power_$corner.rpt
+}

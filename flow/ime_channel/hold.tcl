@@ -1,14 +1,13 @@
 set_block_layers
 
 # HOLD PADS
-# On extracted wires the gated branches of the tree arrive up to 25 ps before
-# the others, and the port budgets' reference register moves with them, so
-# scan inputs, port inputs and SRAM data inputs miss hold that the estimate
-# had met. The check session lists each endpoint under the margin with its
-# worst slack. It saves nothing, because the extraction drops the router's
-# patches. The pad session then puts buffers in front of those pins on the
-# routed database and routes the touched nets again.
-set margin 5.0
+# The check session reads hold on extracted wires and lists each endpoint
+# under the margin with its worst slack. It saves nothing, because the
+# extraction drops the router's patches. The pad session then puts buffers in
+# front of those pins on the routed database and routes the touched nets
+# again. The margin is the repair's 10 ps, because flat timing of the top
+# reads hold inside the partition 4 to 6 ps worse than the partition's own.
+set margin 10.0
 set pad_list $report_dir/hold_pads.txt
 
 if {$stage eq "hold_check"} {
@@ -16,6 +15,8 @@ if {$stage eq "hold_check"} {
     read_extraction $out_dir/hold_check.spef
     read_budgets_again
     report_corner_timing hold_check
+    report_clock_branches hold_check
+    report_hold_groups hold_check FF $margin
     set file [open $pad_list w]
     foreach corner $corners {
         foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 20000 \

@@ -11,14 +11,18 @@ if {$stage eq "global_route"} {
     estimate_parasitics -global_routing
     read_budgets_again
     report_corner_timing global_route_before_repair
+    report_clock_branches global_route
+    report_hold_groups global_route_before_repair FF 10.0
 
-    # Hold gets 20 ps in hand here, against 10 after the tree, because the
-    # routed tree comes out more skewed than its estimate. The routes of the
-    # nets that the repair touches are updated at the end.
+    # Hold keeps the 10 ps of the tree stage. The routed tree keeps the
+    # balance of its estimate (gated branches 5 ps ahead of the ungated ones
+    # in both), so a larger margin here only pads scan links and ports that
+    # meet hold on extracted wires. The routes of the nets that the repair
+    # touches are updated at the end.
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 10
-    repair_timing -hold -hold_margin 20
+    repair_timing -hold -hold_margin 10
     detailed_placement
     global_route -end_incremental
     check_placement
