@@ -26,9 +26,13 @@ endef
 
 # PLACE AND ROUTE
 # $(call place_route,SCRIPT,LOG) runs one stage script. The stage's own
-# settings come in through the environment of the rule.
+# settings come in through the environment of the rule. The tool's own
+# options for the repairs (place_route_options.tcl) are sourced by every
+# stage, and the stages' rules list PLACE_ROUTE_INPUTS among their inputs.
+PLACE_ROUTE_INPUTS := tools/place_route_options.tcl
+
 define place_route
-	$(PLACE_ROUTE) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+	PLACE_ROUTE_OPTIONS=$(TOOLS_DIR)/place_route_options.tcl $(PLACE_ROUTE) -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
 	  || { tail -40 $(2); exit 1; }
 endef
 
