@@ -28,7 +28,7 @@ $(CHANNEL_STAMPS)/%.md5: FORCE
 FORCE:
 
 CHANNEL_FLOW_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl)
-CHANNEL_SETUP := $(call stamps,$(patsubst $(ROOT)/%,%,$(CHANNEL_FLOW_LIB)) flow/ime_channel/setup.tcl $(CHANNEL_SDC))
+CHANNEL_SETUP := $(call stamps,$(patsubst $(ROOT)/%,%,$(CHANNEL_FLOW_LIB)) flow/ime_channel/setup.tcl $(CHANNEL_SDC) $(PLACE_ROUTE_INPUTS))
 
 # TECHNOLOGY
 .PHONY: platform

@@ -30,7 +30,7 @@ $(TOP_STAMPS)/%.md5: FORCE
 .PHONY: FORCE
 FORCE:
 
-TOP_SETUP := $(call top_stamps,$(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/flow/lib/*.tcl)) flow/oxlip_ime/setup.tcl $(TOP_SDC))
+TOP_SETUP := $(call top_stamps,$(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/flow/lib/*.tcl)) flow/oxlip_ime/setup.tcl $(TOP_SDC) $(PLACE_ROUTE_INPUTS))
 
 # PARTITION VIEWS
 # The abstract comes from the partition's newest placed database, one corner

@@ -15,6 +15,13 @@ proc snap {value grid} {
     expr {floor($value / $grid + 1e-6) * $grid}
 }
 
+# REPAIR SCOPE
+# Options beyond OpenROAD's that keep a setup repair to the cells of failing
+# paths and a hold repair to the ends under its margin. The router's own
+# options file (PLACE_ROUTE_OPTIONS) sets them, since OpenROAD has neither.
+set ::setup_repair_scope {}
+set ::hold_repair_scope {}
+
 # QUERIES
 proc instances_of_master {pattern} {
     set found {}

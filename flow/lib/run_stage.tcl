@@ -7,6 +7,9 @@ file mkdir $report_dir
 
 source $flow_dir/lib/common.tcl
 source $flow_dir/$block_name/setup.tcl
+if {[info exists ::env(PLACE_ROUTE_OPTIONS)]} {
+    source $::env(PLACE_ROUTE_OPTIONS)
+}
 
 source $flow_dir/$block_name/$::env(STAGE_SCRIPT)
 

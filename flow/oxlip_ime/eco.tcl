@@ -18,11 +18,12 @@ report_corner_timing eco_start
 # The fill is taken out for the repair and put back before the route, so
 # the router sees it. Setup is repaired first with a 10 ps margin, because
 # the hold buffers of the route stage leave a few fabric split ends within a
-# few picoseconds of the period, and hold is then padded again.
+# few picoseconds of the period, and hold is then padded again, only at the
+# ends under the margin.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 {*}$::hold_repair_scope
 detailed_placement
 place_top_fill
 global_route -end_incremental

@@ -22,12 +22,13 @@ report_hold_groups global_route_before_repair FF 10.0
 # Repair passes over nets that case analysis holds constant, so the scan
 # enable tree is repaired with it lifted. With it in place the tree's leaves
 # came out at up to 0.347 ns against 0.32 on extracted wires, at both 10% and
-# 20% of slew margin.
+# 20% of slew margin. Setup repair keeps to the cells of failing paths,
+# because sizing every cell here undid the tree stage's hold padding.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 {*}$::setup_repair_scope
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
