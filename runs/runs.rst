@@ -43,6 +43,8 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 30   both         clean-clone layouts    n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
 31   both         own checks, final      +23.4     0.0       +9.6 (FF)   n/a       n/a  n/a         flat_timing, top_supply_drc
 32   oxlip_ime    power, IR, levels      n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
+33   ime_channel  sign-off, partial      +82.3     0.0       +8.8 (FF)   0         0    9,823       hold_padding
+33   oxlip_ime    routed, trial          +11.1     0.0       +10.3 (FF)  0         0    n/a         hold_padding
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
@@ -75,6 +77,12 @@ Runs 25, 26 and 28 to 32 are described in ``runs/top_supply_drc.rst`` and run
 runs 28 and 29 come from commit 960a350, and run 30 rebuilt both levels from
 an empty ``build/`` in a clean clone of commit 35c5302 with the same final DEFs
 and partition views.
+
+Run 33 is described in ``runs/hold_padding.rst``. Its partition layout comes
+from commit 452ca80, and its partition row is the sign-off's timing (``--only
+slack,electrical``). Its top row is a trial of the same commit's top flow on
+the main build's top netlist, placement and partition views, from the clock
+stage to the final stage, outside ``build/oxlip_ime``.
 
 RTL freeze
 ----------
