@@ -351,30 +351,36 @@ proc report_hold_groups {name corner {limit 10.0}} {
 }
 
 # Rising clock latency of the registers, gated and ungated, and of the macro
-# clock pins, in one corner.
+# clock pins, by clock at every loaded corner.
+proc clock_sink_kind {pin} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return [expr {[string match fakeram* [$master getName]] ? "sram" : "partition"}]
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || $clock_iterm eq ""} {
+        return ""
+    }
+    return "[clock_pin_gating $clock_iterm] reg"
+}
+
 proc report_clock_branches {name} {
     global report_dir corners
-    set block [ord::get_db_block]
     set file [open $report_dir/${name}_clock_branches.rpt w]
     foreach corner $corners {
         set latencies {}
-        foreach pin [all_registers -clock_pins] {
-            set inst [$block findInst [get_full_name [get_property $pin instance]]]
-            set master [$inst getMaster]
-            if {[$master isBlock]} {
-                set kind [expr {[string match fakeram* [$master getName]] ? "sram" : "partition"}]
-            } else {
-                set clock [$inst findITerm CLK]
-                if {$clock eq "NULL" || $clock eq ""} continue
-                set kind "[clock_pin_gating $clock] reg"
-            }
-            set late [clock_arrival $pin $corner late]
-            if {$late ne ""} {
-                dict lappend latencies $kind $late
+        foreach clock [all_clocks] {
+            foreach pin [all_registers -clock $clock -clock_pins] {
+                set kind [clock_sink_kind $pin]
+                set late [clock_arrival $pin $corner late]
+                if {$kind ne "" && $late ne ""} {
+                    dict lappend latencies "[get_name $clock] $kind" $late
+                }
             }
         }
         dict for {kind values} $latencies {
-            puts $file [format "%s %-12s %6d sinks, late latency %.1f to %.1f ps, mean %.1f ps" $corner $kind \
+            puts $file [format "%s %-20s %6d sinks, late latency %.1f to %.1f ps, mean %.1f ps" $corner $kind \
                 [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
                 [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
         }
