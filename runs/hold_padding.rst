@@ -75,9 +75,9 @@ hold inside the partition 4 to 6 ps worse than the partition's own timing.
 Top
 ---
 
-The top's clock tree is 445 ps deep at FF (808 ps at SS) at its gated
-registers. The partitions' registers sit inside the band's span, so the
-balance target is consistent with the views:
+The top's ``clk`` tree is 449 ps deep at FF (818 ps at SS) at its
+registers, gated and ungated alike. The partitions' registers line up with
+the band's, so the balance target is consistent with the views:
 
 ======================================  ==========  ==========
 clock stage estimate (ps)               SS          FF
@@ -85,8 +85,8 @@ clock stage estimate (ps)               SS          FF
 ``u_chanN/clk`` late arrival (mean)     497.9       279.6
 view insertion at 20 ps of clock slew   308.8       170.7
 partition registers, by the above       806.7       450.3
-band gated registers, late mean         808.4       445.5
-band ungated registers, late mean       755.3       426.2
+band registers (12,860), late mean      817.5       448.7
+band registers, late span               808 to 830  437 to 457
 ======================================  ==========  ==========
 
 The FF view is written in a session of its own and has its own delays
@@ -108,7 +108,7 @@ at FF:
    gated reg -> ungated reg SI             155    -28.2      1.8     39.4     37.6     51.2
    port ch -> partition                     27      5.5     12.7     12.5     -0.2   -113.7
 
-The fabric inputs carry the early and late derates of the whole 445 ps tree
+The fabric inputs carry the early and late derates of the whole 449 ps tree
 in their window (about 42 ps), and the locked limits allow them no minimum
 delay above 0 ps. These ends and the scan links keep their padding.
 
@@ -219,6 +219,16 @@ its own on each final database and its extraction, with
 ``u_ring.g_channel[2].u_bridge.read_hold[3]`` (+10.3 ps). Both are register
 to register paths of the top's own logic.
 
+The same top flow with the rebuilt partition's views (``top_newviews``)
+ends with 21,367 hold buffers in 106,967 cells, setup +2.6 ps at SS and hold
++10.1 ps at FF, and +934.4 ps and +10.1 ps in shift mode. The partition's
+inputs now keep 10 ps of hold in hand rather than 20, so the window at the
+``ch`` pins grows by about 6 ps, and 510 ``ch`` port paths into the
+partitions fall under the margin at global route (12 with the old views).
+The top's total rises by 1,235 buffers, against 2,990 fewer in each of the
+eight partitions. Over the chip that is 61,391 hold buffers against
+98,021.
+
 The worst hold paths of the partition are the write data inputs, before
 ``wdat_data[4]`` to ``u_write_path.g_fifo[10].beat[4]`` (+8.4 ps at FF) and
 after ``wdat_data[52]`` to ``u_write_path.g_fifo[11].beat[52]`` (+9.4 ps). The
@@ -230,8 +240,9 @@ Not run and open
 
 - The partition's other sign-off checks and ``make own_checks``. Flat timing
   across the partitions' pins was not run on the rebuilt views.
-- The top with the rebuilt partition's views, its final stage's sign-off and
-  its GDS. The top's RTL is being changed, and its layout will be rebuilt from
-  the new RTL with this flow.
+- The top's sign-off, its GDS and its hand-off views. The top's RTL is being
+  changed, and its layout will be rebuilt from the new RTL with this flow.
+  The trials above did not resynthesize the top against the rebuilt
+  partition's views, as the make rules will.
 - The fabric inputs' and the scan links' padding stays, and it is most of the
   top's clock stage (19,571 buffers).
