@@ -113,6 +113,8 @@ Open
   ``ime_channel_signoff.rst``.
 - The tree builder's balance between gated and ungated branches is only
   corrected by hold cells. A tree that balances them on routed wires would
-  need fewer pads.
+  need fewer pads. Run 33 measured it (Hold padding at both levels): the
+  routed tree keeps its estimate's balance, and most of the padding at
+  global route came from the 20 ps margin there, now 10 ps.
 - The SPEF files of the three corners are the same extraction, because the
   platform has one set of RC rules.

@@ -97,8 +97,9 @@ set ::clock_tree_built 1
 read_budgets_again
 
 # REPAIR
-# Hold is repaired at both corners with 10 ps in hand. Every SRAM input has a
-# 50 ps hold check in the SRAM view, so its pins take most of the buffers.
+# Hold is repaired at both corners with 10 ps in hand. The scan links and the
+# port inputs take most of the buffers, and every SRAM input needs several
+# for the 50 ps hold check in the SRAM view.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15
 
