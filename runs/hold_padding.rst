@@ -161,7 +161,9 @@ Figures
 
 The partition was rebuilt with ``make channel_final channel_views
 TOOL_THREADS=8`` at commit 452ca80 (``build/ime_channel``), and the sign-off
-ran ``--only slack,electrical`` on it (``build/so_slack_final``). The partition
+ran ``--only slack,electrical`` on it (``build/so_slack_final``). Rebuilt
+again at commit e391fe5, whose changes after 452ca80 are reports and comments,
+it gave the same final DEF and views, byte for byte. The partition
 before is the main build's layout (the flow of commit 74140c0), counted by the
 final stage of commit 153d850.
 
