@@ -163,9 +163,9 @@ The partition was rebuilt with ``make channel_final channel_views
 TOOL_THREADS=8`` at commit 452ca80 (``build/ime_channel``), and the sign-off
 ran ``--only slack,electrical`` on it (``build/so_slack_final``). Rebuilt
 again at commit e391fe5, whose changes after 452ca80 are reports and comments,
-it gave the same final DEF and views, byte for byte. The partition
-before is the main build's layout (the flow of commit 74140c0), counted by the
-final stage of commit 153d850.
+it gave the same final DEF and SS and FF views (equal checksums). The
+partition before is the main build's layout (the flow of commit 74140c0),
+counted by the final stage of commit 153d850.
 
 The top was run on the existing netlist, floorplan, placement and partition
 views of the main build, with the stage runner in the make rules'
@@ -212,8 +212,8 @@ shift mode, hold at FF (ps)      +11.1           +10.3
 router markers                   0               0
 ===============================  ==============  ==============
 
-The top before is the main build's final layout (``top_base`` repeats its
-clock and route stages to the cell). The shift mode was timed in a session of
+The top before is the main build's final layout. ``top_base`` repeats its
+clock and route stages with the same repair counts. The shift mode was timed in a session of
 its own on each final database and its extraction, with
 ``constraints/oxlip_ime_shift.sdc``. The worst hold path of the top was
 ``u_split.g_beat[1].high_value[54]`` to ``u_split.g_beat[1].spare_value[188]``
