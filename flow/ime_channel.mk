@@ -35,7 +35,7 @@ FORCE:
 .PRECIOUS: $(CHANNEL_STAMPS)/%.md5
 
 CHANNEL_FLOW_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl)
-CHANNEL_SETUP := $(call stamps,$(patsubst $(ROOT)/%,%,$(CHANNEL_FLOW_LIB)) flow/ime_channel/setup.tcl $(CHANNEL_SDC))
+CHANNEL_SETUP := $(call stamps,$(patsubst $(ROOT)/%,%,$(CHANNEL_FLOW_LIB)) flow/ime_channel/setup.tcl $(CHANNEL_SDC) $(PLACE_ROUTE_INPUTS))
 
 # TECHNOLOGY
 .PHONY: platform

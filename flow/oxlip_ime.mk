@@ -34,7 +34,7 @@ FORCE:
 # file and be deleted after the run, and its copy would then rerun every time.
 .PRECIOUS: $(TOP_STAMPS)/%.md5
 
-TOP_SETUP := $(call top_stamps,$(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/flow/lib/*.tcl)) flow/oxlip_ime/setup.tcl $(TOP_SDC))
+TOP_SETUP := $(call top_stamps,$(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/flow/lib/*.tcl)) flow/oxlip_ime/setup.tcl $(TOP_SDC) $(PLACE_ROUTE_INPUTS))
 
 # PARTITION VIEWS
 # The abstract comes from the partition's newest placed database, one corner
