@@ -32,6 +32,8 @@
     "top": "oxlip_ime_tb",
     "files": [
       "rtl/sync_bit.sv",
+      "rtl/skid_buffer.sv",
+      "rtl/order_fifo.sv",
       "rtl/fabric_split.sv",
       "rtl/read_merge.sv",
       "rtl/ring_stop.sv",

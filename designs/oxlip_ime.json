@@ -15,6 +15,8 @@
     "rtl/ime_read_path.sv",
     "rtl/ime_channel.sv",
     "rtl/sync_bit.sv",
+    "rtl/skid_buffer.sv",
+    "rtl/order_fifo.sv",
     "rtl/fabric_split.sv",
     "rtl/read_merge.sv",
     "rtl/ring_stop.sv",

@@ -32,8 +32,6 @@ module read_merge (
   logic [INPUT_BITS-1:0]        input_word [8];
   logic [7:0]                   input_spare_valid;
   logic [INPUT_BITS-1:0]        input_in [8];
-  logic [7:0]                   input_load;
-  logic [7:0]                   input_spare_load;
   logic [7:0]                   input_take;
   logic [7:0]                   input_pop;
 
@@ -63,9 +61,7 @@ module read_merge (
   logic [3:0]                   output_valid;
   logic [OUTPUT_BITS-1:0]       output_word [4];
   logic [3:0]                   output_spare_valid;
-  logic [3:0]                   output_free;
-  logic [3:0]                   output_load;
-  logic [3:0]                   output_spare_load;
+  logic [3:0]                   output_pop;
 
   // INPUT REGISTERS
   always_comb begin
@@ -76,58 +72,20 @@ module read_merge (
     end
   end
 
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      input_load[c] = (~input_valid[c] | input_pop[c]) & (input_spare_valid[c] | input_take[c]);
-      input_spare_load[c] = input_valid[c] & ~input_pop[c] & input_take[c];
-    end
-  end
-
   for (genvar c = 0; c < 8; c++) begin : g_input
-    logic                       main_clk;
-    logic                       spare_clk;
-    logic [INPUT_BITS-1:0]      main_value;
-    logic [INPUT_BITS-1:0]      spare_value;
-
-    clock_gate u_main_gate (
-      .clk     (clk),
-      .en      (input_load[c] | ~rst_n),
-      .test_en (scan_en),
-      .gclk    (main_clk)
+    skid_buffer #(
+      .WIDTH (INPUT_BITS)
+    ) u_input (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .push        (input_take[c]),
+      .push_data   (input_in[c]),
+      .spare_valid (input_spare_valid[c]),
+      .valid       (input_valid[c]),
+      .pop         (input_pop[c]),
+      .data        (input_word[c])
     );
-
-    clock_gate u_spare_gate (
-      .clk     (clk),
-      .en      (input_spare_load[c] | ~rst_n),
-      .test_en (scan_en),
-      .gclk    (spare_clk)
-    );
-
-    always_ff @(posedge main_clk) begin
-      main_value <= input_spare_valid[c] ? spare_value : input_in[c];
-    end
-
-    always_ff @(posedge spare_clk) begin
-      spare_value <= input_in[c];
-    end
-
-    assign input_word[c] = main_value;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_valid <= '0;
-      input_spare_valid <= '0;
-    end else begin
-      for (int c = 0; c < 8; c++) begin
-        if (!input_valid[c] || input_pop[c]) begin
-          input_valid[c] <= input_spare_valid[c] | input_take[c];
-          input_spare_valid[c] <= 1'b0;
-        end else if (input_take[c]) begin
-          input_spare_valid[c] <= 1'b1;
-        end
-      end
-    end
   end
 
   // PACK
@@ -272,7 +230,7 @@ module read_merge (
   // beat passes the input, pack and output registers alone.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      output_free[q] = ~output_valid[q] | fab_rsp_ready[q];
+      output_pop[q] = output_valid[q] & fab_rsp_ready[q];
       fab_rsp_valid[q] = output_valid[q];
       fab_rsp_data[q] = output_word[q][255:0];
       fab_rsp_id[q] = output_word[q][263:256];
@@ -281,58 +239,20 @@ module read_merge (
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      output_load[q] = output_free[q] & (output_spare_valid[q] | grant_any[q]);
-      output_spare_load[q] = ~output_free[q] & grant_any[q];
-    end
-  end
-
   for (genvar q = 0; q < 4; q++) begin : g_output
-    logic                       main_clk;
-    logic                       spare_clk;
-    logic [OUTPUT_BITS-1:0]     main_value;
-    logic [OUTPUT_BITS-1:0]     spare_value;
-
-    clock_gate u_main_gate (
-      .clk     (clk),
-      .en      (output_load[q] | ~rst_n),
-      .test_en (scan_en),
-      .gclk    (main_clk)
+    skid_buffer #(
+      .WIDTH (OUTPUT_BITS)
+    ) u_output (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .push        (grant_any[q]),
+      .push_data   (cross_word[q]),
+      .spare_valid (output_spare_valid[q]),
+      .valid       (output_valid[q]),
+      .pop         (output_pop[q]),
+      .data        (output_word[q])
     );
-
-    clock_gate u_spare_gate (
-      .clk     (clk),
-      .en      (output_spare_load[q] | ~rst_n),
-      .test_en (scan_en),
-      .gclk    (spare_clk)
-    );
-
-    always_ff @(posedge main_clk) begin
-      main_value <= output_spare_valid[q] ? spare_value : cross_word[q];
-    end
-
-    always_ff @(posedge spare_clk) begin
-      spare_value <= cross_word[q];
-    end
-
-    assign output_word[q] = main_value;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      output_valid <= '0;
-      output_spare_valid <= '0;
-    end else begin
-      for (int q = 0; q < 4; q++) begin
-        if (output_free[q]) begin
-          output_valid[q] <= output_spare_valid[q] | grant_any[q];
-          output_spare_valid[q] <= 1'b0;
-        end else if (grant_any[q]) begin
-          output_spare_valid[q] <= 1'b1;
-        end
-      end
-    end
   end
 
   // BEAT ORDER CHECKS
@@ -370,10 +290,6 @@ module read_merge (
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pack_high_load[c] |-> (input_word[c][139] == pack_beat[c]));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pack_high_load[c] |-> (input_word[c][137:128] == pack_id[c]));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (4'(grant[0][c]) + 4'(grant[1][c]) + 4'(grant[2][c]) + 4'(grant[3][c])) <= 4'd1);
-  end
-
-  for (genvar q = 0; q < 4; q++) begin : g_output_checks
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(grant_any[q] && output_spare_valid[q]));
   end
 
 endmodule

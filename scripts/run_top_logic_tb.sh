@@ -13,6 +13,8 @@ rtl=(
   "$root/rtl/clock_gate.sv"
   "$root/rtl/reset_sync.sv"
   "$root/rtl/sync_bit.sv"
+  "$root/rtl/skid_buffer.sv"
+  "$root/rtl/order_fifo.sv"
   "$root/rtl/fabric_split.sv"
   "$root/rtl/read_merge.sv"
   "$root/rtl/ring_stop.sv"
