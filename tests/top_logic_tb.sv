@@ -356,6 +356,10 @@ module top_logic_tb;
   int           rsp_ready_percent = 100;
   int           seen_channels [4];
 
+  // WRITE RATE PROBE
+  bit           rate_probe;
+  int           beat_cycles [4][$];
+
   // LATENCY PROBE
   int           probe_port = -1;
   int           probe_id = -1;
@@ -404,6 +408,9 @@ module top_logic_tb;
       wdat_fire[p] = fab_wdat_valid[p] && fab_wdat_ready[p];
       if (wdat_fire[p]) begin
         beats_taken[p]++;
+        if (rate_probe) begin
+          beat_cycles[p].push_back(cycle);
+        end
         if (beats_taken[p] > 2 * writes_taken[p]) begin
           fail($sformatf("port %0d took a write beat ahead of its command", p));
         end
@@ -869,6 +876,60 @@ module top_logic_tb;
     finish_test("write_order_contention", start);
   endtask
 
+  // Each port walks the channels from channel 2p, so the four ports keep to
+  // different partitions and every partition takes one line every four cycles.
+  // Past the first and last lines every port must then take a write beat in
+  // every cycle.
+  task automatic test_write_stream();
+    localparam int LINES = 96;
+    localparam int EDGE_BEATS = 24;
+    int start;
+    int written_before;
+    int written_after;
+    int gaps;
+    start = errors;
+    written_before = 0;
+    for (int c = 0; c < 8; c++) begin
+      written_before += partition_lines_written(c);
+    end
+    for (int p = 0; p < 4; p++) begin
+      beat_cycles[p].delete();
+    end
+    wait_fabric_idle(2000);
+    rate_probe = 1;
+    for (int n = 0; n < LINES; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        issue_write(p, line_address(p, 5000 + n, (n + 2 * p) % 8));
+      end
+    end
+    wait_fabric_idle(20000);
+    rate_probe = 0;
+
+    for (int p = 0; p < 4; p++) begin
+      gaps = 0;
+      for (int k = EDGE_BEATS; k < 2 * LINES - EDGE_BEATS; k++) begin
+        if (beat_cycles[p][k] - beat_cycles[p][k - 1] != 1) begin
+          gaps++;
+        end
+      end
+      $display("OUTCOME write stream: port %0d took %0d beats in %0d cycles", p, 2 * LINES - 2 * EDGE_BEATS,
+               beat_cycles[p][2 * LINES - EDGE_BEATS - 1] - beat_cycles[p][EDGE_BEATS - 1]);
+      if (gaps != 0) begin
+        fail($sformatf("port %0d missed a write beat in %0d cycles of the steady stream", p, gaps));
+      end
+    end
+
+    written_after = 0;
+    for (int c = 0; c < 8; c++) begin
+      written_after += partition_lines_written(c);
+    end
+    if (written_after - written_before != 4 * LINES) begin
+      fail($sformatf("partitions stored %0d lines of %0d written", written_after - written_before, 4 * LINES));
+    end
+    check_partitions("write stream");
+    finish_test("write_stream_full_rate", start);
+  endtask
+
   task automatic test_crossbar();
     int start;
     start = errors;
@@ -1230,6 +1291,7 @@ module top_logic_tb;
 
     test_scan();
     test_write_order();
+    test_write_stream();
     test_crossbar();
     test_latency();
     test_ring_access();
