@@ -403,11 +403,13 @@ was repeated on that channel.
 Planned core reset:
 
 1. Stop fabric traffic and wait for the outstanding reads.
-2. On every channel stop, read ``STATUS``, clear it (``CONTROL`` bit 1) and start
+2. Read ``IDLE`` on stop 8 until bit 0 is 1, so that no posted write still waits
+   in the split.
+3. On every channel stop, read ``STATUS``, clear it (``CONTROL`` bit 1) and start
    a flush (``CONTROL`` bit 0).
-3. Poll ``STATUS`` until flush done is set and flush busy is clear on every
+4. Poll ``STATUS`` until flush done is set and flush busy is clear on every
    channel.
-4. Assert ``rst_n``. Keys may be loaded again after it.
+5. Assert ``rst_n``. Keys may be loaded again after it.
 
 Unplanned core reset. Every key that was loaded at the time must never be loaded
 again, because dirty counters were lost. Write new keys into every slot before

@@ -336,7 +336,16 @@ register    flits   access  content
 ==========  ======  ======  ======================================================
 0x000       1       R       ``SUMMARY``: bits [7:0] overflow of channel 0 to 7,
                             bits [15:8] warning of channel 0 to 7
+0x001       1       R       ``IDLE``: bit 0 is 1 while the split holds no request
+                            and no write data and is owed no write beat
 ==========  ======  ======  ======================================================
+
+A write is posted once its data beats are taken at the fabric port, but it can
+still wait in the split for its partition. A flush covers only the writes that
+its partition has taken, so before a planned reset software stops its traffic
+to the block, reads ``IDLE`` until bit 0 is 1, and only then starts the flush of
+each channel. ``IDLE`` is sampled in the core domain when the ring's read is
+performed, so a read that sees 1 after the traffic has stopped stays true.
 
 Ordering and collisions
 -----------------------
@@ -364,6 +373,9 @@ Ring write racing traffic                   A key or enable takes effect for req
 Flush                                       Requests are not taken while it runs. Every
                                             dirty counter word is written on ``ch_meta``,
                                             then ``ch_sync`` completes, then flush done.
+                                            A write still held in the split when the
+                                            flush starts waits until it ends and is not
+                                            covered by it (see ``IDLE``).
 ==========================================  =================================================
 
 Resets

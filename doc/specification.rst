@@ -334,6 +334,16 @@ in DRAM current, so that a planned reset loses nothing.
 flush done must mean that the counters are in DRAM, not only that they have
 left the partition. The barrier gives that.
 
+A flush covers the writes that its partition has taken. A write that the split
+granted but the partition has not yet taken (its command in the split's queue,
+its data possibly already in the partition's write-data FIFO) waits through the
+flush and is lost at the planned reset that follows, and a key that is loaded
+again after that reset would repeat its keystream once the write is replayed
+by software. The top's ``IDLE`` register therefore reports when the split holds
+no request and no write data and is owed no beat. The planned reset is: stop
+the traffic to the block, read ``IDLE`` until it is 1, flush every channel and
+read flush done, then reset.
+
 Top level
 ---------
 

@@ -24,7 +24,10 @@ module fabric_split (
   output logic [7:0][9:0]     req_id,
   output logic [7:0]          wdat_valid,
   input  logic [7:0]          wdat_ready,
-  output logic [7:0][127:0]   wdat_data
+  output logic [7:0][127:0]   wdat_data,
+
+  // STATUS
+  output logic                idle            // no request and no write data held or owed
 );
 
   // Command word {target channel one-hot, write, addr, key, id}.
@@ -381,6 +384,19 @@ module fabric_split (
         half_valid[c] <= split[c] | (half_valid[c] & ~half_move[c]);
         part_valid[c] <= half_move[c] | split[c] | (part_valid[c] & ~wdat_ready[c]);
       end
+    end
+  end
+
+  // IDLE STATUS
+  // Software reads this over the ring after it stops its traffic and before it
+  // starts a flush, so that no write still waits here when the flush is done.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= ~(|command_valid) & ~(|command_spare_valid) & ~(|beat_valid) & ~(|beat_spare_valid)
+            & (beats_owed == '0) & ~(|destination_ready) & ~(|source_ready) & ~(|queue_valid)
+            & ~(|queue_spare_valid) & ~(|entry_valid) & ~(|half_valid) & ~(|part_valid);
     end
   end
 

@@ -439,6 +439,7 @@ module oxlip_ime (
   logic [7:0][44:0]    part_sts_warn_addr;
   logic [7:0][3:0]     part_sts_warn_key;
   logic [7:0][14:0]    part_sts_key_enable;
+  logic                split_idle;
 
   // SCAN
   // Chain k runs through bit k of every partition in channel order. Chain 8 belongs
@@ -473,7 +474,8 @@ module oxlip_ime (
     .req_id         (part_req_id),
     .wdat_valid     (part_wdat_valid),
     .wdat_ready     (part_wdat_ready),
-    .wdat_data      (part_wdat_data)
+    .wdat_data      (part_wdat_data),
+    .idle           (split_idle)
   );
 
   // READ MERGE
@@ -524,7 +526,8 @@ module oxlip_ime (
     .sts_drop_count (part_sts_drop_count),
     .sts_warn_addr  (part_sts_warn_addr),
     .sts_warn_key   (part_sts_warn_key),
-    .sts_key_enable (part_sts_key_enable)
+    .sts_key_enable (part_sts_key_enable),
+    .split_idle     (split_idle)
   );
 
   // CHANNEL 0

@@ -33,7 +33,10 @@ module reg_ring #(
   input  logic [7:0][7:0]     sts_drop_count,
   input  logic [7:0][44:0]    sts_warn_addr,
   input  logic [7:0][3:0]     sts_warn_key,
-  input  logic [7:0][14:0]    sts_key_enable
+  input  logic [7:0][14:0]    sts_key_enable,
+
+  // SPLIT STATUS
+  input  logic                split_idle
 );
 
   // Link 0 is ring_in, link 1 follows the top stop, link c+2 follows channel c.
@@ -52,10 +55,10 @@ module reg_ring #(
   logic [8:0][127:0]   access_data;
 
   logic [7:0][15:0]    read_data;
-  logic [15:0]         summary;
-  logic                summary_valid_unused;
-  logic [4:0]          summary_addr_unused;
-  logic [127:0]        summary_data_unused;
+  logic [15:0]         top_read_data;
+  logic                top_valid_unused;
+  logic [4:0]          top_addr;
+  logic [127:0]        top_data_unused;
 
   // RING PORTS
   assign link_valid[0] = ring_in_valid;
@@ -93,8 +96,14 @@ module reg_ring #(
     .access_data      (access_data[8])
   );
 
-  // SUMMARY is the only register of stop 8, so its bridge only ever reads.
-  assign summary = {sts_warning, sts_overflow};
+  // Stop 8 holds read-only registers, so its bridge only ever reads.
+  always_comb begin
+    case (top_addr)
+      5'h00:   top_read_data = {sts_warning, sts_overflow};
+      5'h01:   top_read_data = {15'd0, split_idle};
+      default: top_read_data = 16'd0;
+    endcase
+  end
 
   ring_bridge u_bridge_top (
     .ring_clk         (ring_clk),
@@ -109,11 +118,11 @@ module reg_ring #(
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .cfg_valid        (summary_valid_unused),
+    .cfg_valid        (top_valid_unused),
     .cfg_ready        (1'b1),
-    .cfg_addr         (summary_addr_unused),
-    .cfg_data         (summary_data_unused),
-    .read_data        (summary)
+    .cfg_addr         (top_addr),
+    .cfg_data         (top_data_unused),
+    .read_data        (top_read_data)
   );
 
   // CHANNEL STOPS

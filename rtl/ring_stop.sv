@@ -1,7 +1,7 @@
 // Register-ring stop that answers the requests addressed to it and passes all other packets.
 module ring_stop #(
   parameter logic [3:0] STOP = 4'd0,
-  parameter bit         TOP = 1'b0,       // stop 8 holds only the SUMMARY register
+  parameter bit         TOP = 1'b0,       // stop 8 holds only the SUMMARY and IDLE registers
   parameter int         KEY_SLOTS = 8
 ) (
   input  logic          ring_clk,
@@ -126,7 +126,7 @@ module ring_stop #(
   always_comb begin
     decode_status = STATUS_ERROR;
     if (TOP) begin
-      if (!request_write && request_register == 10'h000) begin
+      if (!request_write && request_register <= 10'h001) begin
         decode_status = STATUS_DONE;
       end
     end else if (request_is_key) begin

@@ -1054,7 +1054,8 @@ module top_logic_tb;
     ring_expect(0, 2, 16'h018, 0, 1, 0);
     ring_expect(0, 2, 16'h3FF, 0, 1, 0);
     ring_expect(1, 8, 16'h000, 0, 1, 0);
-    ring_expect(0, 8, 16'h001, 0, 1, 0);
+    ring_expect(0, 8, 16'h001, 0, 0, 16'h0001);
+    ring_expect(0, 8, 16'h002, 0, 1, 0);
     for (int c = 0; c < 8; c++) begin
       if (partition_cfg_writes(c) != writes_before[c]) begin
         fail($sformatf("a refused register access wrote partition %0d", c));
