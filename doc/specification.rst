@@ -425,9 +425,10 @@ port beat register          2 beats         the ready is registered, so a beat o
                                             main entry passes one beat per cycle
 gearbox                     1 beat, 1 half  beat 0 enters at cycle t, splits at t+1 and frees
                                             the entry for beat 1, which splits at t+3. The
-                                            next line can enter at t+3, one cycle before
-                                            ``wdat`` would run dry, and a partition takes one
-                                            line every four cycles
+                                            next line's beat 0 may enter at t+3 or t+4 and
+                                            keeps ``wdat`` busy; entering at t+4 also lets
+                                            its beat 1 follow directly. A partition takes
+                                            one line every four cycles
 partition ``wdat``          1 half          registered ahead of the partition's pins, read
 register                                    every cycle while ``wdat_ready`` is high
 destination FIFO, per port  4 lines         at one line every two cycles, four entries let a
