@@ -11,8 +11,9 @@ change to the architecture gets the same review before work on it starts, and
 its findings are added here. A covering run that does not exist yet is marked
 "planned", and the mark is removed when the run lands. Rows V1 to V10 were
 found by the verification and layout runs after the plan was fixed, and are
-reviewed the same way. No requirement was
-eased.
+reviewed the same way. Rows W1 to W8 come from the review of the write path
+at one beat per cycle per port, which was made after RTL freeze because a
+stream of writes alone reached only 51.2 GB/s. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +269,67 @@ eased.
      - serious
      - Vertical M7 straps cross M6 and M8, with a via array at each crossing.
      - sign-off drc and ir at the top, runs/top_supply_drc
+   * - W1 Reads alone lose cycles at the merge
+     - All partitions complete their 256-bit pairs in the same cycles, so when
+       two partitions offer a pair to one port the loser holds its merge
+       input register and its ``rsp`` stalls. Reads alone reach 102.4 GB/s
+       only when port p starts its walk at channel 2p; from channels p, 3p or
+       all from channel 0 they read 51.2, 81.9 and 40.96 GB/s.
+     - serious
+     - planned: a pair register per partition for a pair that lost
+       arbitration, bypassed otherwise, with priority for a waiting pair.
+     - planned: +test=stream at every start offset, top-logic unit bench
+   * - W2 Write-data FIFO too small for writes alone
+     - A write is issued only when its four beats are held, and its line is
+       freed only when its last keystream word leaves, so each line holds the
+       three-line FIFO for about 13 cycles and three writes fit in four slots.
+       Writes alone read 76.8 GB/s once the split takes one beat per cycle.
+     - serious
+     - planned: free the FIFO at the rate that the cores consume it, and the
+       depth that the rate arithmetic gives.
+     - +test=stream (``gbps_write``)
+   * - W3 Flush done with posted writes still in the split
+     - W1 is taken by channel 0, a flush starts, and W2 to channel 0 was
+       already granted at the top. W2 waits through the flush, flush done is
+       reported, and the planned reset loses W2.
+     - serious
+     - The top's ``IDLE`` register (stop 8, 0x001) reports a split with no
+       request, no write data and no beat owed. The planned reset stops the
+       traffic and reads ``IDLE`` before the flushes.
+     - +test=flush, top-logic unit bench ``ring_errors_and_framing``
+   * - W4 Split queues derived from the wrong bound
+     - With each port's data trailing its command by six cycles, two request
+       queue entries per partition leave too little time for the data, and
+       the source FIFO can never hold more than one write more than the
+       queue.
+     - minor
+     - planned: depths taken from the write-path trial of W2.
+     - +test=stream
+   * - W5 Top size not budgeted
+     - The new gearboxes add about 3,100 registers. The top synthesizes to
+       52,362 cells (44,842 before), against the sign-off's bar of 60,000
+       cells (40,000 planned).
+     - minor
+     - The figure is reported as it comes, as the plan says for the top.
+     - sign-off size at the top
+   * - W6 Write-data ready read as the spare entry alone
+     - A beat offered before its command would transfer at the pin and be
+       dropped, shifting every later line of the port.
+     - minor
+     - ``fabP_wdat_ready`` is formed from the spare entry's state and the
+       count of beats owed, both registers.
+     - +test=stalls (data offered before its command)
+   * - W7 Read-beat bound with a gap between beats
+     - The first beat of a pair waits in the pack register for the second, so
+       a controller gap of two cycles between them gives 9 cycles.
+     - minor
+     - The bound is stated for beats in consecutive cycles, as the channel
+       model sends them.
+     - +test=latency
+   * - W8 Gearbox entry cycle misstated
+     - A beat 0 that enters at t+3 cannot split until t+5, because the half
+       register is busy at t+4, so its beat 1 cannot follow directly.
+     - minor
+     - The row gives t+3 or t+4, with t+4 the entry that also lets beat 1
+       follow.
+     - top-logic unit bench ``write_stream_full_rate``
