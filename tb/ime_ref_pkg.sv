@@ -212,6 +212,7 @@ package ime_ref_pkg;
   bit channel_write_midline [NUM_CHANNELS];
   int sync_count [NUM_CHANNELS];
   longint unsigned sync_commands [NUM_CHANNELS];  // line commands taken before the last ch_sync
+  longint unsigned sync_cycle [NUM_CHANNELS];     // cycle of the last ch_sync transfer
   longint unsigned last_command_cycle [NUM_CHANNELS];
   longint unsigned command_count [NUM_CHANNELS];
   longint unsigned data_beats [NUM_CHANNELS];
@@ -226,6 +227,8 @@ package ime_ref_pkg;
   } meta_event_t;
 
   meta_event_t meta_log [$];
+  logic [15:0] evicted_counter [line_addr_t];     // last counter of the line sent on ch_meta
+  longint unsigned evicted_cycle [line_addr_t];
 
   function automatic void channel_steady(int ch);
     channel_config[ch] = '{cmd_ready_pct: 100, meta_ready_pct: 100, data_idle_pct: 0,
@@ -267,6 +270,7 @@ package ime_ref_pkg;
     logic [511:0] plain;
     int version;
     longint unsigned taken_cycle;
+    longint unsigned channel_cycle;   // last ch_wdat beat of the line
   } write_record_t;
 
   write_record_t write_records [int];
@@ -347,7 +351,7 @@ package ime_ref_pkg;
       if (!ok)
         return;
       write_records[seq] = '{port: port, addr: addr, key_id: key_id, plain: plain,
-                             version: -1, taken_cycle: cycle};
+                             version: -1, taken_cycle: cycle, channel_cycle: 0};
       pending_writes[port].push_back(seq);
       last_write_seq[{2'(port), addr}] = seq;
       return;
@@ -507,6 +511,7 @@ package ime_ref_pkg;
     pending_writes[match_port].delete(match_index);
     version = version_count[addr];
     write_records[seq].version = version;
+    write_records[seq].channel_cycle = cycle;
     version_cipher[{addr, 16'(version)}] = cipher;
     version_counter[{addr, 16'(version)}] = counter;
     version_count[addr] = version + 1;
@@ -545,6 +550,8 @@ package ime_ref_pkg;
       logic [15:0] lead;
       addr = {word_addr, 2'(s), 3'(ch)};
       value = data[16*s +: 16];
+      evicted_counter[addr] = value;
+      evicted_cycle[addr] = cycle;
       if (version_count.exists(addr)) begin
         lead = value - line_counter[addr];
         if (int'(lead) > pending_count(addr))
@@ -562,6 +569,7 @@ package ime_ref_pkg;
 
   function automatic void check_flushed(int ch);
     sync_count[ch]++;
+    sync_cycle[ch] = cycle;
     sts_flush_done[ch] = 1'b1;
     foreach (line_counter[addr]) begin
       logic [63:0] word;
@@ -610,6 +618,7 @@ package ime_ref_pkg;
       channel_write_midline[ch] = 1'b0;
       sync_count[ch] = 0;
       sync_commands[ch] = 0;
+      sync_cycle[ch] = 0;
       last_command_cycle[ch] = 0;
       command_count[ch] = 0;
       data_beats[ch] = 0;
@@ -636,6 +645,8 @@ package ime_ref_pkg;
     read_records.delete();
     read_by_id.delete();
     last_write_seq.delete();
+    evicted_counter.delete();
+    evicted_cycle.delete();
     for (int p = 0; p < NUM_PORTS; p++) begin
       pending_writes[p].delete();
       fabric_queue[p].delete();
@@ -648,6 +659,7 @@ package ime_ref_pkg;
   // REGISTER MAP
   localparam int STOP_TOP = 8;
   localparam int REG_SUMMARY = 'h000;
+  localparam int REG_IDLE = 'h001;
   localparam int REG_KEY_ENABLE = 'h010;
   localparam int REG_CONTROL = 'h011;
   localparam int REG_STATUS = 'h012;

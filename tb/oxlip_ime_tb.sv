@@ -485,6 +485,17 @@ module oxlip_ime_tb;
     end
   end
 
+  // A held channel gets its ch_cmd_ready back here, so a test can go on polling
+  // the ring while the hold lasts.
+  int held_channel;
+  longint unsigned held_until;
+
+  always @(posedge clk)
+    if (held_channel >= 0 && cycle >= held_until) begin
+      channel_config[held_channel].cmd_ready_pct = 100;
+      held_channel = -1;
+    end
+
   // RESETS AND WAITS
   task automatic pulse_core_reset(int cycles);
     @(negedge clk);
@@ -879,7 +890,11 @@ module oxlip_ime_tb;
     ops::ring_read(1, 'h018, value, ST_ERROR);
     ops::ring_write(1, 'h018, 128'h1, ST_ERROR);
     ops::ring_write(STOP_TOP, REG_SUMMARY, 128'h1, ST_ERROR);
-    ops::ring_read(STOP_TOP, 'h001, value, ST_ERROR);
+    ops::ring_write(STOP_TOP, REG_IDLE, 128'h1, ST_ERROR);
+    ops::ring_read(STOP_TOP, 'h002, value, ST_ERROR);
+    ops::ring_read(STOP_TOP, REG_IDLE, value);
+    if (!value[0])
+      fail($sformatf("IDLE reads %h with the traffic drained", value));
     ops::ring_read(1, REG_KEY_ENABLE, value);
     if (value != key_enable[1])
       fail($sformatf("channel 1 KEY_ENABLE reads %h, written %h", value, key_enable[1]));
@@ -969,7 +984,8 @@ module oxlip_ime_tb;
       handles.push_back(ring.send(ch, 1'b0, 'h018, 128'h1, ST_ERROR));
       handles.push_back(ring.send(ch, 1'b0, REG_STATUS, 128'h1, ST_ERROR));
     end
-    handles.push_back(ring.send(STOP_TOP, 1'b1, 'h001, '0, ST_ERROR));
+    handles.push_back(ring.send(STOP_TOP, 1'b1, 'h002, '0, ST_ERROR));
+    handles.push_back(ring.send(STOP_TOP, 1'b0, REG_IDLE, 128'h1, ST_ERROR));
     handles.push_back(ring.send(STOP_TOP, 1'b1, 'h010, '0, ST_ERROR));
     handles.push_back(ring.send(STOP_TOP, 1'b1, 'h3ff, '0, ST_ERROR));
     handles.push_back(ring.send(STOP_TOP, 1'b0, 'h3ff, 128'h1, ST_ERROR));
@@ -977,6 +993,55 @@ module oxlip_ime_tb;
     foreach (handles[i])
       ops::wait_ring_done(handles[i]);
     ops::check_summary();
+  endtask
+
+  // TOP IDLE
+  task automatic test_idle();
+    logic [15:0] value;
+    int syncs;
+    longint unsigned taken;
+
+    // a write held in the split by a running flush
+    // The evictions of the four dirty lines stay undurable for 1,500 cycles, so
+    // the barrier keeps the flush of channel 6 open while the write waits.
+    channel_steady(6);
+    for (int k = 0; k < 4; k++)
+      ops::op_write(k, line(6, 0, 150 + k, k), 0, random_line());
+    ops::wait_quiet();
+    channel_config[6].durable_delay_min = 1500;
+    channel_config[6].durable_delay_max = 1500;
+    syncs = sync_count[6];
+    ops::ring_write(6, REG_CONTROL, 128'h1);
+    ops::op_write(0, line(6, 0, 151, 2), 1, random_line());
+    while (pending_writes[0].size() == 0 || port_busy[0])
+      @(posedge clk);
+    ops::ring_read(STOP_TOP, REG_IDLE, value);
+    if (sync_count[6] != syncs)
+      fail("the flush of channel 6 ended before IDLE was read");
+    if (value[0])
+      fail("IDLE reads 1 while a write to channel 6 waits in the split for its flush");
+    ops::wait_flush(6, syncs);
+    ops::wait_quiet();
+    channel_steady(6);
+    ops::ring_read(STOP_TOP, REG_IDLE, value);
+    if (!value[0])
+      fail("IDLE reads 0 after the write held by the flush reached channel 6");
+    ops::check_status(6);
+
+    // write beats trailing their command
+    taken = writes_taken;
+    ops::op_write(1, line(6, 0, 152, 3), 0, random_line(), 1200);
+    while (pending_writes[1].size() == 0)
+      @(posedge clk);
+    ops::ring_read(STOP_TOP, REG_IDLE, value);
+    if (writes_taken != taken)
+      fail("port 1 sent its trailing write beats before IDLE was read");
+    if (value[0])
+      fail("IDLE reads 1 while port 1 owes the beats of a write command it has taken");
+    ops::wait_quiet();
+    ops::ring_read(STOP_TOP, REG_IDLE, value);
+    if (!value[0])
+      fail("IDLE reads 0 after the trailing write beats were taken");
   endtask
 
   // STALLS
@@ -1498,6 +1563,11 @@ module oxlip_ime_tb;
     logic [127:0] saved [NUM_CHANNELS][2];
     int syncs [NUM_CHANNELS];
     longint unsigned commands [NUM_CHANNELS];
+    line_addr_t planned [$];
+    int handles [$];
+    logic [15:0] value;
+    int zeros;
+    longint unsigned started;
 
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
       channel_steady(ch);
@@ -1562,7 +1632,74 @@ module oxlip_ime_tb;
     for (int ch = 0; ch < NUM_CHANNELS; ch++)
       ops::check_status(ch);
 
-    // planned reset, then the same keys
+    // planned reset with writes held at the top
+    // Channel 5 holds ch_cmd_ready low for 800 cycles, so its writes back up
+    // into the split while IDLE is polled.
+    channel_config[5].cmd_ready_pct = 0;
+    held_channel = 5;
+    held_until = cycle + 800;
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < 3; k++) begin
+        line_addr_t addr;
+        addr = line(5, 4, 140 + p, k);
+        plain[addr] = random_line();
+        key_of[addr] = 4'(k % 2);
+        ops::op_write(p, addr, key_of[addr], plain[addr]);
+        planned.push_back(addr);
+      end
+    while (fabric_queue[0].size() + fabric_queue[1].size() + fabric_queue[2].size()
+           + fabric_queue[3].size() != 0)
+      @(posedge clk);
+    $display("planned reset: traffic stopped at cycle %0d, channel 5 held until %0d", cycle,
+             held_until);
+
+    zeros = 0;
+    started = cycle;
+    do begin
+      ops::ring_read(STOP_TOP, REG_IDLE, value);
+      if (!value[0])
+        zeros++;
+      if (cycle - started > 4000)
+        fail("planned reset: IDLE still reads 0 4000 cycles after the traffic stopped");
+    end while (!value[0]);
+    $display("planned reset: IDLE read 0 %0d times, then 1 at cycle %0d", zeros, cycle);
+
+    syncs = sync_count;
+    for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
+      handles.push_back(ring.send(ch, 1'b0, REG_CONTROL, 128'h2, ST_DONE));
+      handles.push_back(ring.send(ch, 1'b0, REG_CONTROL, 128'h1, ST_DONE));
+      clear_status(ch);
+    end
+    foreach (handles[i])
+      ops::wait_ring_done(handles[i]);
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      ops::wait_flush(ch, syncs[ch]);
+
+    // every held write reached the channel and its counter left on ch_meta
+    foreach (planned[i]) begin
+      line_addr_t addr;
+      int seq;
+      logic [15:0] counter;
+      addr = planned[i];
+      seq = last_write_seq[{2'(i / 3), addr}];
+      if (write_records[seq].version < 0)
+        fail($sformatf("planned reset: line %h had not reached channel 5 at flush done (cycle %0d)",
+                       addr, sync_cycle[5]));
+      if (write_records[seq].channel_cycle > sync_cycle[5])
+        fail($sformatf("planned reset: line %h reached channel 5 at cycle %0d, after flush done at %0d",
+                       addr, write_records[seq].channel_cycle, sync_cycle[5]));
+      counter = version_counter[{addr, 16'(write_records[seq].version)}];
+      if (!evicted_counter.exists(addr) || evicted_cycle[addr] > sync_cycle[5]
+          || evicted_counter[addr] != counter)
+        fail($sformatf("planned reset: counter %h of line %h not written on ch_meta before flush done",
+                       counter, addr));
+    end
+    if (zeros == 0)
+      fail("planned reset: IDLE never read 0 while channel 5 held its writes");
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      ops::check_status(ch);
+
+    // core reset, then the same keys
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
       saved[ch][0] = key_value[ch][0];
       saved[ch][1] = key_value[ch][1];
@@ -1615,6 +1752,8 @@ module oxlip_ime_tb;
     ring_reset_edges = 0;
     ring_in_flits = 0;
     core_release_cycle = 0;
+    held_channel = -1;
+    held_until = 0;
     started = TEST_NONE;
     chosen = TEST_NONE;
     if (!$value$plusargs("test=%s", test_name))
@@ -1679,6 +1818,7 @@ module oxlip_ime_tb;
   initial begin
     wait (started == TEST_KEYS);
     test_keys();
+    test_idle();
     test_uncommanded_return();
     finish_run();
   end
