@@ -75,6 +75,17 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $m9_spacing -pitch $mesh_pitch -offset $m9_offset
+
+# SOUTH STRIP
+# The strip under the partition row holds one M6 pair, and its VDD strap
+# would otherwise reach the mesh only through 10.8 um of M7 up to the first
+# M8 VDD strap. An extra M8 VDD strap over it ties every M7 and M9 VDD strap
+# at the south edge. VSS needs none, because its first M8 strap lies 5.4 um
+# above its strip strap and the M8 wide-metal spacing (1.0 um) leaves no room
+# for a second one.
+set strip_offset [expr {$m6_offset + $power_above_ground}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $strip_offset \
+    -number_of_straps 1 -nets VDD
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
