@@ -76,16 +76,23 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $m9_spacing -pitch $mesh_pitch -offset $m9_offset
 
-# SOUTH STRIP
-# The strip under the partition row holds one M6 pair, and its VDD strap
-# would otherwise reach the mesh only through 10.8 um of M7 up to the first
-# M8 VDD strap. An extra M8 VDD strap over it ties every M7 and M9 VDD strap
-# at the south edge. VSS needs none, because its first M8 strap lies 5.4 um
-# above its strip strap and the M8 wide-metal spacing (1.0 um) leaves no room
-# for a second one.
+# EXTRA M8 VDD STRAPS
+# The M8 VDD straps every 21.6 um leave two places poorly fed. The south
+# strip's M6 VDD strap lies 10.8 um of M7 below the first one, and every VDD
+# bump lies between two of them (8.8 um above one, 12.8 um below the next),
+# so its current runs along M9 first. One M8 VDD strap is laid over the strip
+# strap and one under each VDD bump row of the bump plan (21.6 um + 43.2 k).
+# VSS needs neither, because the north feed point of each VSS bump lies
+# 0.2 um below a VSS strap and its strip strap lies 5.4 um below one.
 set strip_offset [expr {$m6_offset + $power_above_ground}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $strip_offset \
     -number_of_straps 1 -nets VDD
+
+set bump_row_y 21.6
+set bump_row_pitch [expr {2 * $mesh_pitch}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $bump_row_pitch \
+    -offset [expr {$bump_row_y - $core_y}] -nets VDD
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
