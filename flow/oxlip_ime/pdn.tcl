@@ -82,8 +82,9 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $m9_spacing -pit
 # bump lies between two of them (8.8 um above one, 12.8 um below the next),
 # so its current runs along M9 first. One M8 VDD strap is laid over the strip
 # strap and one under each VDD bump row of the bump plan (21.6 um + 43.2 k).
-# VSS needs neither, because the north feed point of each VSS bump lies
-# 0.2 um below a VSS strap and its strip strap lies 5.4 um below one.
+# VSS is left as it is. The north feed point of each VSS bump lies 0.2 um
+# below a VSS strap, and a second strap does not fit in the strip at the
+# 1.0 um spacing of wide M8 wires.
 set strip_offset [expr {$m6_offset + $power_above_ground}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $strip_offset \
     -number_of_straps 1 -nets VDD
