@@ -43,6 +43,8 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 30   both         clean-clone layouts    n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
 31   both         own checks, final      +23.4     0.0       +9.6 (FF)   n/a       n/a  n/a         flat_timing, top_supply_drc
 32   oxlip_ime    power, IR, levels      n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
+33   oxlip_ime    routed, strip strap    +12.0     0.0       +11.2 (FF)  0         0    n/a         top_strip_feed
+34   oxlip_ime    routed, bump straps    +11.1     0.0       +10.5 (FF)  0         0    n/a         top_strip_feed
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
@@ -74,7 +76,10 @@ Runs 25, 26 and 28 to 32 are described in ``runs/top_supply_drc.rst`` and run
 27 in ``runs/mutants.rst``. The layouts of
 runs 28 and 29 come from commit 960a350, and run 30 rebuilt both levels from
 an empty ``build/`` in a clean clone of commit 35c5302 with the same final DEFs
-and partition views.
+and partition views. Runs 33 and 34 rebuilt the top from
+the floorplan on, with the grid changes of commits 34da082 and b9be38b and
+run 29's synthesized netlist and partition views, and are described in *Top
+south strip feed*.
 
 RTL freeze
 ----------
