@@ -142,8 +142,7 @@ check                                  run     result
 sign-off power and ir                  33, 34  pass (``build/so_ir``, ``build/so_ir2``)
 IR split                               33, 34  6 of 6 items passed in each
 sign-off placement, grid and routing   33      pass, 4, 7 and 6 items (``build/so_grid``)
-sign-off placement and grid            34      pass, 4 and 7 items (``build/so_grid2``)
-sign-off routing                       34      not finished (``build/so_grid2``)
+sign-off placement, grid and routing   34      pass, 4, 7 and 6 items (``build/so_grid2``)
 =====================================  ======  ======================================
 
 The following were not run on either layout:
