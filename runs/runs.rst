@@ -46,6 +46,8 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 33   both         hand-off, clean build  n/a       n/a       n/a         n/a       n/a  n/a         handoff
 34   ime_channel  sign-off, partial      +82.3     0.0       +8.8 (FF)   0         0    9,823       hold_padding
 34   oxlip_ime    routed, trial          +11.1     0.0       +10.3 (FF)  0         0    n/a         hold_padding
+35   oxlip_ime    routed, strip strap    +12.0     0.0       +11.2 (FF)  0         0    n/a         top_strip_feed
+36   oxlip_ime    routed, bump straps    +11.1     0.0       +10.5 (FF)  0         0    n/a         top_strip_feed
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
@@ -80,9 +82,12 @@ commit 8bdea71 for the layouts and 8b3f08c for the views and manifest. Its
 final DEFs equal those of runs 29 to 32. The layouts of
 runs 28 and 29 come from commit 960a350, and run 30 rebuilt both levels from
 an empty ``build/`` in a clean clone of commit 35c5302 with the same final DEFs
-and partition views.
+and partition views. Runs 35 and 36 rebuilt the top from
+the floorplan on, with the grid changes of commits 34da082 and b9be38b and
+run 29's synthesized netlist and partition views, and are described in *Top
+south strip feed*.
 
-Run 33 is described in ``runs/hold_padding.rst``. Its partition layout comes
+Run 34 is described in ``runs/hold_padding.rst``. Its partition layout comes
 from commit 452ca80, and its partition row is the sign-off's timing (``--only
 slack,electrical``). Its top row is a trial of the same commit's top flow on
 the main build's top netlist, placement and partition views, from the clock
