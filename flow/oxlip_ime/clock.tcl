@@ -4,8 +4,27 @@ set block [ord::get_db_block]
 # PORT BUFFERS
 # Every port gets a buffer of its own, the ch ports too, which would
 # otherwise run straight into a partition pin with nothing to pad for hold.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 detailed_placement
+
+# The buffers are kept out of the repairs below, which would otherwise fold a
+# port buffer into the logic that it drives (seen on fab0_wdat_valid and
+# fab0_rsp_ready) and leave the port with no buffer of its own. They are
+# therefore placed at a size that needs no repair.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend port_buffers [get_cells [$inst getName]]
+        }
+    }
+}
+set_dont_touch $port_buffers
 
 # CLOCK TREES
 # clk runs from its pin at the middle of the north edge to the band's

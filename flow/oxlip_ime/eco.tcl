@@ -24,6 +24,11 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 {*}$::hold_repair_scope
+
+# A hold buffer costs a ch input about 30 ps at SS for 12 ps at FF, so the
+# few ends that it takes under the period get a last setup pass, which sizes
+# or swaps the buffers on failing paths only.
+repair_timing -setup -setup_margin 5 {*}$::setup_repair_scope
 detailed_placement
 place_top_fill
 global_route -end_incremental
