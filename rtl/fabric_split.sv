@@ -252,15 +252,38 @@ module fabric_split (
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_partition
+    logic                  tail_valid;
+    logic                  tail_pop;
+    logic [QUEUE_BITS-1:0] tail_word;
+    logic                  head_spare_valid;
+
+    // Two skid stages give the queue four entries, so a write can be granted four slots ahead
+    // of its issue and its beats reach the partition before its slot.
+    assign tail_pop = tail_valid & ~head_spare_valid;
+
     skid_buffer #(
       .WIDTH (QUEUE_BITS)
-    ) u_queue (
+    ) u_queue_tail (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .push        (grant_any[c]),
       .push_data   (queue_in[c]),
       .spare_valid (queue_spare_valid[c]),
+      .valid       (tail_valid),
+      .pop         (tail_pop),
+      .data        (tail_word)
+    );
+
+    skid_buffer #(
+      .WIDTH (QUEUE_BITS)
+    ) u_queue (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .push        (tail_pop),
+      .push_data   (tail_word),
+      .spare_valid (head_spare_valid),
       .valid       (queue_valid[c]),
       .pop         (queue_pop[c]),
       .data        (queue_word[c])

@@ -53,7 +53,8 @@ module ime_write_path (
   output logic [127:0] ch_wdat_data
 );
 
-  localparam int FIFO_BEATS = 12;
+  localparam int FIFO_BEATS = 14;
+  localparam int FIFO_LINES = 4;
   localparam int CMD_DEPTH = 4;
   localparam int OUT_DEPTH = 4;
 
@@ -65,53 +66,66 @@ module ime_write_path (
   logic [127:0] fifo_data [FIFO_BEATS];
   logic [FIFO_BEATS-1:0] fifo_load;
   logic [3:0]   fill_index;
-  logic [3:0]   beats_held;
-  logic [3:0]   beats_held_next;
+  logic [3:0]   read_index;
+  logic [4:0]   beats_held;
+  logic [4:0]   beats_held_next;
+  logic [4:0]   beats_open;             // held and not claimed
   logic [1:0]   read_line;
   logic [1:0]   claim_line;
-  logic [1:0]   claimed_lines;
-  logic [2:0]   line_dropped;
+  logic [2:0]   claimed_lines;
+  logic [FIFO_LINES-1:0] line_dropped;
   logic         wdat_take;
+  logic         core_beat_done;
   logic         core_line_done;
   logic         drop_free;
   logic         line_free;
   logic [127:0] fifo_beat;
   logic         head_dropped;
-  logic [127:0] line_beats [4];
 
   assign issue_start = iss_valid & (iss_word == 2'd0);
   assign issue_start_write = issue_start & iss_write;
   assign line_claim = issue_start_write | iss_drop;
-  assign head_dropped = (read_line == 2'd2) ? line_dropped[2] : line_dropped[{1'b0, read_line[0]}];
+  assign head_dropped = line_dropped[read_line];
 
+  // Every beat is freed with its own keystream word, and a dropped line all at once. Freeing
+  // whole lines after word 3 held each line for about 13 cycles and lost one write slot in four.
   assign wdat_take = wdat_valid & wdat_ready;
-  assign core_line_done = core_valid & core_write & (core_word == 2'd3);
-  assign drop_free = ~core_line_done & (claimed_lines != 2'd0) & head_dropped;
+  assign core_beat_done = core_valid & core_write;
+  assign core_line_done = core_beat_done & (core_word == 2'd3);
+  assign drop_free = ~core_line_done & (claimed_lines != 3'd0) & head_dropped;
   assign line_free = core_line_done | drop_free;
-  assign beats_held_next = beats_held + {3'd0, wdat_take} - (line_free ? 4'd4 : 4'd0);
-  assign wr_line_ready = beats_held[3:2] > claimed_lines;
+  assign beats_held_next = beats_held + {4'd0, wdat_take} - {4'd0, core_beat_done} - (drop_free ? 5'd4 : 5'd0);
+  assign wr_line_ready = beats_open >= 5'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_index <= '0;
+      read_index <= '0;
       beats_held <= '0;
+      beats_open <= '0;
       wdat_ready <= 1'b0;
       read_line <= '0;
       claim_line <= '0;
       claimed_lines <= '0;
     end else begin
       if (wdat_take) begin
-        fill_index <= (fill_index == 4'd11) ? 4'd0 : fill_index + 4'd1;
+        fill_index <= (fill_index == 4'(FIFO_BEATS - 1)) ? 4'd0 : fill_index + 4'd1;
+      end
+      if (core_beat_done) begin
+        read_index <= (read_index == 4'(FIFO_BEATS - 1)) ? 4'd0 : read_index + 4'd1;
+      end else if (drop_free) begin
+        read_index <= (read_index >= 4'(FIFO_BEATS - 4)) ? read_index - 4'(FIFO_BEATS - 4) : read_index + 4'd4;
       end
       beats_held <= beats_held_next;
-      wdat_ready <= beats_held_next != 4'd12;
+      beats_open <= beats_open + {4'd0, wdat_take} - (line_claim ? 5'd4 : 5'd0);
+      wdat_ready <= beats_held_next != 5'(FIFO_BEATS);
       if (line_free) begin
-        read_line <= (read_line == 2'd2) ? 2'd0 : read_line + 2'd1;
+        read_line <= read_line + 2'd1;
       end
       if (line_claim) begin
-        claim_line <= (claim_line == 2'd2) ? 2'd0 : claim_line + 2'd1;
+        claim_line <= claim_line + 2'd1;
       end
-      claimed_lines <= claimed_lines + {1'b0, line_claim} - {1'b0, line_free};
+      claimed_lines <= claimed_lines + {2'd0, line_claim} - {2'd0, line_free};
     end
   end
 
@@ -145,17 +159,7 @@ module ime_write_path (
   end
 
   // ENCRYPTION
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      case (read_line)
-        2'd1:    line_beats[b] = fifo_data[4 + b];
-        2'd2:    line_beats[b] = fifo_data[8 + b];
-        default: line_beats[b] = fifo_data[b];
-      endcase
-    end
-  end
-
-  assign fifo_beat = line_beats[core_word];
+  assign fifo_beat = fifo_data[read_index];
   assign prod_data = core_write ? core_keystream ^ fifo_beat : core_keystream;
 
   // WRITE SLOT RING
@@ -385,6 +389,12 @@ module ime_write_path (
 
   claim_needs_line: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     line_claim |-> wr_line_ready);
+
+  write_word_has_beat: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    core_beat_done |-> (beats_held != beats_open));
+
+  fifo_never_overflows: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    wdat_take |-> (beats_held != 5'(FIFO_BEATS)));
 
   write_slot_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     issue_start_write |-> (iss_slot == slot_alloc) && (slots_used != 7'd64));
