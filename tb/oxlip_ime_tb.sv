@@ -574,7 +574,7 @@ module oxlip_ime_tb;
           ops::op_read(p, line(ch, 0, first_set + 4 * p + w, 0));
     ops::wait_quiet();
 
-    count = walk == WALK_RANDOM ? 900 : 1400;
+    count = walk == WALK_RANDOM ? 1200 : 1400;
     for (int p = 0; p < NUM_PORTS; p++)
       for (int n = 0; n < count; n++) begin
         int ch;
