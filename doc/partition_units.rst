@@ -210,6 +210,17 @@ Datapath rules settled while it was built:
   reach the banks out of order, and a line counts as stored only when none of
   its words is left in the skid.
 - A write line drains only after its ``ch_cmd`` has been taken.
+- The write-data FIFO holds 14 beats and frees each beat in the cycle in which
+  its keystream word reads it. A dropped line frees its four beats when it
+  reaches the head. ``wr_line_ready`` is formed from a count of the beats that
+  no issue or drop has claimed, because the line at the head may be partly
+  freed. Each beat is held for at least 11 cycles (beat 3 is taken before s0 and
+  word 3 leaves the cores in s10). With writes alone the count stays at 11 or 13
+  beats, depending on how early the gearbox brings the partition's lines.
+  ``wdat_ready`` is registered from the next count and falls when all 14 are
+  held, even in a cycle that frees a beat, so the fourteenth entry covers the
+  round trip of the ready. A FIFO of three lines freed at word 3 held each line
+  for about 13 cycles and took three writes in four slots (76.8 GB/s).
 - ``iss_key_ok`` is stored in the read-slot table at allocation.
 
 Status events

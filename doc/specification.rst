@@ -99,7 +99,7 @@ request intake                port register, counter cache (``u_tag_ram``,
 cipher cores                  two unrolled PRINCE cores, 12 rounds in four
 (``prince_core``)             register stages of three rounds, one 64-bit
                               block per cycle each, never stalled
-write path                    write-data FIFO of three lines, 64 write slots
+write path                    write-data FIFO of 14 beats, 64 write slots
 (``ime_write_path``)          drained in order to ``ch_wdat``
 read path                     64 read slots, return XOR, ``rsp``
 (``ime_read_path``)
@@ -172,6 +172,45 @@ measured 13 cycles at most on three seeds (``scripts/run_keystream_latency.sh``,
 earlier skid rule let a word wait two cycles, and the probe then read 14. No
 cycle is left for a fifth cipher stage, which the cipher does not need (its
 worst stage has 74 ps of slack at the slow corner).
+
+Write-data FIFO
+~~~~~~~~~~~~~~~
+
+The FIFO holds 14 beats of 128 bits. Beat ``w`` of a line is freed in the cycle
+in which keystream word ``w`` uses it, and a dropped line frees its four beats
+at once. The depth follows from the write rate:
+
+- A write is issued only when its four beats are held at s0, so its beat 3 is
+  taken at the latest in the cycle before s0. Word 3 leaves the cores in s10,
+  and every beat is therefore held for at least 11 cycles.
+- With writes alone the partition takes one beat per cycle and frees one per
+  cycle, so it holds 11 beats when each line arrives just in time. The gearbox
+  brings lines in as 256-bit halves, and some partitions get each line two
+  cycles ahead of its slot. Those hold 13 beats.
+- ``wdat_ready`` is registered from the next count, so it falls when the count
+  reaches the depth even in a cycle in which a beat is freed. The depth must
+  therefore exceed the largest count by one, which gives 14.
+
+Before this, the FIFO held three lines and freed a line only when its word 3
+left the cores. A line then held four entries for about 13 cycles, and writes
+alone reached three slots in four. Freeing by beat is not enough on its own,
+because the split's request queue must also let grants run ahead of the issues
+(see *Top level*). The stream run gave these figures for writes alone, the last
+row at commit 50acaa5 in ``build/bench`` and the others on trial copies of
+commit b3b4ab0:
+
+==============  ===========  ===========  ===========
+FIFO beats      freed by     split queue  gbps_write
+==============  ===========  ===========  ===========
+12              line         2            76.8
+12              line         4            76.8
+12 to 16        beat         2            89.6
+12 or 13        beat         4            92.16
+14 to 16        beat         4            102.4
+==============  ===========  ===========  ===========
+
+In the 14-beat trial the count never went above 13, and ``wdat_ready`` was
+never low while the gearbox offered a beat.
 
 Read beat to fabric. Without contention, a read beat taken on ``chC_rdat`` is
 registered at ``fabP_rsp`` within 8 cycles. The bound assumes that the
@@ -341,7 +380,7 @@ Top level
 unit (module)                   content
 ==============================  ==================================================
 request split                   channel decode from line address [2:0], a request
-(``fabric_split``)              queue of at least two entries per partition, a
+(``fabric_split``)              queue of four entries per partition, a
                                 4-to-1 round-robin arbiter per partition, and a
                                 256-to-128 gearbox per partition
 read merge (``read_merge``)     a 128-to-256 pack per partition, then an 8-to-4
@@ -426,6 +465,13 @@ destination FIFO, per port  4 lines         at one line every two cycles, four e
 source FIFO, per partition  4 lines         at one line every four cycles, four entries let
                                             data reach the gearbox up to twelve cycles after
                                             its grant without holding the partition's grants
+request queue, per          4 commands      the intake takes a request only in s3 with its
+partition                                   port register empty, and a write's beats leave
+                                            the port only after its grant into the queue.
+                                            Two entries kept the grants too close to the
+                                            issues, and the gearboxes ran dry (89.6 GB/s for
+                                            writes alone). Two skid stages in a row let a
+                                            write be granted up to four slots ahead
 ==========================  ==============  ================================================
 
 Read returns. With reads alone every fabric port must carry a response beat in
@@ -770,7 +816,7 @@ top                    reported as it comes    40,000 synthesized cells
 =====================  ======================  ===========================
 
 The cipher cores are about half of a partition and the write-data FIFO about
-1,500 flops. ``KEY_SLOTS`` moves the partition size most (128 key flops, an
+1,800 flops. ``KEY_SLOTS`` moves the partition size most (128 key flops, an
 enable and a share of the key mux per slot). It is planned at 8, legal from 4
 to 15, and set at the first synthesis to the value that comes nearest to 24,000
 placed instances per partition. The first synthesis and placement gave 27,995
@@ -1070,11 +1116,13 @@ The scan shift ran on the partition's final layout of the working build
    * - throughput, writes alone
      - top, ``stream``
      - ``FIGURE gbps_write`` over the same walk and window with writes only.
-     - 51.200 GB/s, under the goal, ``build/bench``
+     - 102.400 GB/s at commit 50acaa5, ``build/bench``
 
-The 2:1 walk with random channel bits (``random``) gave 68.275 GB/s in
-``build/bench`` and 65.587 GB/s in ``build/so_bench``, whose runs seed the
-random generator differently.
+The 2:1 walk with random channel bits (``random``, 1,200 requests a port) gave
+77.082 GB/s in ``build/bench`` at commit 50acaa5. With the two-entry request
+queue and 900 requests a port it gave 68.275 GB/s in ``build/bench`` and
+65.587 GB/s in ``build/so_bench``, whose runs seed the random generator
+differently.
 
 The checks added to the ``stream``, ``ring_reset``, ``both_resets``, ``flush``
 and ``keys`` runs for this table were each seen to fail on a damaged copy of
