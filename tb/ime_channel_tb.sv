@@ -1221,8 +1221,12 @@ module ime_channel_tb;
       cmd_ready_steady = 1'b0;
       random_traffic(200, 6);
       started = cycle;
+      // More traffic is offered until the three events meet, because a spent round can no
+      // longer reach them.
       while (!(ctrl_fill_pending && ctrl_read_midline && ctrl_write_midline)) begin
         @(posedge clk);
+        if (ops.size() == 0)
+          random_traffic(50, 6);
         if (cycle - started > 8000)
           fail("no cycle had a fill, a read return and a write line open together");
       end
