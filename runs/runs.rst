@@ -96,3 +96,7 @@ cell), the last change to ``rtl/``. Runs 12 on are built from that RTL. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit. Benches, constraints and layout scripts may still
 change.
+
+Commit 237f367 changes the write path and the split after the freeze, because
+writes alone reached only 76.8 GB/s (``runs/write_stream.rst``). No layout has
+been built from that RTL yet.
