@@ -62,8 +62,8 @@ The collide figure has a bound of 300 cycles. The keystream probe
 
 The partition's sign-off with ``--only lock,design,bench,coverage``
 (``build/so_bench``, commit 2183d25) passed every item, with 14 of 14 bench
-items and coverage of 99.7% of lines and 99.3% of branches. The datapath and intake unit benches and ``make four_state`` pass
-at the same commit.
+items and coverage of 99.7% of lines and 99.3% of branches. The datapath and
+intake unit benches and ``make four_state`` pass on the same RTL.
 
 The partition's synthesis and floorplan (``build/ime_channel``, commit
 2183d25) give::
