@@ -27,7 +27,7 @@ eased.
      - Port 0 writes W1 to a missing channel and W2 to a hitting one, and W2's
        keystream leaves the cores while its data is queued behind W1's.
      - serious
-     - Write-data FIFO of three lines per partition, filled in command order.
+     - Write-data FIFO of 14 beats per partition, filled in command order.
        A write is issued only when its whole line is held.
      - +test=stalls
    * - O2 Returns starve the drain
