@@ -68,7 +68,7 @@ intake unit benches and ``make four_state`` pass on the same RTL.
 The partition's synthesis and floorplan (``build/ime_channel``, commit
 2183d25) give::
 
-    29223 cells, 8309 of them registers, area 8417.0; the clock of 1250 ps is met with 5 ps to spare
+    29223 cells, 8309 of them registers, area 8417.0; the clock of 1250 ps is met with 5 ps to spare, by an estimate of the layout
     logic_area_um2 4611.7
     utilization_pct 52.1
 
@@ -90,6 +90,14 @@ Open
 
 - The partition was taken only to the floorplan. Placement, the clock tree,
   routing and the sign-off timing were not run on the new netlist.
-- The top was not synthesized. The four-entry queues add 960 flops at the top
-  (two 60-bit entries for each of eight partitions).
+- The top was synthesized only as a trial, against the main build's partition
+  Liberty (the partition's pins are unchanged), and not placed. It gave 55,248
+  cells with 18,825 registers, against 52,362 and 17,849 for commit b3b4ab0 by
+  the same steps. Most of the growth is the second skid stage of the eight
+  request queues.
 - Equivalence was not checked, since the RTL itself changed.
+
+The partition's mutant check (``build/so_mutants``, commit 2183d25) passed with
+27 of 30 and 19 of 20 killed, against limits of 26 and 14. No survivor is in the
+write path. The machine was shared during the run (load average about 9.6 on
+15 cores), and no proof was left undecided.
