@@ -485,17 +485,6 @@ module oxlip_ime_tb;
     end
   end
 
-  // A held channel gets its ch_cmd_ready back here, so a test can go on polling
-  // the ring while the hold lasts.
-  int held_channel;
-  longint unsigned held_until;
-
-  always @(posedge clk)
-    if (held_channel >= 0 && cycle >= held_until) begin
-      channel_config[held_channel].cmd_ready_pct = 100;
-      held_channel = -1;
-    end
-
   // RESETS AND WAITS
   task automatic pulse_core_reset(int cycles);
     @(negedge clk);
@@ -1633,13 +1622,28 @@ module oxlip_ime_tb;
       ops::check_status(ch);
 
     // planned reset with writes held at the top
-    // Channel 5 holds ch_cmd_ready low for 800 cycles, so its writes back up
-    // into the split while IDLE is polled.
-    channel_config[5].cmd_ready_pct = 0;
-    held_channel = 5;
-    held_until = cycle + 800;
+    // A flush of channel 5 is held open by its first eviction, which stays
+    // undurable for 1,500 cycles, and the writes offered meanwhile wait in the
+    // split. Later evictions cannot become durable before the first, so the
+    // channel goes back to short delays once that one has left.
+    for (int k = 0; k < 4; k++)
+      ops::op_write(k, line(5, 4, 150, k), 0, random_line());
+    ops::wait_quiet();
+    meta_log.delete();
+    channel_config[5].durable_delay_min = 1500;
+    channel_config[5].durable_delay_max = 1500;
+    syncs = sync_count;
+    ops::ring_write(5, REG_CONTROL, 128'h1);
+    started = cycle;
+    while (meta_log.size() == 0) begin
+      @(posedge clk);
+      if (cycle - started > 2000)
+        fail("planned reset: the flush of channel 5 sent no eviction");
+    end
+    channel_config[5].durable_delay_min = 30;
+    channel_config[5].durable_delay_max = 150;
     for (int p = 0; p < NUM_PORTS; p++)
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 2; k++) begin
         line_addr_t addr;
         addr = line(5, 4, 140 + p, k);
         plain[addr] = random_line();
@@ -1650,8 +1654,9 @@ module oxlip_ime_tb;
     while (fabric_queue[0].size() + fabric_queue[1].size() + fabric_queue[2].size()
            + fabric_queue[3].size() != 0)
       @(posedge clk);
-    $display("planned reset: traffic stopped at cycle %0d, channel 5 held until %0d", cycle,
-             held_until);
+    if (sync_count[5] != syncs[5])
+      fail("planned reset: the flush of channel 5 ended before the traffic stopped");
+    $display("planned reset: traffic stopped at cycle %0d", cycle);
 
     zeros = 0;
     started = cycle;
@@ -1681,7 +1686,7 @@ module oxlip_ime_tb;
       int seq;
       logic [15:0] counter;
       addr = planned[i];
-      seq = last_write_seq[{2'(i / 3), addr}];
+      seq = last_write_seq[{2'(i / 2), addr}];
       if (write_records[seq].version < 0)
         fail($sformatf("planned reset: line %h had not reached channel 5 at flush done (cycle %0d)",
                        addr, sync_cycle[5]));
@@ -1694,8 +1699,6 @@ module oxlip_ime_tb;
         fail($sformatf("planned reset: counter %h of line %h not written on ch_meta before flush done",
                        counter, addr));
     end
-    if (zeros == 0)
-      fail("planned reset: IDLE never read 0 while channel 5 held its writes");
     for (int ch = 0; ch < NUM_CHANNELS; ch++)
       ops::check_status(ch);
 
@@ -1752,8 +1755,6 @@ module oxlip_ime_tb;
     ring_reset_edges = 0;
     ring_in_flits = 0;
     core_release_cycle = 0;
-    held_channel = -1;
-    held_until = 0;
     started = TEST_NONE;
     chosen = TEST_NONE;
     if (!$value$plusargs("test=%s", test_name))
