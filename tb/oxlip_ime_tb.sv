@@ -539,9 +539,10 @@ module oxlip_ime_tb;
   endtask
 
   // WORKLOAD
-  // Port p walks the channels starting at channel 2p and keeps to its own sixteen
-  // lines per channel, which the warm-up brings into the counter cache. The read
-  // and write streams take sets from first_set on, so each phase warms its own.
+  // Port p walks the channels starting at channel offset * p (2p unless the
+  // stream run is given +stream_offset) and keeps to its own sixteen lines per
+  // channel, which the warm-up brings into the counter cache. The read and write
+  // streams take sets from first_set on, so each phase warms its own.
   typedef enum int {
     WALK_MIXED,
     WALK_RANDOM,
@@ -557,7 +558,7 @@ module oxlip_ime_tb;
     endcase
   endfunction
 
-  task automatic test_walk(walk_t walk, int first_set = 0);
+  task automatic test_walk(walk_t walk, int first_set = 0, int offset = 2);
     localparam int WINDOW = 2000;
     int count;
     longint unsigned start_lines;
@@ -581,7 +582,7 @@ module oxlip_ime_tb;
         int index;
         bit write;
         line_addr_t addr;
-        ch = walk == WALK_RANDOM ? int'($urandom_range(7)) : (n + 2 * p) % NUM_CHANNELS;
+        ch = walk == WALK_RANDOM ? int'($urandom_range(7)) : (n + offset * p) % NUM_CHANNELS;
         index = walk == WALK_RANDOM ? int'($urandom_range(15)) : (n / NUM_CHANNELS) % 16;
         addr = line(ch, 0, first_set + 4 * p + index / 4, index % 4);
         case (walk)
@@ -1798,9 +1799,15 @@ module oxlip_ime_tb;
   end
 
   initial begin
+    int offset;
     wait (started == TEST_STREAM);
-    test_walk(WALK_READS);
-    test_walk(WALK_WRITES, 16);
+    if (!$value$plusargs("stream_offset=%d", offset))
+      offset = 2;
+    if (offset < 0 || offset >= NUM_CHANNELS)
+      fail($sformatf("stream offset %0d outside 0 to %0d", offset, NUM_CHANNELS - 1));
+    $display("stream: port p starts at channel %0d * p", offset);
+    test_walk(WALK_READS, 0, offset);
+    test_walk(WALK_WRITES, 16, offset);
     finish_run();
   end
 
