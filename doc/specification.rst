@@ -815,7 +815,7 @@ Test rules
 ~~~~~~~~~~
 
 Every result below comes from commit bc09059, in these folders of the working
-build:
+build, except where a row names commit c9d5bf9:
 
 =================================  =================================  ===========================
 run                                folder                             result
@@ -827,6 +827,13 @@ sign-off, lock, design and bench   ``build/so_bench``                 3 of 3 che
 four-state, ``make four_state``    ``build/probe/four_state``         pass
 scan shift, ``make scan_shift``    ``build/checks/scan/final``        10 of 10 items
 keystream probe, seeds 1 to 3      ``build/probe/keystream_latency``  pass on each seed
+top testbench, all twelve runs     ``build/bench``                    c9d5bf9: 12 of 12 ``BENCH PASS``
+sign-off, lock, design and bench   ``build/so_bench``                 c9d5bf9: 3 of 3 checks pass,
+                                                                      bench 16 of 16 items
+partition sign-off, lock, design   ``build/so_pbench``                c9d5bf9: 3 of 3 checks pass,
+                                                                      bench 14 of 14 items
+damaged copies of the RTL          ``build/damage_idle``              c9d5bf9: each fails as listed
+stream walk offsets                ``build/stream_offset``            c9d5bf9: figures below
 =================================  =================================  ===========================
 
 The scan shift ran on the partition's final layout of the working build
@@ -871,9 +878,18 @@ The scan shift ran on the partition's final layout of the working build
      - pass, ``build/bench``
    * - ``rst_n`` alone in mid-traffic and an access in the first cycle after
        it, at the partition's pins
-     - partition bench, to be filled
-     -
-     -
+     - partition, ``core_reset``
+     - Six pulses of 8 to 13 cycles, each starting 0 to 5 cycles after a
+       cycle in which a fill, a read return and a write line are open at
+       once. Two register writes, two reads and a write are offered during
+       each pulse. The first request must be taken within 270 cycles of the
+       release, the register writes after the release and no later than that
+       request, and the status pins must then match the model. Further
+       8-cycle pulses fall in each of the four cycles of a slot of a
+       full-rate read stream, 100 cycles into the set sweep, and once with a
+       key write offered during the pulse. The traffic after the last one
+       must pass every data check.
+     - pass, ``build/so_pbench`` at commit c9d5bf9
    * - each reset alone at its minimum length
      - top, ``core_reset`` and ``ring_reset``
      - Every ``rst_n`` pulse of ``core_reset`` lasts 8 ``clk`` cycles, except
@@ -923,10 +939,15 @@ The scan shift ran on the partition's final layout of the working build
      - pass, write performed in none of the 10 steps, ``build/bench``
    * - resets at minimum length and from a random start, at the partition's
        pins
-     - partition bench, to be filled
-     - The partition has one clock, so the rule on transfers between the
-       clocks is for the top alone.
-     -
+     - partition, every run and ``min_reset`` (``+verilator+rand+reset+2``)
+     - Every run starts with an 8-cycle ``rst_n`` pulse. In ``min_reset``
+       every register, memory and testbench variable starts random, and a
+       second 8-cycle pulse falls 200 to 203 cycles into random traffic, with
+       the controller model finishing each write line before any read beat
+       and a read offered during the pulse. The traffic after it must pass
+       every data check. The partition has one clock, so the rule on
+       transfers between the clocks is for the top alone.
+     - pass, ``build/so_pbench`` at commit c9d5bf9
    * - no port takes a transfer in reset, at the block's pins
      - top, every run
      - From the third ``clk`` edge of a core reset on, ``fabP_req_ready``,
@@ -940,9 +961,11 @@ The scan shift ran on the partition's final layout of the working build
    * - no port takes a transfer in reset, at the partition's pins
        (``req_ready``, ``wdat_ready``, ``ch_rdat_ready``, ``ch_fill_ready``,
        ``cfg_ready``)
-     - partition bench, to be filled
-     -
-     -
+     - partition, every run
+     - From the second ``clk`` edge of a reset to the second edge after its
+       release, all five must be low, and ``req_ready`` must stay low for
+       256 edges after the release. The first edge of a reset is not judged.
+     - pass, ``build/so_pbench`` at commit c9d5bf9
    * - same line from two fabric ports
      - top, ``collide``
      - All four ports write and read one line of channel 1 in four rounds.
@@ -1007,6 +1030,29 @@ The scan shift ran on the partition's final layout of the working build
        send nothing on ``ch_meta``, and after a planned reset every line in
        DRAM must decrypt with its counter in DRAM.
      - pass, ``build/bench``
+   * - ``IDLE`` while writes wait at the top
+     - top, ``keys``
+     - A write to channel 6 is offered while the flush of channel 6 is held
+       open by undurable evictions, and port 1 sends the beats of a write
+       1,200 cycles after its command. Bit 0 of ``IDLE`` must read 0 while the
+       write waits for the flush and while the beats are owed, and 1 after
+       each write has reached the channel and once the traffic of the run has
+       drained. The run fails if the flush has ended, or the beats have been
+       sent, before the read is answered. Reads of 0x002 and 0x3FF at stop 8
+       and writes to ``SUMMARY``, ``IDLE`` and 0x3FF must give status 1.
+     - pass, ``build/bench`` at commit c9d5bf9
+   * - planned reset with writes held at the top
+     - top, ``flush``
+     - A flush of channel 5 is held open by an eviction that stays undurable
+       for 1,500 cycles, and each port offers two writes to channel 5 while
+       it runs, which must not end before every command has been offered.
+       ``IDLE`` is then read until bit 0 is 1, within 4,000 cycles. Then the
+       status of every channel is cleared, its flush is started over the ring
+       and flush done is polled. Each of the eight writes must have reached ``ch_wdat``
+       no later than the ``ch_sync`` transfer of channel 5, and the last
+       counter of its line on ``ch_meta`` before that transfer must be the
+       one the line was encrypted with.
+     - pass, ``IDLE`` read 0 eight times, ``build/bench`` at commit c9d5bf9
    * - fill or read return whose tag names no outstanding request
      - top, ``keys``
      - A fill and a four-beat return injected on channel 4, and 64 returns to
@@ -1027,9 +1073,21 @@ The scan shift ran on the partition's final layout of the working build
        ``SUMMARY`` read of the top must complete with status 1.
      - pass, ``build/bench``
    * - collisions at the partition's pins
-     - partition bench, to be filled
-     -
-     -
+     - partition, ``collide``
+     - The partition takes requests in order, so every read beat must equal
+       the reference model's data at the time the read was taken, and every
+       write line its expected ciphertext. One line is written and read six
+       times with two keys, and four lines of one counter word are written
+       and read. Four sets take two tags each, and ``ch_meta`` must carry
+       exactly the expected sequence for each. With a fill latency of 250
+       cycles, four reads to other sets, one of them behind a write to its
+       line, must finish while the miss is still pending, and after a write
+       and a read to the set of a pending miss no line command may leave
+       until the miss is filled, with ``ch_meta`` carrying exactly the
+       victim's eviction, the miss read and the victim's word read again. A
+       write and a read of one line are placed inside a stream of 120 reads,
+       and two misses are answered newest first in eight rounds.
+     - pass, ``build/so_pbench`` at commit c9d5bf9
    * - four-state run after reset, top
      - own check, ``make four_state``
      - The block's RTL runs from unknown in the four-state simulator, both
@@ -1086,9 +1144,27 @@ The 2:1 walk with random channel bits (``random``) gave 68.275 GB/s in
 ``build/bench`` and 65.587 GB/s in ``build/so_bench``, whose runs seed the
 random generator differently.
 
+The ``stream`` run takes ``+stream_offset=K``, with which port p starts its
+walk at channel K times p (2 by default). At commit c9d5bf9 the figures were
+these, with the logs in ``build/stream_offset``:
+
+=========  =================  ==================
+K          reads alone        writes alone
+=========  =================  ==================
+0          40.960 GB/s        76.800 GB/s
+1          51.200 GB/s        76.800 GB/s
+2          102.400 GB/s       76.800 GB/s
+3          81.894 GB/s        76.800 GB/s
+=========  =================  ==================
+
+Reads alone reach 102.4 GB/s only at the default walk. The writes-alone
+figure at that commit is 76.800 GB/s for every K, against the 51.200 GB/s of
+commit bc09059 in the table above.
+
 The checks added to the ``stream``, ``ring_reset``, ``both_resets``, ``flush``
 and ``keys`` runs for this table were each seen to fail on a damaged copy of
-the RTL:
+the RTL. The rows from ``IDLE`` tied to 1 on are from the testbench of commit
+c9d5bf9, with their logs in ``build/damage_idle``:
 
 ======================  ============================================  ==================================
 run                     damage                                        failure
@@ -1104,7 +1180,30 @@ run                     damage                                        failure
                                                                       during its flush
 ``keys``                a ``KEY_ENABLE`` write lost whenever the key  a slot 2 write passes after the
                         id being looked up is odd                     slot was disabled
+``keys``                ``IDLE`` tied to 1                            ``IDLE`` reads 1 while the write
+                                                                      waits for the flush of channel 6
+``keys``                ``IDLE`` blind to owed beats and to the       ``IDLE`` reads 1 while port 1 owes
+                        split's destination and source FIFOs          the beats of a taken write
+``keys``                ``IDLE`` tied to 0                            ``IDLE`` reads 0000 with the
+                                                                      traffic drained
+``keys``                stop 8 answers a read of 0x002                status 0 where 1 is expected
+``keys``                stop 8 takes a write to ``IDLE``              status 0 where 1 is expected
+``flush``               ``IDLE`` tied to 1                            a held write reaches channel 5
+                                                                      117 cycles after its flush done
+``flush``               ``IDLE`` tied to 0                            ``IDLE`` still 0 after 4,000 cycles
 ======================  ============================================  ==================================
+
+Removing only the owed-beat count from ``IDLE`` did not fail the ``keys``
+run, because the split's destination and source FIFOs also hold a write whose
+beats are owed. The counter part of the planned-reset check was not seen to
+fail on its own. On ``IDLE`` tied to 1 the held writes fail its data part
+first, and the barrier check at each ``ch_sync`` transfer compares every DRAM
+counter with the model before the planned-reset check runs. The conditions
+that make the ``IDLE`` reads meaningful (the flush still running, the beats
+still owed) were seen to fail on testbench copies that wait 4,000 cycles
+before the read or send the beats at once. A copy with the 1,500-cycle
+durable delays of these two checks cut to 20 cycles still passed, so each
+flush stays open long enough without them.
 
 Not covered yet:
 
@@ -1116,6 +1215,8 @@ Not covered yet:
   check.
 - The write figure stays under its goal until the fabric ports take one
   write beat per cycle.
+- Bits 15 to 1 of ``IDLE`` are not judged, because the interface gives no
+  value for them.
 
 Read-hit bound at the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
