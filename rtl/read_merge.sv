@@ -46,7 +46,23 @@ module read_merge (
   logic [7:0]                   pack_high_err;
   logic [7:0]                   pack_low_load;
   logic [7:0]                   pack_high_load;
-  logic [7:0]                   pack_granted;
+  logic [7:0]                   pack_send;       // the pack's own pair wins its port
+  logic [7:0]                   pack_free;
+  logic [OUTPUT_BITS-1:0]       pack_word [8];
+
+  // PAIR REGISTERS
+  logic [7:0]                   pair_valid;      // a pair that lost arbitration waits here
+  logic [OUTPUT_BITS-1:0]       pair_word [8];
+  logic [7:0][1:0]              pair_port;
+  logic [7:0][1:0]              pair_age;        // cycles waited, saturating at 3
+  logic [7:0]                   pair_load;
+
+  // OFFERS
+  logic [7:0]                   offer_valid;
+  logic [7:0][1:0]              offer_port;
+  logic [7:0][1:0]              offer_age;
+  logic [OUTPUT_BITS-1:0]       offer_word [8];
+  logic [7:0]                   offer_granted;
 
   // CROSSBAR
   logic [3:0][7:0]              request;
@@ -54,6 +70,8 @@ module read_merge (
   logic [3:0][2:0]              grant_partition;
   logic [3:0]                   grant_any;
   logic [3:0][7:0]              priority_mask;   // partitions after the last grant
+  logic [3:0][1:0]              oldest_age;
+  logic [3:0][7:0]              eligible;
   logic [3:0][7:0]              masked_request;
   logic [OUTPUT_BITS-1:0]       cross_word [4];
 
@@ -93,7 +111,7 @@ module read_merge (
   // index from a partition trips the check below instead of stalling the merge.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      pack_low_load[c] = input_valid[c] & ~pack_half[c] & (~pack_full[c] | pack_granted[c]);
+      pack_low_load[c] = input_valid[c] & ~pack_half[c] & (~pack_full[c] | pack_free[c]);
       pack_high_load[c] = input_valid[c] & pack_half[c];
       input_pop[c] = pack_low_load[c] | pack_high_load[c];
     end
@@ -155,8 +173,64 @@ module read_merge (
         end else if (pack_high_load[c]) begin
           pack_half[c] <= 1'b0;
           pack_full[c] <= 1'b1;
-        end else if (pack_granted[c]) begin
+        end else if (pack_free[c]) begin
           pack_full[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // PAIR REGISTERS
+  // A pair that loses its port moves here, so the pack takes the partition's next
+  // beat at once. The partition offers the waiting pair alone until it is sent,
+  // which keeps its pairs in order.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      pack_word[c] = {pack_low_err[c] | pack_high_err[c], pack_beat[c], pack_id[c][7:0], pack_high[c], pack_low[c]};
+      offer_valid[c] = pair_valid[c] | pack_full[c];
+      offer_port[c] = pair_valid[c] ? pair_port[c] : pack_id[c][9:8];
+      offer_age[c] = pair_valid[c] ? pair_age[c] : 2'd0;
+      offer_word[c] = pair_valid[c] ? pair_word[c] : pack_word[c];
+      pack_send[c] = pack_full[c] & ~pair_valid[c] & offer_granted[c];
+      pair_load[c] = pack_full[c] & ~pack_send[c] & (~pair_valid[c] | offer_granted[c]);
+      pack_free[c] = pack_send[c] | pair_load[c];
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_pair
+    logic                       pair_clk;
+    logic [OUTPUT_BITS-1:0]     word;
+    logic [1:0]                 port;
+
+    clock_gate u_pair_gate (
+      .clk     (clk),
+      .en      (pair_load[c] | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      word <= pack_word[c];
+      port <= pack_id[c][9:8];
+    end
+
+    assign pair_word[c] = word;
+    assign pair_port[c] = port;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid <= '0;
+      pair_age <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if (pair_load[c]) begin
+          pair_valid[c] <= 1'b1;
+          pair_age[c] <= 2'd1;
+        end else if (offer_granted[c]) begin
+          pair_valid[c] <= 1'b0;
+        end else if (pair_valid[c] && pair_age[c] != 2'd3) begin
+          pair_age[c] <= pair_age[c] + 2'd1;
         end
       end
     end
@@ -166,21 +240,37 @@ module read_merge (
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       for (int c = 0; c < 8; c++) begin
-        request[q][c] = pack_full[c] & (pack_id[c][9:8] == 2'(q));
+        request[q][c] = offer_valid[c] & (offer_port[c] == 2'(q));
       end
     end
   end
 
-  // Round robin beat by beat: the lowest requesting partition above the last grant
-  // wins, else the lowest.
+  // Oldest pair first, then round robin beat by beat among pairs of that age: the
+  // lowest eligible partition above the last grant wins, else the lowest. Plain
+  // round robin loses port cycles whenever several partitions finish a pair for
+  // one port in the same cycle, because no cycle is spare at the full rate.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      masked_request[q] = request[q] & priority_mask[q];
+      oldest_age[q] = 2'd0;
+      for (int c = 0; c < 8; c++) begin
+        if (request[q][c] && offer_age[c] > oldest_age[q]) begin
+          oldest_age[q] = offer_age[c];
+        end
+      end
+      for (int c = 0; c < 8; c++) begin
+        eligible[q][c] = request[q][c] & (offer_age[c] == oldest_age[q]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      masked_request[q] = eligible[q] & priority_mask[q];
       grant[q] = '0;
       grant_partition[q] = '0;
       grant_any[q] = 1'b0;
       for (int c = 7; c >= 0; c--) begin
-        if (request[q][c]) begin
+        if (eligible[q][c]) begin
           grant_partition[q] = 3'(c);
         end
       end
@@ -198,16 +288,16 @@ module read_merge (
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      pack_granted[c] = 1'b0;
+      offer_granted[c] = 1'b0;
       for (int q = 0; q < 4; q++) begin
-        pack_granted[c] = pack_granted[c] | grant[q][c];
+        offer_granted[c] = offer_granted[c] | grant[q][c];
       end
     end
     for (int q = 0; q < 4; q++) begin
       cross_word[q] = '0;
       for (int c = 0; c < 8; c++) begin
         if (grant[q][c]) begin
-          cross_word[q] = {pack_low_err[c] | pack_high_err[c], pack_beat[c], pack_id[c][7:0], pack_high[c], pack_low[c]};
+          cross_word[q] = offer_word[c];
         end
       end
     end
@@ -290,6 +380,14 @@ module read_merge (
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pack_high_load[c] |-> (input_word[c][139] == pack_beat[c]));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pack_high_load[c] |-> (input_word[c][137:128] == pack_id[c]));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (4'(grant[0][c]) + 4'(grant[1][c]) + 4'(grant[2][c]) + 4'(grant[3][c])) <= 4'd1);
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_pair_checks
+    // A waiting pair leaves before its partition's next one, and is never overwritten.
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pack_send[c] |-> !pair_valid[c]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (pair_load[c] && pair_valid[c]) |-> offer_granted[c]);
+    // The pack drains whenever its pair moves on, so a lone pair never stalls rsp.
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (pack_full[c] && !pair_valid[c]) |-> pack_free[c]);
   end
 
 endmodule
