@@ -4,6 +4,9 @@ package top_logic_knobs;
   int return_delay_max = 0;
   int return_gap_percent = 0;
   bit out_of_order = 0;
+  bit hold_returns = 0;       // every stand-in starts its returns in the same cycle
+  bit follow_schedule = 0;    // line n of partition c goes to port port_schedule[n][c]
+  int port_schedule [64][8];
 endpackage
 
 module ime_channel #(
@@ -111,6 +114,8 @@ module ime_channel #(
   line_t        current;
   bit           current_busy;
   int           current_beat;
+  int           scheduled_lines;
+  int           returns_held;
   logic         req_ready_q;
   logic         wdat_ready_q;
   logic [511:0] line_value;
@@ -265,10 +270,19 @@ module ime_channel #(
             lines_read++;
           end
         end
-        if (!current_busy && returns.size() > 0) begin
+        if (!current_busy && returns.size() > 0 && !top_logic_knobs::hold_returns) begin
           int pick;
           pick = top_logic_knobs::out_of_order ? $urandom_range(returns.size() - 1) : 0;
-          if (returns[pick].ready_cycle <= cycle) begin
+          if (top_logic_knobs::follow_schedule) begin
+            pick = -1;
+            for (int n = returns.size() - 1; n >= 0; n--) begin
+              if (int'(returns[n].id[9:8]) == top_logic_knobs::port_schedule[scheduled_lines % 64][index]) begin
+                pick = n;
+              end
+            end
+          end
+          if (pick >= 0 && returns[pick].ready_cycle <= cycle) begin
+            scheduled_lines += int'(top_logic_knobs::follow_schedule);
             current = returns[pick];
             returns.delete(pick);
             current_busy = 1;
@@ -286,6 +300,7 @@ module ime_channel #(
         end
       end
 
+      returns_held <= returns.size();
       wdat_ready_q <= beats.size() < 12 && ($urandom_range(99) < top_logic_knobs::wdat_ready_percent);
 
       // CONFIGURATION

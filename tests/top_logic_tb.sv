@@ -818,6 +818,19 @@ module top_logic_tb;
     finish_test("scan_chains", start);
   endtask
 
+  function automatic int partition_returns_held(int c);
+    case (c)
+      0: return dut.u_chan0.returns_held;
+      1: return dut.u_chan1.returns_held;
+      2: return dut.u_chan2.returns_held;
+      3: return dut.u_chan3.returns_held;
+      4: return dut.u_chan4.returns_held;
+      5: return dut.u_chan5.returns_held;
+      6: return dut.u_chan6.returns_held;
+      default: return dut.u_chan7.returns_held;
+    endcase
+  endfunction
+
   task automatic check_partitions(string name);
     for (int c = 0; c < 8; c++) begin
       if (partition_errors(c) != 0) begin
@@ -993,6 +1006,81 @@ module top_logic_tb;
     end
     probe_port = -1;
     finish_test("merge_latency", start);
+  endtask
+
+  // Every partition returns its lines back to back from the same cycle on, and in
+  // each line time two partitions serve each port, paired afresh for every line.
+  // Pairs for one port therefore complete together all the time. The ports
+  // together have exactly the partitions' rate, so every port must take a beat in
+  // every cycle from its first beat to its last.
+  task automatic test_merge_full_rate();
+    localparam int LINES = 16;
+    int start;
+    int first_beat [4];
+    int last_beat [4];
+    int beats [4];
+    int held;
+    start = errors;
+    wait_fabric_idle(2000);
+    top_logic_knobs::hold_returns = 1;
+    top_logic_knobs::follow_schedule = 1;
+    for (int n = 0; n < LINES; n++) begin
+      int ports [8];
+      ports = '{0, 0, 1, 1, 2, 2, 3, 3};
+      ports.shuffle();
+      for (int c = 0; c < 8; c++) begin
+        top_logic_knobs::port_schedule[n][c] = ports[c];
+        issue_read(ports[c], line_address(ports[c], 4000 + n, c), 4'd1);
+      end
+    end
+
+    for (int wait_cycles = 0; wait_cycles < 4000; wait_cycles++) begin
+      held = 0;
+      for (int c = 0; c < 8; c++) begin
+        held += partition_returns_held(c);
+      end
+      if (held == 8 * LINES) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    if (held != 8 * LINES) begin
+      fail($sformatf("the partitions hold %0d of %0d reads", held, 8 * LINES));
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      first_beat[p] = -1;
+      last_beat[p] = -1;
+      beats[p] = 0;
+    end
+    @(posedge clk);
+    #1;
+    top_logic_knobs::hold_returns = 0;
+    for (int wait_cycles = 0; wait_cycles < 400; wait_cycles++) begin
+      @(negedge clk);
+      for (int p = 0; p < 4; p++) begin
+        if (fab_rsp_valid[p] && fab_rsp_ready[p]) begin
+          if (first_beat[p] < 0) begin
+            first_beat[p] = cycle;
+          end
+          last_beat[p] = cycle;
+          beats[p]++;
+        end
+      end
+    end
+    wait_fabric_idle(2000);
+    top_logic_knobs::follow_schedule = 0;
+
+    for (int p = 0; p < 4; p++) begin
+      $display("OUTCOME merge at full rate: port %0d took %0d beats in %0d cycles", p, beats[p], last_beat[p] - first_beat[p] + 1);
+      if (beats[p] != 4 * LINES) begin
+        fail($sformatf("port %0d took %0d beats, expected %0d", p, beats[p], 4 * LINES));
+      end else if (last_beat[p] - first_beat[p] + 1 != beats[p]) begin
+        fail($sformatf("port %0d was idle for %0d cycles between its first and last beat", p, last_beat[p] - first_beat[p] + 1 - beats[p]));
+      end
+    end
+    check_partitions("merge full rate");
+    finish_test("merge_full_rate", start);
   endtask
 
   task automatic test_ring_access();
@@ -1294,6 +1382,7 @@ module top_logic_tb;
     test_write_stream();
     test_crossbar();
     test_latency();
+    test_merge_full_rate();
     test_ring_access();
     test_ring_errors();
     test_ring_reset();
