@@ -209,12 +209,14 @@ module read_merge (
       .gclk    (pair_clk)
     );
 
+    // The word is held inverted. The library's flops have an inverting output only,
+    // so each bit then reaches the crossbar without an inverter of its own.
     always_ff @(posedge pair_clk) begin
-      word <= pack_word[c];
+      word <= ~pack_word[c];
       port <= pack_id[c][9:8];
     end
 
-    assign pair_word[c] = word;
+    assign pair_word[c] = ~word;
     assign pair_port[c] = port;
   end
 
