@@ -344,9 +344,10 @@ request split                   channel decode from line address [2:0], a reques
 (``fabric_split``)              queue of at least two entries per partition, a
                                 4-to-1 round-robin arbiter per partition, and a
                                 256-to-128 gearbox per partition
-read merge (``read_merge``)     a 128-to-256 pack per partition, then an 8-to-4
-                                crossbar of 256-bit beats, round-robin per
-                                fabric port, beat by beat
+read merge (``read_merge``)     a 128-to-256 pack and one 256-bit pair register
+                                per partition, then an 8-to-4 crossbar of
+                                256-bit beats, oldest pair first and then
+                                round-robin per fabric port, beat by beat
 register ring (``reg_ring``)    nine ring stops (``ring_stop``), one for the top
                                 and one per partition, each with its own
                                 handshake bridge (``ring_bridge``)
@@ -431,9 +432,47 @@ source FIFO, per partition  4 lines         at one line every four cycles, four 
 Read returns. With reads alone every fabric port must carry a response beat in
 every cycle, since the four ports together have exactly the eight partitions'
 rate. A cycle in which a port is idle while a beat for it waits behind a beat
-for another port is lost for good. The merge therefore never holds a partition's
-beats behind a busy port longer than the partition's own rate allows, and its
-queues cover the round trip of ``rsp_ready``.
+for another port is lost for good. The partitions share one slot grid, so their
+packs complete pairs in the same cycles, and two or more of them often offer a
+pair to one port at once. Each partition's path through the merge is:
+
+- the merge input register, two entries deep, whose spare entry alone forms
+  ``rsp_ready``
+- the pack, which holds the even beat and joins the odd beat to it
+- the pair register, which takes the pack's pair when that pair loses its port
+- the crossbar into the fabric port's output register
+
+A partition offers one pair per cycle, the waiting pair if there is one and
+otherwise the pack's own, so its pairs leave in order. When the pack's pair
+wins at once it goes straight to the crossbar and the pair register is passed
+by, so the read-beat bound above is unchanged. Each port grants the oldest pair
+on offer (cycles waited, counted to 3), and round robin decides among pairs of
+equal age.
+
+The pair register is one pair deep for these reasons:
+
+- A partition completes a pair every two cycles, and no pair completes in the
+  cycle between. A pair that loses therefore meets only other waiting pairs in
+  the next cycle, and the oldest-first rule lets it leave before younger ones.
+- Without the register the losing pair would hold the pack, the beats behind
+  it would fill the input register's spare entry, and ``rsp_ready`` would fall
+  for a cycle. The partition's rsp and its channel both run at exactly one beat
+  per cycle, so that cycle would never be made up.
+- With the register the pack is free in the same cycle and takes the next beat.
+  The waiting pair has two cycles to leave, up to the completion of the
+  partition's next pair, which then takes the register in its place. Only a
+  pair that waits longer holds the pack, and ``rsp_ready`` then falls as before.
+
+The top bench's stream run reaches 102.4 GB/s with reads alone (``build/bench``
+at commit 4614968), and the top-logic bench's ``merge_full_rate`` case checks
+the rule directly: every partition returns back to back from the same cycle, two
+partitions serve each port in each line time with the pairing drawn afresh for
+every line, and every port must take a beat in every cycle from its first beat
+to its last. The pair registers add 2,144 flops (268 per partition) and take the
+top from 52,397 synthesized cells at commit b3b4ab0 to 58,463 at commit 4614968,
+on the same partition views (``build/oxlip_ime/reports/synth_results.rpt``). The
+word is held inverted, because the library's flops have an inverting output only
+and the complement then reaches the crossbar without an inverter per bit.
 
 Ring. Packets enter at ``ring_in``, pass the top's stop and the stops of
 channels 0 to 7, and leave at ``ring_out``. Each stop has a bridge whose ring
