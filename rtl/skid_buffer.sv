@@ -19,7 +19,8 @@ module skid_buffer #(
   logic             spare_load;
   logic             main_clk;
   logic             spare_clk;
-  logic [WIDTH-1:0] spare_data;
+  logic [WIDTH-1:0] spare_data_n;
+  logic [WIDTH-1:0] main_data_n;
 
   // ENABLES
   // The main entry loads from the spare entry first, so entries keep their order.
@@ -41,13 +42,18 @@ module skid_buffer #(
     .gclk    (spare_clk)
   );
 
+  // Both entries hold the word inverted. The library's flops have an inverting
+  // output only, so one inverter at the input then serves both entries in place
+  // of one behind each.
   always_ff @(posedge main_clk) begin
-    data <= spare_valid ? spare_data : push_data;
+    main_data_n <= spare_valid ? spare_data_n : ~push_data;
   end
 
   always_ff @(posedge spare_clk) begin
-    spare_data <= push_data;
+    spare_data_n <= ~push_data;
   end
+
+  assign data = ~main_data_n;
 
   // STATE
   always_ff @(posedge clk) begin
