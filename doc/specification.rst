@@ -226,14 +226,16 @@ line-store read (the bank's own output register)      partition   2
 XOR register, at the banks' pin edge                  partition   3
 ``rsp`` register, at the north edge                   partition   4
 merge input register                                  top         5
-pack register (first beat of a pair only)             top         6
+pack register (each beat of a pair)                   top         6
 crossbar arbitration and mux into the fabric output   top         7
 register
 ====================================================  ==========  =====
 
-The second partition beat of a pair bypasses the pack register and meets the
-held first beat at the crossbar, so both leave in one fabric beat. The first
-beat takes 7 cycles and the second 6, which leaves one cycle in reserve.
+Both partition beats of a pair are registered in the pack, and the pair leaves
+in one fabric beat once the second has arrived. The first beat therefore takes
+8 cycles, because it waits one cycle in the pack for the second, and the second
+takes 7. The bound is met with no cycle in reserve (``+test=latency`` measures
+8).
 
 The keystream bank read into the 128-bit XOR is a macro-to-flop path, so the XOR
 register is placed at the banks' pin edge and the ``rsp`` register carries the
