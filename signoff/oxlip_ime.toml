@@ -67,7 +67,7 @@ reason = "the bridges' request and acknowledge, and the core domain's out-of-res
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.g_channel[*].u_stop.request_write", "u_ring.g_channel[*].u_stop.request_register", "u_ring.g_channel[*].u_stop.access_data", "u_ring.u_stop_top.request_write"]
+from = ["u_ring.g_channel[*].u_stop.request_write", "u_ring.g_channel[*].u_stop.request_register", "u_ring.g_channel[*].u_stop.access_data", "u_ring.u_stop_top.request_write", "u_ring.u_stop_top.request_register"]
 reason = "request fields held by the ring stop from before the request is raised until the acknowledge returns, taken in the core domain on the synchronized request"
 
 [[crossing]]
