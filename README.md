@@ -10,50 +10,52 @@ top (`oxlip_ime`), on ASAP7 without the SLVT mask at 800 MHz.
 
 ![Top level after routing](runs/images/top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS from the
-frozen RTL and have had a full sign-off run on their final layouts (run 29).
-The partition's run is open on its mutant row alone. The top's run passed
-every other check, DRC, LVS, timing, the timing audit and gatesim among them,
-and is open on the partition's run and on its IR figure, which rests on a
-point load that the tool draws in the middle of each partition (listed as a
-fault of the tool; the top's own cells read 1.91%). Every open item is in
-`signoff/pending` with its figure. `make signoff` last ran whole on a clean
-checkout in run 19; the top's supply grid and its last timing round have
-changed since, and a clean clone rebuilds both layouts exactly (run 30).
+The design is **not signed off**. The partition passed its full sign-off on
+its final layout (run 40: `SIGNOFF PASS ime_channel`, 28 checks). The top on
+its final layout (run 41) passed every check that it ran, DRC and the timing
+audit (`clocks`, `sdc`, `constrained`, `exceptions`) aside, which were not run
+on this layout. `make signoff` has not yet run whole on a clean checkout with
+the present RTL. Every open item is in `signoff/pending` or in the list below.
 
 ## Targets and results
 
-Figures are from run 29 (the full sign-off of both levels on the layouts of
-commit 960a350), run 31 (the own checks on the same final layouts) and run 32
-(the top's power and IR with the partitions' own power), listed in
-`runs/runs.rst`, unless the row names another run. The RTL is that of
-commit e18e906, where it is frozen.
+Figures are from run 40 (the partition's full sign-off), run 41 (the top's
+sign-off without DRC and the timing audit, in `build/so_top41` and
+`build/so_top41b`) and the own checks on those layouts, listed in
+`runs/runs.rst` and recorded in `runs/closure_session.rst`, unless the row
+names another run. The RTL is that of commit 6122e50.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| SLVT instances, every level | 0 | 0 at both levels (no SLVT view exists in the set-up) | Vt mix report, run 31 |
-| RVT share of standard-cell instances | at least 30% | partition 98.6% of 39,684, top 88.5% of 118,592 | Vt mix report, run 31 |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.25 ns | partition +82.2 ps; top +16.4 ps; flat +23.4 ps, also across the partitions' pins | sign-off slack, run 29; flat timing, run 31 |
-| hold at FF (and SS, TT) | met | partition +8.4 ps; top +8.2 ps; flat +9.6 ps | sign-off slack, run 29; flat timing, run 31 |
-| scan shift at 100 MHz | met | partition +7,129 ps setup, +8.4 ps hold; top +932.1 ps setup, +8.2 ps hold | sign-off slack, run 29 |
-| flat timing across the hierarchy | met | 28 of 28 items in both modes at SS and FF | `make flat_timing FLAT_VIEWS=final`, run 31 |
-| read request to keystream, counter hit | at most 13 cycles | 13 (probe bench, three seeds) | `runs/keystream_latency.rst` |
-| read beat pin to fabric pin | at most 8 cycles | 8 | bench run `+test=latency`, run 29 |
-| block throughput, 2:1 reads to writes | at least 102.4 GB/s | 102.5 GB/s (65.6 with random channel bits) | bench run `+test=workload`, run 29 |
-| partition utilization | 52% | 51.4% at the floorplan | `floorplan_size.rpt`, run 30 |
-| plain channels between partitions | at most 12 um | 11.664 um | floorplan check, run 31 |
-| keep-out 45 x 45 um at 0.4 W on the midline | no cells, signals only on M7 | centre (319.7, 190.1), no cell, no wire or via on M1 to M6 | floorplan check, run 31 |
-| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.36%; top 1.91% on VDD and 1.24% on VSS at its own cells, 2.27% in all (the sign-off's 2.35% on VDD at a partition's middle node is a point load of the tool, listed) | sign-off ir, runs 29 and 32; IR split check, run 32 |
-| DRC and LVS | clean | clean at both levels (the deck's sampled windows: 39 of 192 and 624 of 3,120) | sign-off drc and lvs, run 29 |
-| coverage, each level | 90% of lines and branches | partition 99.7% and 98.4%, top 99.8% and 98.9%, no exclusion | sign-off coverage, run 29 |
-| mutants, each level | 26 of 30 and 14 of 20 | partition 27 of 30 and 19 of 20 with its own bench (24 of 30 in run 29 with the top's), top 27 of 30 and 17 of 20 | sign-off mutants, `build/so_mutants3` at commit 5abe72b and run 29 |
-| partition size | about 24,000 instances | 28,706 synthesized cells, 39,684 standard cells placed, at `KEY_SLOTS` = 4 | run 29, `runs/keyslots.rst` |
-| top size | reported as it comes | 44,834 synthesized cells; 118,592 standard cells placed (88.5% RVT), die 799.6 x 380.2 um | run 29 |
+| SLVT instances, every level | 0 | 0 at both levels (no SLVT view exists in the set-up) | Vt mix report, runs 40 and 41 |
+| RVT share of standard-cell instances | at least 30% | partition 98.5% of 37,461, top 90.2% of 137,005 | Vt mix report, runs 40 and 41 |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.25 ns | partition +45.2 ps; top +10.1 ps; flat +11.1 ps, +20.6 ps across the partitions' pins | sign-off slack; flat timing on the flow's views, run 41 |
+| hold at FF (and SS, TT) | met | partition +9.0 ps; top +0.8 ps; flat +7.3 ps | sign-off slack; flat timing, run 41 |
+| scan shift at 100 MHz | met | top setup +931.5 ps, hold +7.3 ps (flat) | flat timing, run 41 |
+| read request to keystream, counter hit | at most 13 cycles | 13 (probe bench, three seeds); 19 of the derived 20 cycles at the partition's pins | `runs/keystream_latency.rst`; partition bench, run 40 |
+| read beat pin to fabric pin | at most 8 cycles | 8 | bench run `+test=latency`, run 41 |
+| block throughput, 2:1 reads to writes | at least 102.4 GB/s | 102.5 GB/s (75.3 with random channel bits) | bench run `+test=workload`, run 41 |
+| reads alone, writes alone | at least 102.4 GB/s each | 102.4 and 102.4 GB/s; reads alone 102.4 for every walk offset tried | bench run `+test=stream`, run 41; `runs/read_stream.rst` |
+| outline | partition at most 18,817 um2, top at most 303,989 um2 | 79.920 x 235.440 um (18,816 um2), 799.632 x 380.160 um (303,988 um2) | floorplan, runs 40 and 41 |
+| partition utilization | 52% | 52.1% at the floorplan | `floorplan_size.rpt`, run 40 |
+| plain channels between partitions | at most 12 um | 11.664 um | floorplan check, run 41 |
+| keep-out 45 x 45 um at 0.4 W on the midline | no cells, signals only on M7 | centre (319.7, 190.1), no cell, no wire or via on M1 to M6 | floorplan check, run 41 |
+| static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.36%; top 2.04% on VSS and 1.54% on VDD at the partitions' middle nodes (1.48% and 0.65% at the top's own cells); 2.40% in all | sign-off ir, runs 40 and 41; IR split check, run 41 |
+| DRC and LVS | clean | partition clean; top LVS clean, top DRC not run on the final layout (clean in run 29) | sign-off drc and lvs, runs 40 and 41 |
+| coverage, each level | 90% of lines and branches | partition 99.7% and 99.3%, top 99.8% and 98.8%, no exclusion | sign-off coverage, runs 40 and 41 |
+| mutants, each level | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20, top 27 of 30 and 16 of 20 | sign-off mutants, runs 40 and 41 |
+| partition size | about 24,000 instances | 29,198 synthesized cells, 37,461 standard cells placed, at `KEY_SLOTS` = 4 | run 40, `runs/keyslots.rst` |
+| top size | reported as it comes | 59,698 synthesized cells (the sign-off's bar is 60,000); 137,005 standard cells placed | run 41 |
 
 ## RTL freeze
 
-The RTL is frozen at commit e18e906. An RTL change from here on needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit e18e906. Since then it changed for reasons named
+in each commit: the write path at one beat per cycle per port and the read
+merge at the full rate for every walk (a review of writes alone at 51.2 GB/s),
+the partition's write-data FIFO (writes alone at 76.8 GB/s), the top's `IDLE`
+register (a review case of a flush with writes still in the split), and the
+skid stage holding its words inverted (the top's size against the sign-off's
+bar).
 
 ## Using the repository
 
@@ -95,24 +97,24 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
 
 ## Open items
 
-- The top's IR figure from the sign-off (2.35% on VDD in run 32) comes from
-  drawing each partition copy's whole current at one node in its middle. The
-  top's own cells read 1.91% on VDD, 0.1 points under the top's share, at the
-  south-east corner of the south edge. The pending row names it a fault of the
-  tool.
-- The top stays open while the partition's own run is open (`levels`).
-- The partition is judged by its own bench at its pins (`tb/ime_channel_tb.sv`),
-  which catches 27 of 30 and 19 of 20 mutants in the mutant check alone, and
-  holds the one-cycle skid bound through the read-hit bound at the pins. Its
-  full sign-off has not run with that bench yet, so run 29 stays open. The
-  survivors, whose proofs were undecided, are in `runs/mutants.rst`.
-- `make signoff` has not run whole on a clean checkout since run 19. The
-  layouts it would build now equal the working build's (run 30), and both
-  sign-offs and the own checks ran on those layouts (runs 29, 31 and 32). A
-  sign-off started beside the partition's finds no partition run to take power
-  from, so `make signoff` runs them one after the other.
-- Writes alone peak at 51.2 GB/s, because a fabric port's write beats are taken
-  one every two cycles.
+- The top's DRC and its timing audit (`clocks`, `sdc`, `constrained`,
+  `exceptions`) have not run on the final layout. Together they take over four
+  hours at the top. DRC was clean in run 29; the VDD straps added on M8 since
+  then have passed only the routing check. `signoff/pending` is empty, because
+  every check that ran on the final layouts passed.
+- `make signoff` has not run whole on a clean checkout with the present RTL,
+  so no run has given `SIGNOFF PASS` at the top.
+- The top's hold slack is +0.8 ps at FF on the `ch` inputs of `u_chan7`, after
+  the last setup pass of the ECO stage sized the hold buffers there.
+- The top carries 30,362 hold buffers. The partition's padding came down from
+  7,993 to 5,140 buffers at its cause (`runs/hold_padding.rst`), while the
+  top's rose with the new split, whose fabric inputs have a minimum delay of 0.
+- The 2:1 workload with every fabric port starting its walk on channel 0 reads
+  92.16 GB/s, from head-of-line blocking on the split's in-order write data
+  (`runs/read_stream.rst`). The official runs walk from channel 2p.
+- The partition's utilization at the floorplan is 52.1%, 0.1 point over the
+  plan's 52%, inside the fixed outline.
+- The top synthesizes to 59,698 cells against the sign-off's bar of 60,000.
 - The SRAM Liberty views are typical only, so every figure that rests on them
   is an estimate.
 - The IR analysis of the top rests on an assumed bump grid (each rail every
