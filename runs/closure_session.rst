@@ -104,6 +104,24 @@ with the new split's registers, because the fabric write data now enters two
 256-bit entries per port, every one of them from a port whose minimum input
 delay is 0.
 
+The second run (``build/so_top41b``) also gave the top's power and IR with
+the partitions' own 36.67 mW each: 309.7 mW for the block, and 2.04% on VSS
+and 1.54% on VDD at the partitions' middle nodes (``u_chan5`` and ``u_chan4``),
+against 2.5%. The top's own cells read 1.48% on VSS and 0.65% on VDD, and the
+IR split check passed 6 of 6 with 2.40% for the two levels. ``levels`` then
+asked for its pending row to go, since the partition's run passes.
+
+Landing checks
+--------------
+
+A rehearsal of the landing checks on a clean clone of commit 875cdc2 passed
+21 of 23 steps. The partition's equivalence step gave no answer in its 600 s
+(exit 2), and its bad-input step failed with it. The write-data FIFO reads its
+14 entries with a 4-bit index, and the RTL's x for the indices past the end
+was taken as a value that the netlist must match. With the golden's x as don't
+care the proof passed in 9 s and the damaged netlist still failed (commit
+98170d1, *Equivalence of ime_channel after global placement*).
+
 Not run in this pass: the top's ``drc``, the timing audit, ``record`` and a
 whole run of the top, and ``make signoff`` on a clean checkout. DRC of the
 new M8 VDD straps rests on the routing check, which passed.
