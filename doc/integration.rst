@@ -265,14 +265,16 @@ Power
 -----
 
 Power is the throughput workload (2:1 reads to writes at 102.5 GB/s) at TT,
-from the sign-off's power analysis:
+from the sign-off's power analysis. The partition's figure comes from its own
+bench's workload window, and the block's from the top's workload with each
+partition copy at that figure:
 
 ==================  ==========  ===========  ====================================
 level               power (mW)  SRAMs (mW)   run
 ==================  ==========  ===========  ====================================
-partition, each     30.82       24.19        29, the partition's sign-off
-top, its own cells  15.37       none         29, the top's sign-off
-block               261.91      193.52       32, eight partitions at 30.82 each
+partition, each     36.67       24.27        40, the partition's sign-off
+top, its own cells  16.35       none         41, the top's power run
+block               309.71      194.1        41, eight partitions at 36.67 each
                                              and the top's own cells
 ==================  ==========  ===========  ====================================
 
@@ -285,19 +287,17 @@ supply:
 ==============================  =====  =======================================  ============
 level                           limit  measured                                 run
 ==============================  =====  =======================================  ============
-partition, from its M6 pins     0.5%   0.36% (2.52 mV)                          29
-top, from the bump points       2.5%   1.91% on VDD, 1.24% on VSS at its own    32
-                                       cells, south-east corner of the south
-                                       edge
-together, per rail              3.0%   2.27%                                    32
+partition, from its M6 pins     0.5%   0.36% (2.52 mV)                          40
+top, from the bump points       2.5%   2.04% on VSS at the middle node of       41
+                                       ``u_chan5``, 1.54% on VDD at that of
+                                       ``u_chan4``
+together                        3.0%   2.40%                                    41
 ==============================  =====  =======================================  ============
 
-The sign-off's own analysis of the top reads 2.35% on VDD at one node in the
-middle of ``u_chan4``, because it draws each partition copy's whole current
-at a single M1 node. The partition takes its current from its M6 straps over
-its whole area, so the top's own cells are the figure that we judge, and the
-sign-off figure is a pending row. Run 32 judged the top against the earlier
-share of 2.0%.
+The sign-off's analysis of the top draws each partition copy's whole current
+at a single M1 node in its middle, while the partition takes it from its M6
+straps over its whole area, so the top's figure overstates the drop. The top's
+own cells read 1.48% on VSS and 0.65% on VDD in run 41.
 
 Open items
 ----------
@@ -327,22 +327,23 @@ Also not checked for this hand-off:
 Refreshing
 ----------
 
-The partition is frozen with its RTL. The top will be laid out again, and
-then these figures must be read again from the new runs:
+The figures below were read on the layouts of runs 40 and 41 where the table
+says so. The others come from earlier layouts and must be read again once
+``make signoff`` has rebuilt both levels from a clean checkout:
 
 ==========================================  ===============  ======================
-figure                                      run              after a new top layout
+figure                                      run              state
 ==========================================  ===============  ======================
-top die, pins, keep-out position            31               unchanged unless the
-                                                             floorplan changes
-top insertion delay, both clocks            33 (views)       refresh
-arrival and spread at the partition pins    33               refresh
-top shift slack, flat timing                29, 31           refresh
-top power, block power                      29, 32           refresh
-top IR at its own cells, sum of the levels  32               refresh
-top scan chain lengths                      29 (stitcher)    refresh
-partition insertion delay, chains, power,   29, 31, 33       unchanged
-IR, shift slack
+top die, pins, keep-out position            41               current
+top insertion delay, both clocks            33 (views)       to be read again
+arrival and spread at the partition pins    33               to be read again
+top shift slack, flat timing                41 (flow views)  current
+top power, block power                      41               current
+top IR, sum of the levels                   41               current
+top scan chain lengths                      29 (stitcher)    to be read again
+partition insertion delay, chains, shift    29, 31, 33       to be read again
+slack
+partition power and IR                      40               current
 manifest                                    33               rewritten by
                                                              ``make handoff``
 ==========================================  ===============  ======================
