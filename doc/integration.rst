@@ -10,9 +10,9 @@ edge) and runs on ``clk`` (800 MHz) with a 100 MHz register ring on
 and registers are specified in *Oxlip-IME interface*, and the design in
 *Oxlip-IME specification*.
 
-The block is not signed off yet (see Open items). The top's RTL and layout
-will change again, so every figure below names the run that made it, and the
-table under Refreshing lists what a new top layout makes stale.
+The block is not signed off yet (see Open items). Every figure below names the
+run that made it, and the table under Refreshing lists the figures that still
+come from earlier layouts.
 
 Views
 -----
@@ -302,25 +302,18 @@ own cells read 1.48% on VSS and 0.65% on VDD in run 41.
 Open items
 ----------
 
-The block is not signed off. These rows of the pending list are open:
-
-=========================  ============================================================
-row                        state
-=========================  ============================================================
-``oxlip_ime:levels``       the partition's own run is open, so the top's is open too
-``oxlip_ime:ir:drop/VDD``  the sign-off reads 2.35% at ``u_chan4`` (run 32), from its
-                           point load (listed as a fault of the tool), the top's own
-                           cells read 1.91%
-``ime_channel:mutants``    24 of 30 mutants caught in run 29 (25 in run 24), 26
-                           needed
-=========================  ============================================================
+The block is not signed off. The partition passed its full sign-off (run 40).
+The top's final layout (run 41) passed every check that ran, and the pending
+list is empty, but the top's DRC and its timing audit (``clocks``, ``sdc``,
+``constrained``, ``exceptions``) have not run on that layout, and no whole
+``make signoff`` from a clean checkout has been made with the present RTL.
 
 Also not checked for this hand-off:
 
-- LVS of ``LEVEL_physical.v`` against the GDS. The sign-off's LVS (run 29,
-  clean at both levels) compared its own netlist.
+- LVS of ``LEVEL_physical.v`` against the GDS. The sign-off's LVS (runs 40
+  and 41, clean at both levels) compared its own netlist.
 - The Liberty views against flat timing of the chip. Flat timing of the
-  block alone passed in run 31.
+  block alone passed in run 41, on the flow's views.
 - The bump plan, which is an assumption until the package plan confirms it.
 - The monitor's connections through the keep-out.
 
