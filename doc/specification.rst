@@ -902,8 +902,10 @@ sign-off judges the figure against its goal.
 Test rules
 ~~~~~~~~~~
 
-Every result below comes from commit bc09059, in these folders of the working
-build, except where a row names commit c9d5bf9:
+The sign-off runs 40 (the partition's bench, 11 runs) and 41 (the top's
+bench, 12 runs) ran every bench run again on the final RTL, and all passed.
+The results in the table come from commit bc09059, in these folders of a
+working build, except where a row names commit c9d5bf9:
 
 =================================  =================================  ===========================
 run                                folder                             result
