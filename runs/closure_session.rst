@@ -111,6 +111,29 @@ against 2.5%. The top's own cells read 1.48% on VSS and 0.65% on VDD, and the
 IR split check passed 6 of 6 with 2.40% for the two levels. ``levels`` then
 asked for its pending row to go, since the partition's run passes.
 
+Own checks on the final layouts
+-------------------------------
+
+==========================  ===================================================
+check                       result
+==========================  ===================================================
+floorplan, partition        22 of 22 (utilization 57.3% of the core placed)
+floorplan, top              24 of 24 (channels 11.664 um, keep-out clear)
+Vt mix                      5 of 5 at each level, 0 SLVT, RVT 98.5% and 90.2%
+scan shift, partition       10 of 10, every chain of the final netlist
+four-state                  pass (landing checks)
+latency                     2 of 2: keystream 13 cycles on three seeds, read
+                            beat 8 cycles (bench of run 41)
+IR split                    6 of 6 (partition 0.36%, top 2.04%, sum 2.40%)
+flat timing                 28 of 28 on the flow's views (``FLAT_VIEWS=flow``):
+                            setup +11.1 ps, hold +7.3 ps, +20.6 ps and +7.3 ps
+                            across the partitions' pins
+==========================  ===================================================
+
+Flat timing ran on the flow's own netlists and extraction, because the top's
+sign-off folders of run 41 are partial runs outside ``build/signoff``. The top's
+chains were traced by the floorplan check but not shifted in simulation.
+
 Landing checks
 --------------
 
