@@ -184,3 +184,18 @@ partition drew at the top in run 32:
 Not checked here: gatesim with this bench, the IR check at the new power,
 and the top's IR with it. The full-path bound is judged on lone reads only,
 because a return that meets a drain line waits for it.
+
+Runs 40 and 41
+--------------
+
+The full sign-off of the partition (run 40, commit 875cdc2's layout, with
+``--record``) caught 26 of 30 over all modules and 19 of 20 in control logic,
+with 2 others proved equivalent and 2 set aside. The run before it on the same
+layout, without ``--record``, caught 27 of 30. The machine was running the
+top's sign-off beside both. Gatesim with the partition's bench passed 22 of 22
+items, and the IR check gave 0.36% at 36.67 mW.
+
+The top's run 41 (``build/so_top41``) caught 27 of 30 and 16 of 20, with the
+read merge's pair registers and the split's new gearboxes in the draw. The
+lists of each run are in ``mutants/mutants.csv`` of its folder, which is not
+committed.
