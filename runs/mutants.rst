@@ -188,7 +188,7 @@ because a return that meets a drain line waits for it.
 Runs 40 and 41
 --------------
 
-The full sign-off of the partition (run 40, commit 875cdc2's layout, with
+The full sign-off of the partition (run 40, the layout of commit bcaf91b, with
 ``--record``) caught 26 of 30 over all modules and 19 of 20 in control logic,
 with 2 others proved equivalent and 2 set aside. The run before it on the same
 layout, without ``--record``, caught 27 of 30. The machine was running the
