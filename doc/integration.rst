@@ -337,7 +337,7 @@ top scan chain lengths                      29 (stitcher)    to be read again
 partition insertion delay, chains, shift    29, 31, 33       to be read again
 slack
 partition power and IR                      40               current
-manifest                                    33               rewritten by
+manifest                                    42               rewritten by
                                                              ``make handoff``
 ==========================================  ===============  ======================
 

@@ -134,6 +134,22 @@ Flat timing ran on the flow's own netlists and extraction, because the top's
 sign-off folders of run 41 are partial runs outside ``build/signoff``. The top's
 chains were traced by the floorplan check but not shifted in simulation.
 
+Hand-off views, run 42
+----------------------
+
+``make handoff HANDOFF_RUN=42`` wrote both levels' views from the layouts of
+runs 40 and 41 on the working build, at commit 6dc7436, and its manifest check
+passed 12 of 12 with 30 files. From the manifest:
+
+::
+
+    ime_channel/ime_channel.gds              gds                    63631042  d9939fd4bdae26e1...
+    oxlip_ime/oxlip_ime.gds                  gds                   272799836  85112985989e07f4...
+    oxlip_ime/oxlip_ime_SS.lib               liberty SS             16240353  7e1e22280b4c69f8...
+
+The top's three SPEF files are the same extraction, as the integration notes
+say.
+
 Landing checks
 --------------
 
