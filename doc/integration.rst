@@ -182,18 +182,19 @@ figures. The port budgets above assume that balance.
 The top balances its partitions' ``clk`` pins against the insertion delay of
 the partition's view. Arrival of the rising edge at the eight ``clk`` pins on
 the final top layout, with the 5% derates, in ps (``make
-partition_clock_arrival``, run 33):
+partition_clock_arrival``, run 42):
 
 ======  ===============  ===============  ======================
 corner  early            late             spread of late arrival
 ======  ===============  ===============  ======================
-SS      404.5 to 418.8   454.6 to 470.8   16.2
-TT      290.1 to 301.6   326.2 to 339.1   12.9
-FF      224.1 to 233.6   252.1 to 263.0   10.9
+SS      364.0 to 376.5   410.1 to 425.0   14.9
+TT      262.0 to 273.1   295.2 to 308.6   13.4
+FF      202.8 to 213.0   228.5 to 240.8   12.3
 ======  ===============  ===============  ======================
 
-Flat timing across both levels (run 31) met setup by +23.4 ps at SS and hold
-by +9.6 ps at FF, both worst on paths across a partition's pins.
+Flat timing across both levels (run 41, on the flow's views) met setup by
++11.1 ps at SS and hold by +7.3 ps at FF, with +20.6 ps and +7.3 ps on paths
+across a partition's pins.
 
 Resets
 ------
@@ -329,7 +330,7 @@ figure                                      run              state
 ==========================================  ===============  ======================
 top die, pins, keep-out position            41               current
 top insertion delay, both clocks            33 (views)       to be read again
-arrival and spread at the partition pins    33               to be read again
+arrival and spread at the partition pins    42               current
 top shift slack, flat timing                41 (flow views)  current
 top power, block power                      41               current
 top IR, sum of the levels                   41               current
