@@ -1249,9 +1249,12 @@ K          reads alone        writes alone
 3          81.894 GB/s        76.800 GB/s
 =========  =================  ==================
 
-Reads alone reach 102.4 GB/s only at the default walk. The writes-alone
-figure at that commit is 76.800 GB/s for every K, against the 51.200 GB/s of
-commit bc09059 in the table above.
+Reads alone reached 102.4 GB/s only at the default walk then. The
+writes-alone figure at that commit is 76.800 GB/s for every K, against the
+51.200 GB/s of commit bc09059 in the table above. On the final RTL (run 43,
+the RTL of commit 6122e50) the ``stream`` run gave 102.400 GB/s reads alone
+and 102.400 GB/s writes alone for each of K = 0, 1, 2 and 3, with
+``BENCH PASS`` in every run.
 
 The checks added to the ``stream``, ``ring_reset``, ``both_resets``, ``flush``
 and ``keys`` runs for this table were each seen to fail on a damaged copy of

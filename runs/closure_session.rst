@@ -150,6 +150,13 @@ passed 12 of 12 with 30 files. From the manifest:
 The top's three SPEF files are the same extraction, as the integration notes
 say.
 
+Stream at every walk, run 43
+----------------------------
+
+The top bench's ``stream`` run on the final RTL, with each port's walk started
+at channel K times p, gave 102.400 GB/s with reads alone and with writes alone
+for K = 0, 1, 2 and 3 (``build/bench_final``).
+
 Landing checks
 --------------
 

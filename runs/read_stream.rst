@@ -75,3 +75,7 @@ whose four beats have not arrived, while all four ports write to the same
 channel in the same slots. This is head-of-line blocking on the split's
 in-order write-data path, which was not traced to single beats and is listed
 as open. The official runs keep the walk from channel 2p.
+
+Run 43 repeated the official ``stream`` run on the final RTL with
+``+stream_offset`` at 0, 1, 2 and 3: reads alone and writes alone gave
+102.400 GB/s each in every run, and every run ended in ``BENCH PASS``.

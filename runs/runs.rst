@@ -53,6 +53,7 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 40   ime_channel  sign-off, full         +41.3     0.0       +9.9 (FF)   0         0    9,947       closure_session, write_stream
 41   oxlip_ime    sign-off, partial      -2.2      -3.9      +9.3 (FF)   0         0    168,507     closure_session, read_stream
 42   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         closure_session
+43   oxlip_ime    bench, stream offsets  n/a       n/a       n/a         n/a       n/a  n/a         closure_session, read_stream
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's

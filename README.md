@@ -35,7 +35,7 @@ names another run. The RTL is that of commit 6122e50.
 | read request to keystream, counter hit | at most 13 cycles | 13 (probe bench, three seeds); 19 of the derived 20 cycles at the partition's pins | `runs/keystream_latency.rst`; partition bench, run 40 |
 | read beat pin to fabric pin | at most 8 cycles | 8 | bench run `+test=latency`, run 41 |
 | block throughput, 2:1 reads to writes | at least 102.4 GB/s | 102.5 GB/s (75.3 with random channel bits) | bench run `+test=workload`, run 41 |
-| reads alone, writes alone | at least 102.4 GB/s each | 102.4 and 102.4 GB/s; reads alone 102.4 for every walk offset tried | bench run `+test=stream`, run 41; `runs/read_stream.rst` |
+| reads alone, writes alone | at least 102.4 GB/s each | 102.4 and 102.4 GB/s, also with each port's walk started at channel 0, p or 3p | bench run `+test=stream`, runs 41 and 43 |
 | outline | partition at most 18,817 um2, top at most 303,989 um2 | 79.920 x 235.440 um (18,816 um2), 799.632 x 380.160 um (303,988 um2) | floorplan, runs 40 and 41 |
 | partition utilization | 52% | 52.1% at the floorplan | `floorplan_size.rpt`, run 40 |
 | plain channels between partitions | at most 12 um | 11.664 um | floorplan check, run 41 |
