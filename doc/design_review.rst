@@ -276,17 +276,21 @@ stream of writes alone reached only 51.2 GB/s. No requirement was eased.
        only when port p starts its walk at channel 2p; from channels p, 3p or
        all from channel 0 they read 51.2, 81.9 and 40.96 GB/s.
      - serious
-     - planned: a pair register per partition for a pair that lost
-       arbitration, bypassed otherwise, with priority for a waiting pair.
-     - planned: +test=stream at every start offset, top-logic unit bench
+     - A pair register per partition takes a pair that lost its port and is
+       bypassed otherwise; each port grants the oldest pair. Reads alone reach
+       102.4 GB/s from every start offset tried.
+     - +test=stream with ``+stream_offset`` 0 to 3 (run 43), top-logic unit
+       bench ``merge_full_rate``
    * - W2 Write-data FIFO too small for writes alone
      - A write is issued only when its four beats are held, and its line is
        freed only when its last keystream word leaves, so each line holds the
        three-line FIFO for about 13 cycles and three writes fit in four slots.
        Writes alone read 76.8 GB/s once the split takes one beat per cycle.
      - serious
-     - planned: free the FIFO at the rate that the cores consume it, and the
-       depth that the rate arithmetic gives.
+     - The FIFO holds 14 beats and frees each beat with its keystream word,
+       and the split holds four requests per partition (the derivation is in
+       *Oxlip-IME specification*, Write-data FIFO). Writes alone reach
+       102.4 GB/s.
      - +test=stream (``gbps_write``)
    * - W3 Flush done with posted writes still in the split
      - W1 is taken by channel 0, a flush starts, and W2 to channel 0 was
@@ -303,7 +307,8 @@ stream of writes alone reached only 51.2 GB/s. No requirement was eased.
        the source FIFO can never hold more than one write more than the
        queue.
      - minor
-     - planned: depths taken from the write-path trial of W2.
+     - Four request entries per partition, from the write-path trial of W2,
+       where two entries held writes alone at 89.6 GB/s.
      - +test=stream
    * - W5 Top size not budgeted
      - The new gearboxes add about 3,100 registers. The top synthesizes to
