@@ -311,11 +311,14 @@ stream of writes alone reached only 51.2 GB/s. No requirement was eased.
        where two entries held writes alone at 89.6 GB/s.
      - +test=stream
    * - W5 Top size not budgeted
-     - The new gearboxes add about 3,100 registers. The top synthesizes to
-       52,362 cells (44,842 before), against the sign-off's bar of 60,000
-       cells (40,000 planned).
+     - The new gearboxes add about 3,100 registers, and the fixes of W1 and
+       W2 more. The top synthesized to 62,820 cells (44,842 before), against
+       the sign-off's bar of 60,000 cells (40,000 planned).
      - minor
-     - The figure is reported as it comes, as the plan says for the top.
+     - The skid stage and the merge's pair registers hold their words
+       inverted, which removes the inverter behind each flop's inverting
+       output: 59,698 cells at the size check. The figure is otherwise
+       reported as it comes, as the plan says for the top.
      - sign-off size at the top
    * - W6 Write-data ready read as the spare entry alone
      - A beat offered before its command would transfer at the pin and be
