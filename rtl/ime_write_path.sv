@@ -159,7 +159,16 @@ module ime_write_path (
   end
 
   // ENCRYPTION
-  assign fifo_beat = fifo_data[read_index];
+  // The index never passes the last entry. The select compares every entry,
+  // so that an index past the end reads entry 0 and never an unknown.
+  always_comb begin
+    fifo_beat = fifo_data[0];
+    for (int i = 1; i < FIFO_BEATS; i++) begin
+      if (read_index == 4'(i)) begin
+        fifo_beat = fifo_data[i];
+      end
+    end
+  end
   assign prod_data = core_write ? core_keystream ^ fifo_beat : core_keystream;
 
   // WRITE SLOT RING
