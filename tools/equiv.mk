@@ -30,11 +30,6 @@ endef
 # reruns the proof and nothing else does.
 # The checker refuses a path through a link and inputs in its own folder, so
 # it runs in the resolved folder of JOB and reads its inputs one folder below.
-# golden_x is dont_care because the write-data FIFO reads its 14 entries with a
-# 4-bit index, and the RTL gives x for the two indices past the end, which the
-# FIFO never reaches. With golden_x: free the checker took that x as a value
-# that the netlist must match, found no relation between the registers in
-# 600 s (exit 2), and proved the same netlist in seconds with dont_care.
 define equiv_job
 	@mkdir -p $(dir $(1))
 	@$(resolve_liberty); \
@@ -45,7 +40,7 @@ define equiv_job
 	  echo "verilog_design2_top: 'ime_channel'"; \
 	  echo "liberty_files: [$$(printf "'%s', " $$liberty | sed 's/, $$//')]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
