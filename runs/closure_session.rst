@@ -166,7 +166,13 @@ A rehearsal of the landing checks on a clean clone of commit 875cdc2 passed
 14 entries with a 4-bit index, and the RTL's x for the indices past the end
 was taken as a value that the netlist must match. With the golden's x as don't
 care the proof passed in 9 s and the damaged netlist still failed (commit
-98170d1, *Equivalence of ime_channel after global placement*).
+98170d1), which a second rehearsal on commit 2f56996 confirmed with 23 of 23
+steps in 14 minutes 51 seconds. That setting accepts any x of the RTL, so it
+was taken back (commit 0d863ae): the FIFO now selects its entry by compare and
+an index past the end reads entry 0 (commit 0ec6553). With ``golden_x: free``
+the placed netlist of that RTL proved in 12 s, the damaged netlist still
+ended in exit 1, and the partition's bench and coverage passed again
+(``build/so_fix_bench``). The layouts of runs 40 and 41 predate this commit.
 
 Not run in this pass: the top's ``drc``, the timing audit, ``record`` and a
 whole run of the top, and ``make signoff`` on a clean checkout. DRC of the

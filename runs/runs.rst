@@ -48,6 +48,7 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 34   oxlip_ime    routed, trial          +11.1     0.0       +10.3 (FF)  0         0    n/a         hold_padding
 35   oxlip_ime    routed, strip strap    +12.0     0.0       +11.2 (FF)  0         0    n/a         top_strip_feed
 36   oxlip_ime    routed, bump straps    +11.1     0.0       +10.5 (FF)  0         0    n/a         top_strip_feed
+37   ime_channel  routed, hold margins   n/a       n/a       n/a         0         n/a  n/a         closure_session (sign-off stopped)
 38   oxlip_ime    routed, new split      -7.0      -16.6     +6.1 (FF)   0         0    n/a         closure_session
 39   oxlip_ime    routed, port buffers   +1.5      0.0       +11.3 (FF)  0         0    n/a         closure_session
 40   ime_channel  sign-off, full         +41.3     0.0       +9.9 (FF)   0         0    9,947       closure_session, write_stream

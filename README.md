@@ -23,7 +23,11 @@ Figures are from run 40 (the partition's full sign-off), run 41 (the top's
 sign-off without DRC and the timing audit, in `build/so_top41` and
 `build/so_top41b`) and the own checks on those layouts, listed in
 `runs/runs.rst` and recorded in `runs/closure_session.rst`, unless the row
-names another run. The RTL is that of commit 6122e50.
+names another run. The layouts of runs 40 and 41 come from the RTL of commit
+6122e50. Commit 0ec6553 changed the partition's write-data FIFO to select its
+entry by compare, so that the equivalence proof sees no x past its 14 entries.
+The function is the same for every index the FIFO reaches, but the netlist is
+new, and the next `make signoff` rebuilds both levels from it.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -115,6 +119,10 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
 - The partition's utilization at the floorplan is 52.1%, 0.1 point over the
   plan's 52%, inside the fixed outline.
 - The top synthesizes to 59,698 cells against the sign-off's bar of 60,000.
+- The partition's bench carries its own copies of the channel controller
+  model and of the reference package (`tb/ime_channel_ctrl.sv`,
+  `tb/ime_channel_ref_pkg.sv`), adapted from the top's with renamed signals;
+  the duplicates scan lists them, and they are not yet one model.
 - The SRAM Liberty views are typical only, so every figure that rests on them
   is an estimate.
 - The IR analysis of the top rests on an assumed bump grid (each rail every
