@@ -13,9 +13,14 @@ top_jobs="${SIGNOFF_TOP_JOBS:-4}"
 
 # SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv, to be
 # committed, in place of comparing them with it.
-record=()
+extra=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  record=(--record)
+  extra=(--record)
+fi
+# SIGNOFF_RELEASE=1 applies the release bars to both runs: nothing may be
+# open, and an open item fails.
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  extra+=(--release)
 fi
 
 source scripts/steps.sh
@@ -27,8 +32,8 @@ step top_layout make top_final
 # SIGN-OFF
 # One whole run at a time. The top runs on fewer cores, because each of its
 # tools holds the whole filled layout in memory.
-step channel_signoff signoff run signoff/ime_channel.toml -j "$channel_jobs" "${record[@]}"
-step top_signoff signoff run signoff/oxlip_ime.toml -j "$top_jobs" "${record[@]}"
+step channel_signoff signoff run signoff/ime_channel.toml -j "$channel_jobs" "${extra[@]}"
+step top_signoff signoff run signoff/oxlip_ime.toml -j "$top_jobs" "${extra[@]}"
 
 # OWN CHECKS ON THE FINAL LAYOUTS
 lefs=(build/platform/lef/*.lef)
