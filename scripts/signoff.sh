@@ -18,8 +18,13 @@ if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   extra=(--record)
 fi
 # SIGNOFF_RELEASE=1 applies the release bars to both runs: nothing may be
-# open, and an open item fails.
+# open, and the figures must lie near the committed record. A release run
+# can't write the record, so the two settings exclude each other.
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    echo "SIGNOFF_RELEASE=1 compares with the committed record and can't write it; run SIGNOFF_RECORD=1 first"
+    exit 2
+  fi
   extra+=(--release)
 fi
 
