@@ -200,6 +200,72 @@ beat pin to pin, at most 8 cycles), and fails on a missing or unparsed
 figure. ``make four_state`` runs the top in four states from unknown and
 fails on any control output that is unknown once reset has acted.
 
+``make four_state_channel`` does the same for ``ime_channel`` alone, with a
+testbench (``tests/four_state_channel_tb.sv``) built from *Oxlip-IME
+interface*, section Partition ports. Every register and memory starts unknown, and
+``rst_n`` is held low for its minimum of 8 ``clk`` cycles with ``scan_en`` and
+``test_mode`` at 0. The testbench then writes a key to slot 0 over ``cfg_`` and
+enables it, and sends one write and one read of one line. A small controller
+model on the ``ch_`` ports answers the miss read with a counter word, takes the
+write line and returns it to the read. From the first falling edge after
+``rst_n`` rises, every valid, every ready and every ``sts_`` output must be
+known in every cycle. A payload is checked only while its valid is high. The
+write line must also carry the ciphertext of the stored counter plus one, and
+the read must return the written data with its ``req_id``, beats 0 to 3 and
+``err`` low.
+
+The write, beat and error bits behind a low valid (``ch_cmd_write``,
+``ch_meta_write``, ``rsp_beat``, ``rsp_err``) are listed as ``IDLE`` lines
+and do not fail the partition's run. On the present RTL ``rsp_beat`` and
+``rsp_err`` are unknown from reset until the first read beat, because the
+read path's output register has no reset. The top's run would fail on the
+same pattern at a fabric port.
+
+These runs were made at commit 5ba5ebe, whose RTL is that of commit 0ec6553,
+with two simulator threads. The times are wall times of the make target,
+compilation included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 44 8
+
+   * - target
+     - folder
+     - result
+     - time
+   * - ``four_state_channel``
+     - ``build/probe/four_state_channel``
+     - pass, 992 ``clk`` cycles checked, ``IDLE`` lines for ``rsp_beat`` and
+       ``rsp_err`` (320 cycles each)
+     - 1.4 s
+   * - ``four_state_channel_bad_input``
+     - ``build/probe/four_state_channel/bad_input``
+     - refused, ``ch_sync_valid`` unknown in all 992 cycles, no other
+       ``UNKNOWN`` line
+     - 1.3 s
+   * - ``four_state``
+     - ``build/probe/four_state``
+     - pass, 1,197 ``clk`` and 147 ``ring_clk`` cycles checked
+     - 2.0 s
+   * - ``four_state_bad_input``
+     - ``build/probe/four_state/bad_input``
+     - refused, ``ch0_sync_valid`` to ``ch7_sync_valid`` unknown in all 1,197
+       cycles
+     - 1.8 s
+
+The data checks were seen to fail on two copies of the RTL without a make
+target, with bit 0 of ``rsp_data`` or of ``ch_wdat_data`` inverted
+(``build/probe/four_state_channel/damage``). The partition's run leaves out:
+
+- a random start state, a reset during traffic and a reset longer than the
+  minimum
+- evictions, a flush and therefore ``ch_sync``, which is only checked for
+  being known
+- back-pressure on the ``ch_`` ports and on ``rsp_ready``, more than one line,
+  key slot or request in flight, and an invalid key id
+- the values of the ``sts_`` outputs other than ``sts_key_enable``
+- ``test_mode`` or ``scan_en`` at 1, and the netlist
+
 Bad inputs
 ----------
 
@@ -207,22 +273,24 @@ Each bad-input target passes only when the check fails on a damaged input for
 the intended reason. The Vt mix and IR split targets also check that an
 undamaged input passes.
 
-=============================  =================================================
-target                         damaged input
-=============================  =================================================
-``vt_mix_bad_input``           three logic cells renamed to SLVT, every RVT logic
-                               cell renamed to LVT, a DEF cut off in its
-                               ``COMPONENTS`` section
-``scan_shift_bad_input``       a netlist copy with one SI link cut, another with
-                               the SI links of two flops swapped
-``ir_split_bad_input``         a partition figure of 1.2%, a report without the
-                               ``ir`` check, no report, a top cell at 2.5%
-``flat_timing_bad_input``      a run without the top's parasitics file
-``check_floorplan_bad_input``  a line bank or ``u_chan0`` turned around, one SI
-                               link cut, and at the top on a routed DEF an M3
-                               wire across the keep-out
-``latency_check_bad_input``    a log with a figure over its bound, a log without
-                               one of the figures
-``four_state_bad_input``       a copy of the RTL without the reset of the
-                               intake's ``ch_sync_valid``
-=============================  =================================================
+=================================  =================================================
+target                             damaged input
+=================================  =================================================
+``vt_mix_bad_input``               three logic cells renamed to SLVT, every RVT logic
+                                   cell renamed to LVT, a DEF cut off in its
+                                   ``COMPONENTS`` section
+``scan_shift_bad_input``           a netlist copy with one SI link cut, another with
+                                   the SI links of two flops swapped
+``ir_split_bad_input``             a partition figure of 1.2%, a report without the
+                                   ``ir`` check, no report, a top cell at 2.5%
+``flat_timing_bad_input``          a run without the top's parasitics file
+``check_floorplan_bad_input``      a line bank or ``u_chan0`` turned around, one SI
+                                   link cut, and at the top on a routed DEF an M3
+                                   wire across the keep-out
+``latency_check_bad_input``        a log with a figure over its bound, a log without
+                                   one of the figures
+``four_state_bad_input``           a copy of the RTL without the reset of the
+                                   intake's ``ch_sync_valid``
+``four_state_channel_bad_input``   the same copy, run at the partition, which
+                                   must fail naming ``ch_sync_valid``
+=================================  =================================================
