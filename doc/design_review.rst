@@ -341,3 +341,15 @@ stream of writes alone reached only 51.2 GB/s. No requirement was eased.
      - The row gives t+3 or t+4, with t+4 the entry that also lets beat 1
        follow.
      - top-logic unit bench ``write_stream_full_rate``
+   * - W9 Reset of data registers overstated
+     - The partition's four-state run shows ``rsp_beat`` and ``rsp_err``
+       unknown after reset until the first read beat, because the output
+       register of the read path has no reset, while the interface said that
+       every core register is reset.
+     - minor
+     - The register is read only with ``rsp_valid``, which is reset, so the
+       RTL stays. The interface, the specification and the integration notes
+       now state that data registers read only with their valid are not
+       reset.
+     - ``make four_state_channel`` (every valid, ready and ``sts_`` output
+       known after reset)

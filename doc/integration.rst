@@ -206,8 +206,9 @@ synchronizer in each partition.
 ==============  ==============  ========================================================
 pin             shortest pulse  a reset of this domain alone
 ==============  ==============  ========================================================
-``rst_n``       8 ``clk``       clears every core register of the top and every
-                cycles          register of the partitions, keys and enables included.
+``rst_n``       8 ``clk``       clears every core control register of the top and of
+                cycles          the partitions, keys and enables included. Data
+                                registers read only with their valid are not cleared.
                                 Outstanding reads, fills and write lines are lost. The
                                 ring keeps running and answers an access to a channel
                                 in reset with status 1.

@@ -384,8 +384,11 @@ Resets
 ==================  ==============================================================
 reset               effect
 ==================  ==============================================================
-``rst_n`` alone     Every core register of the block and of the eight
-                    partitions is reset. Keys and enables clear. Outstanding reads, fills
+``rst_n`` alone     Every core control register of the block and of the
+                    eight partitions is reset. Data registers that are read
+                    only with their valid are not (the partition's response
+                    register keeps ``rsp_data``, ``rsp_id``, ``rsp_beat`` and
+                    ``rsp_err`` unknown until its first beat). Keys and enables clear. Outstanding reads, fills
                     and write lines are lost, which the controller shares. After
                     the reset ends the intake marks the 256 counter-cache sets
                     invalid before ``req_ready`` rises, which it does within 270

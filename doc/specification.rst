@@ -626,9 +626,10 @@ so a gated register sees clock edges during reset.
 =================  ==========================================================
 reset              clears
 =================  ==========================================================
-``rst_n`` alone    Every core register of the top (split queues, gearboxes,
-                   merge, core halves of the bridges) and every register of
-                   the partitions. Keys and enables clear. Outstanding reads,
+``rst_n`` alone    Every core control register of the top (split queues,
+                   gearboxes, merge, core halves of the bridges) and of the
+                   partitions. Data registers read only with their valid
+                   keep their value. Keys and enables clear. Outstanding reads,
                    fills and write lines are lost, and the channel controllers
                    lose theirs with them. Ring stops keep running, and a ring
                    access to a partition in reset completes with status 1.

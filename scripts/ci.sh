@@ -25,6 +25,8 @@ unit_lane() {
   step keystream_latency scripts/run_keystream_latency.sh
   step four_state make four_state
   step four_state_bad_input make four_state_bad_input
+  step four_state_channel make four_state_channel
+  step four_state_channel_bad_input make four_state_channel_bad_input
   step latency_check_bad_input scripts/check_latency_bad_input.sh
   step lock signoff lock
   step channel_function signoff run signoff/ime_channel.toml --only lock,design,bench,mutants,coverage -j 4 \

@@ -49,6 +49,7 @@ step top_floorplan python3 scripts/check_floorplan.py --level top --def build/ox
 step vt_mix make vt_mix VT_STAGE=final
 step scan_shift make scan_shift SCAN_STAGE=final
 step four_state make four_state
+step four_state_channel make four_state_channel
 step keystream_latency scripts/run_keystream_latency.sh
 step latency_check python3 scripts/check_latency.py build/probe/keystream_latency/seed_1.log build/probe/keystream_latency/seed_2.log \
   build/probe/keystream_latency/seed_3.log build/signoff/oxlip_ime/bench/run.test=latency.log
