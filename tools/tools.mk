@@ -43,9 +43,13 @@ define view
 endef
 
 # SIMULATION
-# $(call simulate,FILE_LIST,TOP,SEED,LOG)
+# $(call simulate,FILE_LIST,TOP,SEED,LOG). SIMULATION_THREADS caps the
+# simulator's threads where it is set, and leaves the simulator's own choice
+# where it is empty.
+SIMULATION_THREADS ?=
+
 define simulate
-	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -40 $(4); exit 1; }
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) $(if $(SIMULATION_THREADS),--threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS)) > $(4) 2>&1 || { tail -40 $(4); exit 1; }
 endef
 
 # EQUIVALENCE
