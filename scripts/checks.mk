@@ -13,6 +13,7 @@ PLATFORM_LEF = $(wildcard $(PLATFORM_DIR)/lef/*.lef)
 # Each check reruns on every call and fails on a missing input, so a report
 # left from an earlier layout never passes for the current one.
 .PHONY: own_checks own_checks_bad_input vt_mix vt_mix_bad_input scan_shift scan_shift_bad_input \
+	scan_shift_top scan_shift_top_bad_input \
 	ir_split ir_split_cells ir_split_bad_input flat_timing flat_timing_bad_input
 
 own_checks: vt_mix scan_shift flat_timing ir_split
@@ -36,12 +37,14 @@ vt_mix_bad_input:
 	@$(ROOT)/scripts/vt_mix_bad_input.sh $(CHANNEL_DIR)/$(VT_STAGE).def --lef $(PLATFORM_LEF) --min-rvt $(VT_RVT_MIN)
 
 # SCAN SHIFT
-# The netlist of the placed partition, or of a later stage with SCAN_STAGE.
-# The chain lengths are those the stitcher reported at global placement.
+# The netlists of the placed levels, or of a later stage with SCAN_STAGE.
+# The chain lengths are those the stitchers reported at global placement.
 SCAN_STAGE ?= place
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_NETLIST := $(SCAN_DIR)/ime_channel_$(SCAN_STAGE).v
 SCAN_CHAINS := $(CHANNEL_REPORTS)/scan_chains.rpt
+SCAN_TOP_NETLIST := $(SCAN_DIR)/oxlip_ime_$(SCAN_STAGE).v
+SCAN_TOP_CHAINS := $(TOP_REPORTS)/scan_chains.rpt
 SCAN_SEED := 1
 
 $(SCAN_NETLIST): $(CHANNEL_DIR)/$(SCAN_STAGE).odb $(ROOT)/flow/lib/write_netlist.tcl
@@ -50,17 +53,34 @@ $(SCAN_NETLIST): $(CHANNEL_DIR)/$(SCAN_STAGE).odb $(ROOT)/flow/lib/write_netlist
 	NETLIST_DATABASE=$< NETLIST_FILE=$@ \
 	$(call place_route,$(ROOT)/flow/lib/write_netlist.tcl,$(SCAN_DIR)/netlist_$(SCAN_STAGE).log)
 
-# $(call scan_run,NETLIST,WORK_DIR) prepares, simulates and judges one netlist.
+$(SCAN_TOP_NETLIST): $(TOP_DIR)/$(SCAN_STAGE).odb $(ROOT)/flow/lib/write_netlist.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	NETLIST_DATABASE=$< NETLIST_FILE=$@ \
+	$(call place_route,$(ROOT)/flow/lib/write_netlist.tcl,$(SCAN_DIR)/netlist_top_$(SCAN_STAGE).log)
+
+# $(call scan_run,NETLIST,WORK_DIR[,TOP_NETLIST]) prepares, simulates and judges
+# one partition netlist, or the top netlist with eight instances of it.
 # The simulation runs in a subshell, so that the judge reports even after it failed.
+scan_level = $(if $(1),--top $(1) $(SCAN_TOP_CHAINS))
+scan_bench = $(if $(1),scan_shift_top_tb,scan_shift_tb)
+
 define scan_run
-	$(ROOT)/scripts/scan_shift.sh prepare $(1) $(SCAN_CHAINS) $(2) > $(2).prepare.log || { cat $(2).prepare.log; exit 1; }; \
-	( $(call simulate,$(2)/files.f,scan_shift_tb,$(SCAN_SEED),$(2)/run.log) ) > /dev/null; \
-	$(ROOT)/scripts/scan_shift.sh judge $(1) $(SCAN_CHAINS) $(2) $$?
+	$(ROOT)/scripts/scan_shift.sh $(call scan_level,$(3)) prepare $(1) $(SCAN_CHAINS) $(2) > $(2).prepare.log || { cat $(2).prepare.log; exit 1; }; \
+	( $(call simulate,$(2)/files.f,$(call scan_bench,$(3)),$(SCAN_SEED),$(2)/run.log) ) > /dev/null; \
+	$(ROOT)/scripts/scan_shift.sh $(call scan_level,$(3)) judge $(1) $(SCAN_CHAINS) $(2) $$?
 endef
+
+# One simulator thread for the scan checks
+scan_shift scan_shift_bad_input scan_shift_top scan_shift_top_bad_input: SIMULATION_THREADS = 1
 
 scan_shift: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)/$(SCAN_STAGE)
 	@$(call scan_run,$<,$(SCAN_DIR)/$(SCAN_STAGE))
+
+scan_shift_top: $(SCAN_TOP_NETLIST) $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)/top_$(SCAN_STAGE)
+	@$(call scan_run,$(SCAN_NETLIST),$(SCAN_DIR)/top_$(SCAN_STAGE),$(SCAN_TOP_NETLIST))
 
 # BAD INPUT
 # One copy of the netlist has one SI link cut, another has the SI links of two
@@ -78,6 +98,30 @@ scan_shift_bad_input: $(SCAN_NETLIST)
 	    cat $$work.judge.log; echo "FAIL the scan check refused a netlist with $$what for another reason"; status=1; \
 	  else \
 	    echo "PASS the scan check fails a netlist with $$what: $$(grep '^FAIL chain' $$work.judge.log | tr '\n' ' ')"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# A copy of the top netlist has one SI link cut, a copy of the partition
+# netlist, which all eight instances then share, has one cut, and another
+# copy of the top netlist has the SI links of two flops a quarter of it apart
+# swapped. Each must fail on a chain.
+scan_shift_top_bad_input: $(SCAN_TOP_NETLIST) $(SCAN_NETLIST)
+	@status=0; \
+	for case in top_cut partition_cut top_swap; do \
+	  level=$${case%_*}; damage=$${case#*_}; \
+	  case $$damage in cut) what="one SI link cut";; swap) what="two SI links swapped";; esac; \
+	  work=$(SCAN_DIR)/bad_$$case; \
+	  mkdir -p $$work; \
+	  top=$(SCAN_TOP_NETLIST); partition=$(SCAN_NETLIST); \
+	  if [ $$level = top ]; then source=$$top; top=$$work.v; else source=$$partition; partition=$$work.v; fi; \
+	  python3 $(ROOT)/scripts/damage_scan_links.py $$source $$work.v --damage $$damage || exit 1; \
+	  if { $(call scan_run,$$partition,$$work,$$top); } > $$work.judge.log; then \
+	    cat $$work.judge.log; echo "FAIL the top scan check passed a $$level netlist with $$what"; status=1; \
+	  elif ! grep -q '^FAIL chain' $$work.judge.log; then \
+	    cat $$work.judge.log; echo "FAIL the top scan check refused a $$level netlist with $$what for another reason"; status=1; \
+	  else \
+	    echo "PASS the top scan check fails a $$level netlist with $$what: $$(grep '^FAIL chain' $$work.judge.log | tr '\n' ' ')"; \
 	  fi; \
 	done; \
 	exit $$status

@@ -2,13 +2,35 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)"
+
+# LEVEL
+# With --top the top netlist and its chain report come first, and the
+# partition netlist is read as module ime_channel of its eight instances.
+top_netlist=""
+top_report=""
+if [[ ${1:-} == --top ]]; then
+    top_netlist="$(realpath -m "${2:?top netlist}")"
+    top_report="${3:?top chain report}"
+    shift 3
+fi
 step="${1:?prepare or judge}"
 netlist="$(realpath -m "${2:?netlist}")"
 chain_report="${3:?chain report}"
 work="$(realpath -m "${4:?work folder}")"
 platform="${PLATFORM_DIR:-${root}/build/platform}"
 models="${root}/build/checks/scan/models"
-chains=8
+partitions=8
+if [[ -n ${top_netlist} ]]; then
+    chains=9
+    bench=scan_shift_top_tb
+    netlists=("${top_netlist}" "${netlist}")
+    reports=("${top_report}" "${chain_report}")
+else
+    chains=8
+    bench=scan_shift_tb
+    netlists=("${netlist}")
+    reports=("${chain_report}")
+fi
 
 fail() {
     echo "FAIL $*"
@@ -16,8 +38,29 @@ fail() {
     exit 1
 }
 
+report_line() {
+    awk -v key="$2" '$1 == key { $1 = ""; print }' "$1"
+}
+
+scan_flops() {
+    grep -cE '^\s*SDFH\w+\s' "$1" || true
+}
+
+# Chains 0 to 7 of the top run through a top segment and then chain c of
+# every partition, and chain 8 is the ring chain.
 stitched_lengths() {
-    awk '$1 == "lengths" { $1 = ""; print }' "${chain_report}"
+    if [[ -z ${top_netlist} ]]; then
+        report_line "${chain_report}" lengths
+        return
+    fi
+    local segments partition c
+    read -r -a segments <<< "$(report_line "${top_report}" top_segments)"
+    read -r -a partition <<< "$(report_line "${chain_report}" lengths)"
+    (( ${#segments[@]} == 8 && ${#partition[@]} == 8 )) || return 0
+    for (( c = 0; c < 8; c++ )); do
+        printf '%d ' $(( segments[c] + partitions * partition[c] ))
+    done
+    report_line "${top_report}" ring_chain
 }
 
 # CELL MODELS
@@ -52,7 +95,7 @@ cell_models() {
 
 clock_gate_models() {
     local name
-    for name in $(grep -oE '^\s*ICG\w+' "${netlist}" | sort -u); do
+    for name in $(cat "${netlists[@]}" | grep -oE '^\s*ICG\w+' | sort -u); do
         cat <<EOF
 module ${name} (output GCLK, input ENA, input SE, input CLK);
   reg open;
@@ -66,31 +109,41 @@ EOF
 
 # PREPARE
 if [[ ${step} == prepare ]]; then
-    [[ -s ${netlist} ]] || fail "netlist ${netlist} is missing or empty"
-    [[ -s ${chain_report} ]] || fail "chain report ${chain_report} is missing or empty"
+    for file in "${netlists[@]}"; do
+        [[ -s ${file} ]] || fail "netlist ${file} is missing or empty"
+    done
+    for file in "${reports[@]}"; do
+        [[ -s ${file} ]] || fail "chain report ${file} is missing or empty"
+    done
     mkdir -p "${work}"
     rm -f "${work}/run.log" "${work}/files.f"
     cell_models
     clock_gate_models > "${work}/clock_gates.v"
 
     # Every master needs a model, or the cell would be taken as a black box.
-    grep -oE '^\s*[A-Za-z]\w+\s+\S+\s*\(' "${netlist}" | awk '$1 != "module" { print $1 }' | sort -u > "${work}/masters.txt"
-    cat "${models}/cells.v" "${work}/clock_gates.v" "${root}"/sim/*.v | grep -oE '^module\s+\w+' | awk '{ print $2 }' | sort -u > "${work}/modeled.txt"
+    cat "${netlists[@]}" | grep -oE '^\s*[A-Za-z]\w+\s+\S+\s*\(' | awk '$1 != "module" { print $1 }' | sort -u > "${work}/masters.txt"
+    modules=("${models}/cells.v" "${work}/clock_gates.v" "${root}"/sim/*.v)
+    [[ -z ${top_netlist} ]] || modules+=("${netlist}")
+    cat "${modules[@]}" | grep -oE '^module\s+\w+' | awk '{ print $2 }' | sort -u > "${work}/modeled.txt"
     missing=$(comm -23 "${work}/masters.txt" "${work}/modeled.txt" | tr '\n' ' ')
     [[ -z ${missing} ]] || fail "no model for ${missing}"
 
     read -r -a lengths <<< "$(stitched_lengths)"
-    (( ${#lengths[@]} == chains )) || fail "${chain_report} gives ${#lengths[@]} chain lengths, not ${chains}"
+    (( ${#lengths[@]} == chains )) || fail "${reports[*]} give ${#lengths[@]} chain lengths, not ${chains}"
     {
         echo "--timescale 1ns/1ps"
         echo "${models}/cells.v"
         echo "${work}/clock_gates.v"
         ls "${root}"/sim/fakeram*.v
         echo "${netlist}"
-        echo "${root}/tests/scan_shift_tb.sv"
+        [[ -z ${top_netlist} ]] || echo "${top_netlist}"
+        echo "${root}/tests/${bench}.sv"
         for k in "${!lengths[@]}"; do echo "+length${k}=${lengths[k]}"; done
     } > "${work}/files.f"
     echo "prepared ${work}/files.f for $(wc -l < "${work}/masters.txt") masters, chains ${lengths[*]}"
+    if [[ -n ${top_netlist} ]]; then
+        echo "top segments$(report_line "${top_report}" top_segments), ${partitions} x partition chains$(report_line "${chain_report}" lengths), ring chain$(report_line "${top_report}" ring_chain)"
+    fi
     exit 0
 fi
 
@@ -113,16 +166,28 @@ else
 fi
 
 # The stitched lengths must cover every scan flop of the netlist, or the
-# report belongs to another placement.
-if [[ -s ${chain_report} && -s ${netlist} ]]; then
+# report belongs to another placement. At the top that is the top's own scan
+# flops and those of the eight partition instances.
+inputs=1
+for file in "${netlists[@]}" "${reports[@]}"; do
+    [[ -s ${file} ]] || inputs=0
+done
+if (( inputs )); then
     read -r -a lengths <<< "$(stitched_lengths)"
     total=0
     for length in "${lengths[@]}"; do total=$((total + length)); done
-    flops=$(grep -cE '^\s*SDFH\w+\s' "${netlist}" || true)
+    flops=$(scan_flops "${netlist}")
+    counted="${flops} scan flops"
+    if [[ -n ${top_netlist} ]]; then
+        instances=$(grep -cE '^\s*ime_channel\s+\S+\s*\(' "${top_netlist}" || true)
+        top_flops=$(scan_flops "${top_netlist}")
+        counted="${top_flops} scan flops of the top and ${instances} x ${flops} of the partition"
+        flops=$(( instances == partitions ? top_flops + partitions * flops : -1 ))
+    fi
     if (( ${#lengths[@]} == chains && total == flops )); then
-        item PASS "lengths: ${chains} chains of ${lengths[*]} cover the ${flops} scan flops"
+        item PASS "lengths: ${chains} chains of ${lengths[*]} cover the ${counted}"
     else
-        item FAIL "lengths: ${#lengths[@]} chains of ${total} flops stitched, ${flops} scan flops in the netlist"
+        item FAIL "lengths: ${#lengths[@]} chains of ${total} flops stitched, ${counted} in the netlists"
     fi
 else
     item FAIL "lengths: netlist or chain report missing"
@@ -137,7 +202,7 @@ for (( k = 0; k < chains; k++ )); do
     fi
 done
 
-grep -q '^scan_shift_tb done' "${log}" 2>/dev/null || item FAIL "simulation: the testbench did not finish"
+grep -q "^${bench} done" "${log}" 2>/dev/null || item FAIL "simulation: the testbench did not finish"
 
 echo "${passed} passed, ${failed} failed"
 (( failed == 0 ))
