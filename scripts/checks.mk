@@ -16,8 +16,8 @@ PLATFORM_LEF = $(wildcard $(PLATFORM_DIR)/lef/*.lef)
 	scan_shift_top scan_shift_top_bad_input \
 	ir_split ir_split_cells ir_split_bad_input flat_timing flat_timing_bad_input
 
-own_checks: vt_mix scan_shift flat_timing ir_split
-own_checks_bad_input: vt_mix_bad_input scan_shift_bad_input flat_timing_bad_input ir_split_bad_input
+own_checks: vt_mix scan_shift scan_shift_top flat_timing ir_split
+own_checks_bad_input: vt_mix_bad_input scan_shift_bad_input scan_shift_top_bad_input flat_timing_bad_input ir_split_bad_input
 
 # THRESHOLD-VOLTAGE MIX
 VT_STAGE ?= place

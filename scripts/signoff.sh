@@ -48,6 +48,7 @@ step top_floorplan python3 scripts/check_floorplan.py --level top --def build/ox
   --lef "${lefs[@]}" build/oxlip_ime/partition/ime_channel.lef --settings flow/oxlip_ime/setup.tcl --chains 9
 step vt_mix make vt_mix VT_STAGE=final
 step scan_shift make scan_shift SCAN_STAGE=final
+step scan_shift_top make scan_shift_top SCAN_STAGE=final
 step four_state make four_state
 step four_state_channel make four_state_channel
 step keystream_latency scripts/run_keystream_latency.sh
