@@ -33,14 +33,24 @@ Checks
        platform LEFs and, at the top, the partition's LEF
      - Leakage and area (the area column is for information). A partition
        counts as one macro at the top.
-   * - scan shift
+   * - scan shift, partition
      - every partition chain shows its pattern and the complement at
        ``scan_out[k]`` after exactly its stitched length
      - ``make scan_shift``
      - a netlist written from ``build/ime_channel/<stage>.odb``
        (``SCAN_STAGE``), ``build/ime_channel/reports/scan_chains.rpt``, the
        slow Liberty of both flavours and the SRAM models in ``sim/``
-     - Shift timing, capture, the top's chains and the ring chain.
+     - Shift timing and capture. The top's chains are in the next row.
+   * - scan shift, top
+     - chains 0 to 7 show their pattern and the complement at
+       ``scan_out[c]`` after exactly the top segment plus chain c of the
+       eight partitions, chain 8 after exactly the ring chain
+     - ``make scan_shift_top``
+     - netlists written from ``build/oxlip_ime/<stage>.odb`` and
+       ``build/ime_channel/<stage>.odb`` (``SCAN_STAGE``), both levels'
+       ``reports/scan_chains.rpt``, the same cell and SRAM models
+     - Shift timing, capture, the clock of each flop, and a top chain that
+       enters a partition on another chain of the same length.
    * - IR split
      - partition at most 0.5%, top at most 2.5%, their sum at most 3.0% per
        rail
@@ -57,8 +67,9 @@ Checks
      - The TT corner and crosstalk. On placed views, clock latency and skew.
 
 The floorplan check, the latency check and the four-state simulation are
-described below the table. The make lines are in ``scripts/checks.mk``. ``make own_checks`` runs all four
-and ``make own_checks_bad_input`` runs every bad-input target.
+described below the table. The make lines are in ``scripts/checks.mk``.
+``make own_checks`` runs the five checks of the table and ``make
+own_checks_bad_input`` runs every bad-input target.
 
 Vt mix
 ------
@@ -92,6 +103,62 @@ not lengths traced in the netlist under test. Their sum must equal the number
 of SDFH instances in the netlist, so a report from another placement fails.
 The simulation has zero delay, so the check says nothing about shift timing,
 which flat timing and the sign-off slack cover.
+
+Scan shift at the top
+---------------------
+
+``make scan_shift_top`` runs the top's netlist with the partition's netlist
+as module ``ime_channel`` of all eight instances, written from the same stage
+of each level. The testbench ``tests/scan_shift_top_tb.sv`` holds every
+functional input at 0 and both resets inactive, sets ``scan_en`` and
+``test_mode`` to 1 and runs ``clk`` and ``ring_clk`` together at 100 MHz.
+Each of the nine chains gets its own sequence and then its complement, for
+the longest chain plus 32 cycles each, as in the partition's check.
+
+The expected length of chain c (0 to 7) is top segment c from the top
+report's ``top_segments`` line plus eight times chain c from the partition
+report's ``lengths`` line. Chain 8 is the top report's ``ring_chain``. The
+script adds them up and passes them to the testbench as plusargs. Their sum
+must equal the SDFH instances of the top netlist plus eight times those of
+the partition netlist, and the top netlist must hold exactly eight
+``ime_channel`` instances.
+
+The check does not cover the following:
+
+- Shift timing and hold across the partitions' pins, because the simulation
+  has zero delay. Flat timing in ``shift`` covers them.
+- The clock of each flop. Both clocks rise together, so a ring flop on
+  ``clk`` or a chain that crosses between the clocks would still shift. The
+  floorplan check traces each flop's clock.
+- The partition chain that a top chain enters. Partition chains can have
+  the same length (five of 1,038 flops in run 40), so two top chains that
+  enter a partition on each other's chain would still pass.
+- Capture, the functional pins and the order of flops within a chain.
+
+On the final layouts of runs 40 and 41 (RTL of commit 6122e50), the check at
+commit fc87950 passed 11 of 11 items in ``build/checks/scan/top_final`` of a
+development build:
+
+=========  ===============================  ===============
+chain      flops                            result
+=========  ===============================  ===============
+0, 4, 6    2,386 + 8 x 1,038 = 10,690       pass
+1, 3       2,387 + 8 x 1,038 = 10,691       pass, inverted
+2          2,386 + 8 x 1,039 = 10,698       pass
+5, 7       2,387 + 8 x 1,039 = 10,699       pass, inverted
+8          1,903                            pass, inverted
+=========  ===============================  ===============
+
+That is 87,451 scan flops, 20,995 at the top and 8,307 in each partition.
+The simulation takes the 137,005 cells of the top and eight times the 37,461
+cells and four SRAMs of the partition, 436,725 instances in all. Its 21,462
+shifts took 41 s on one simulator thread with at most 0.70 GB, on a machine
+shared with other runs. Writing the top netlist took 4 s and 0.88 GB.
+
+In the bad-input run at the same commit, the cut in the top netlist fell on
+a flop of a ring stop and failed chain 8, the cut in the partition netlist
+failed chain 1, and the swap, between a flop of chain 5 and one of the ring
+chain, failed chains 5 and 8. The three runs took 2 min 5 s.
 
 IR split
 --------
@@ -273,6 +340,7 @@ Each bad-input target passes only when the check fails on a damaged input for
 the intended reason. The Vt mix and IR split targets also check that an
 undamaged input passes.
 
+<<<<<<< HEAD
 =================================  =================================================
 target                             damaged input
 =================================  =================================================
@@ -294,3 +362,28 @@ target                             damaged input
 ``four_state_channel_bad_input``   the same copy, run at the partition, which
                                    must fail naming ``ch_sync_valid``
 =================================  =================================================
+=======
+=============================  =================================================
+target                         damaged input
+=============================  =================================================
+``vt_mix_bad_input``           three logic cells renamed to SLVT, every RVT logic
+                               cell renamed to LVT, a DEF cut off in its
+                               ``COMPONENTS`` section
+``scan_shift_bad_input``       a netlist copy with one SI link cut, another with
+                               the SI links of two flops swapped
+``scan_shift_top_bad_input``   a copy of the top netlist with one SI link cut,
+                               a copy of the partition netlist with one SI link
+                               cut (in all eight instances), a copy of the top
+                               netlist with the SI links of two flops swapped
+``ir_split_bad_input``         a partition figure of 1.2%, a report without the
+                               ``ir`` check, no report, a top cell at 2.5%
+``flat_timing_bad_input``      a run without the top's parasitics file
+``check_floorplan_bad_input``  a line bank or ``u_chan0`` turned around, one SI
+                               link cut, and at the top on a routed DEF an M3
+                               wire across the keep-out
+``latency_check_bad_input``    a log with a figure over its bound, a log without
+                               one of the figures
+``four_state_bad_input``       a copy of the RTL without the reset of the
+                               intake's ``ch_sync_valid``
+=============================  =================================================
+>>>>>>> fb996f8 (Own checks: the top's scan shift, what it reads and leaves out, its figures on the layouts of runs 40 and 41 and its bad inputs)
