@@ -50,7 +50,7 @@ Checks
        ``build/ime_channel/<stage>.odb`` (``SCAN_STAGE``), both levels'
        ``reports/scan_chains.rpt``, the same cell and SRAM models
      - Shift timing, capture, the clock of each flop, and a top chain that
-       enters a partition on another chain of the same length.
+       runs through another partition chain of the same length.
    * - IR split
      - partition at most 0.5%, top at most 2.5%, their sum at most 3.0% per
        rail
@@ -130,9 +130,10 @@ The check does not cover the following:
 - The clock of each flop. Both clocks rise together, so a ring flop on
   ``clk`` or a chain that crosses between the clocks would still shift. The
   floorplan check traces each flop's clock.
-- The partition chain that a top chain enters. Partition chains can have
-  the same length (five of 1,038 flops in run 40), so two top chains that
-  enter a partition on each other's chain would still pass.
+- The partition chain that a top chain runs through. Partition chains can
+  have the same length (five of 1,038 flops in run 40), so a top chain that
+  enters and leaves a partition on the pins of another chain of that length
+  would still pass.
 - Capture, the functional pins and the order of flops within a chain.
 
 On the final layouts of runs 40 and 41 (RTL of commit 6122e50), the check at
