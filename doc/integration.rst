@@ -260,8 +260,10 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` = 1 and ``test_mode`` =
 +932.1 ps setup and +8.2 ps hold at the top and +7,129 ps and +8.4 ps in the
 partition (sign-off of run 29). The partition's eight chains were shifted in
 simulation on the final netlist (run 31). The top's chains were traced through
-all eight partitions by the floorplan check (run 31) but not shifted in
-simulation.
+all eight partitions by the floorplan check (run 31). All nine were shifted in
+simulation on the final layouts of runs 40 and 41, with 10,690 to 10,699 flops
+on ``clk`` and 1,903 on ``ring_clk`` (``make scan_shift_top``, see *Own
+checks*).
 
 Power
 -----

@@ -1198,10 +1198,13 @@ The scan shift ran on the partition's final layout of the working build
        complement after its stitched length.
      - pass, ``build/checks/scan/final``
    * - scan shift, top chains 0 to 8
-     - not run
-     - No check shifts through the top's segments and the partitions in
-       chain order, or through the ring chain.
-     -
+     - own check, ``make scan_shift_top``
+     - Chains 0 to 7 of the top's final netlist, with the partition's final
+       netlist in all eight instances, must show their pattern and the
+       complement after the top segment plus the eight partition chains
+       (10,690 to 10,699 flops), and chain 8 after the ring chain (1,903).
+     - pass on the layouts of runs 40 and 41 at commit fc87950,
+       ``build/checks/scan/top_final`` of a development build
    * - read request to keystream, at most 13 cycles
      - partition, keystream probe (``scripts/run_keystream_latency.sh``)
      - Every read hit of the probe, about 1,050 a seed, from the edge that
