@@ -341,7 +341,6 @@ Each bad-input target passes only when the check fails on a damaged input for
 the intended reason. The Vt mix and IR split targets also check that an
 undamaged input passes.
 
-<<<<<<< HEAD
 =================================  =================================================
 target                             damaged input
 =================================  =================================================
@@ -350,6 +349,10 @@ target                             damaged input
                                    ``COMPONENTS`` section
 ``scan_shift_bad_input``           a netlist copy with one SI link cut, another with
                                    the SI links of two flops swapped
+``scan_shift_top_bad_input``       a copy of the top netlist with one SI link cut,
+                                   a copy of the partition netlist with one SI link
+                                   cut (in all eight instances), a copy of the top
+                                   netlist with the SI links of two flops swapped
 ``ir_split_bad_input``             a partition figure of 1.2%, a report without the
                                    ``ir`` check, no report, a top cell at 2.5%
 ``flat_timing_bad_input``          a run without the top's parasitics file
@@ -363,28 +366,3 @@ target                             damaged input
 ``four_state_channel_bad_input``   the same copy, run at the partition, which
                                    must fail naming ``ch_sync_valid``
 =================================  =================================================
-=======
-=============================  =================================================
-target                         damaged input
-=============================  =================================================
-``vt_mix_bad_input``           three logic cells renamed to SLVT, every RVT logic
-                               cell renamed to LVT, a DEF cut off in its
-                               ``COMPONENTS`` section
-``scan_shift_bad_input``       a netlist copy with one SI link cut, another with
-                               the SI links of two flops swapped
-``scan_shift_top_bad_input``   a copy of the top netlist with one SI link cut,
-                               a copy of the partition netlist with one SI link
-                               cut (in all eight instances), a copy of the top
-                               netlist with the SI links of two flops swapped
-``ir_split_bad_input``         a partition figure of 1.2%, a report without the
-                               ``ir`` check, no report, a top cell at 2.5%
-``flat_timing_bad_input``      a run without the top's parasitics file
-``check_floorplan_bad_input``  a line bank or ``u_chan0`` turned around, one SI
-                               link cut, and at the top on a routed DEF an M3
-                               wire across the keep-out
-``latency_check_bad_input``    a log with a figure over its bound, a log without
-                               one of the figures
-``four_state_bad_input``       a copy of the RTL without the reset of the
-                               intake's ``ch_sync_valid``
-=============================  =================================================
->>>>>>> fb996f8 (Own checks: the top's scan shift, what it reads and leaves out, its figures on the layouts of runs 40 and 41 and its bad inputs)

@@ -79,8 +79,8 @@ repository speaks of synthesis, the router and the simulator.
 | `make channel_final channel_views`, `make top_final` | the layout flows of the two levels to GDS, and the partition's hand-off views |
 | `make top_handoff` | the top's hand-off views: Liberty for each corner, LEF, netlists, SPEF, constraints and GDS |
 | `make handoff` | both levels to GDS, then every view that the chip's top level takes, with a checked manifest, in `build/handoff/<level>` (`HANDOFF_RUN` names the run; `make handoff_bad_input` shows the manifest failing) |
-| `make signoff` | both levels to GDS, the sign-off of each, then the floorplan, Vt mix, scan shift, four-state, latency, IR split and flat timing checks on the final layouts (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars and compares with the committed record) |
-| `make own_checks` | Vt mix, scan shift, IR split and flat timing on the placed views |
+| `make signoff` | both levels to GDS, the sign-off of each, then the floorplan, Vt mix, scan shift (partition and top), four-state (block and partition), latency, IR split and flat timing checks on the final layouts (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars and compares with the committed record) |
+| `make own_checks` | Vt mix, scan shift of the partition and of the top, IR split and flat timing on the placed views |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed; every result rebuilds from the committed files. A layout run
