@@ -64,6 +64,6 @@ detailed_placement
 global_route -end_incremental
 
 file delete -force $report_dir/route_drc.rpt
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M6 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 place_fillers
 check_route hold

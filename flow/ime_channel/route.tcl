@@ -35,7 +35,7 @@ if {$stage eq "global_route"} {
 
 # DETAILED ROUTE
 file delete -force $report_dir/route_drc.rpt
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M6 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 
 place_fillers
 check_route route
