@@ -40,7 +40,10 @@ set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max 500 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
-set_input_delay {*}$outside -max 480 $channel_inputs
+# The channel inputs come from the block's pins, timed against the band's mean
+# clock arrival, which the partitions' registers lead by up to 93 ps at the
+# top. They therefore keep 100 ps more than the outputs.
+set_input_delay {*}$outside -max 580 $channel_inputs
 set_input_delay {*}$outside -min 0 $channel_inputs
 set_output_delay {*}$outside -max 480 $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs

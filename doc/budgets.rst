@@ -42,8 +42,20 @@ owns. The partition row lies along the die's south edge, so each partition's
 south edge is the die's south edge, and the top adds only the wire from its
 pin to the partition's pin. We keep 40 ps for that wire.
 
-- Input and output delay at the partition: 440 + 40 = 480 ps.
-- Time inside the partition: 1250 - 35 - 480 = 735 ps.
+- Output delay at the partition: 440 + 40 = 480 ps, so 735 ps inside.
+- Input delay at the partition: 580 ps, so 635 ps inside.
+
+An input adds 100 ps, because the block times its ``ch`` inputs against the
+mean clock arrival at the band's registers, which a partition's own registers
+lead. At SS the top's tree reaches the band 808 ps after the ``clk`` pin on
+the late side, a partition's ``clk`` pin 365 ps after it on the early side,
+and the tree builder balances each partition by its latest register, so the
+5% derates on the unshared branches and the partition's spread of 62 ps add
+up. The first layout with 480 ps at every ``ch`` port (run 44) met the
+partition's budget on ``ch_rdat_tag[1]`` by 84.9 ps and missed the block's
+by 8.0 ps, a loss of 85 to 93 ps across the four western partitions. The
+block's outputs kept at least 87.7 ps in the same run, so the output budget
+stays.
 
 North ports (``req_*``, ``wdat_*``, ``rsp_*``, ``cfg_*``, ``sts_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -834,11 +834,15 @@ Layers
 ==========  ================  ==================================================
 level       signals           power
 ==========  ================  ==================================================
-partition   M1 to M6          M1, M2 rails, M5, M6 straps, supply pins on M6
-top         M1 to M7          M5, M6, M7 straps, M8, M9 mesh
+partition   M2 to M6          M1, M2 rails, M5, M6 straps, supply pins on M6
+top         M2 to M7          M5, M6, M7 straps, M8, M9 mesh
 ==========  ================  ==================================================
 
-The top crosses partitions only on M7, which is vertical.
+The top crosses partitions only on M7, which is vertical. M1 holds only the
+cells' own shapes and the rails: a router wire or patch on M1 beside a cell
+pin breaks the kit's rule that a V0 cut be exactly as wide as its M1, which
+the partition's first routing from M1 did once in the 39 windows that the
+sign-off's DRC drew (run 44).
 
 Technology set-up
 -----------------

@@ -49,6 +49,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = "ch_*"
+modes = ["func"]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
 name = "req_*"
 modes = ["func"]
 input_ns = [0.0, 0.500]
