@@ -8,18 +8,18 @@ ime_channel,bench_read_hit_cycles,19
 ime_channel,bench_reset_to_request_cycles,262
 ime_channel,bench_workload_end_ns,4165.62
 ime_channel,bench_workload_start_ns,1665.62
-ime_channel,cell_area_um2,6060.86
+ime_channel,cell_area_um2,6114.56
 ime_channel,core_area_um2,17472.7
 ime_channel,die_area_um2,18816.4
 ime_channel,excepted_endpoints,0
 ime_channel,exceptions,4
-ime_channel,hold_slack_ns,0.009045
+ime_channel,hold_slack_ns,0.007639
 ime_channel,period_ns,1.25
-ime_channel,power_mw,36.6704
-ime_channel,setup_slack_ns,0.045186
-ime_channel,synth_cells,29219
+ime_channel,power_mw,36.8325
+ime_channel,setup_slack_ns,0.061811
+ime_channel,synth_cells,29198
 ime_channel,timed_endpoints,35270
-ime_channel,wire_length_um,288036
+ime_channel,wire_length_um,290314
 oxlip_ime,bench_cycles,6914
 oxlip_ime,bench_gbps,102.502
 oxlip_ime,bench_gbps_random,65.587
