@@ -353,3 +353,20 @@ stream of writes alone reached only 51.2 GB/s. No requirement was eased.
        reset.
      - ``make four_state_channel`` (every valid, ready and ``sts_`` output
        known after reset)
+   * - W10 Channel input budget without the top's clock
+     - The partition's ``ch`` inputs took 440 ps plus 40 ps of wire, counted
+       from the mean clock arrival, but the block counts them from the band's
+       mean arrival, which the partitions' registers lead. The top missed
+       setup by 8.0 ps on ``ch3_rdat_tag[1]`` while the partition met the same
+       pin by 84.9 ps (run 44).
+     - serious
+     - The partition's channel inputs take 580 ps (*Partition timing
+       budgets*). The top then met setup by 13.5 ps on the same layouts.
+     - sign-off slack at the top
+   * - W11 Router shapes on M1 beside cell pins
+     - The partition routed from M1, and a patch beside the pin of an
+       ``XOR2x2`` broke the kit's V0 width rule (run 44).
+     - minor
+     - The partition routes from M2, as the top does, and leaves M1 to the
+       cells and rails.
+     - sign-off drc of the partition
