@@ -9,7 +9,7 @@ mkdir -p "$logs"
 results="$logs/results.txt"
 : > "$results"
 channel_jobs="${SIGNOFF_CHANNEL_JOBS:-8}"
-top_jobs="${SIGNOFF_TOP_JOBS:-4}"
+top_jobs="${SIGNOFF_TOP_JOBS:-10}"
 
 # SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv, to be
 # committed, in place of comparing them with it.
@@ -35,8 +35,11 @@ step channel_layout make platform channel_final channel_views
 step top_layout make top_final
 
 # SIGN-OFF
-# One whole run at a time. The top runs on fewer cores, because each of its
-# tools holds the whole filled layout in memory.
+# One whole run at a time. The top's DRC windows take about two minutes each
+# and its two timing-audit sessions hold two job slots for over two hours, so
+# at four jobs its 624 windows alone would take some nine hours. At four jobs
+# the machine's memory in use peaked at 32.8 GB with a partition run beside
+# it, so ten jobs leave the DRC eight slots.
 step channel_signoff signoff run signoff/ime_channel.toml -j "$channel_jobs" "${extra[@]}"
 step top_signoff signoff run signoff/oxlip_ime.toml -j "$top_jobs" "${extra[@]}"
 
