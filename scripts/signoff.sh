@@ -37,9 +37,11 @@ step top_layout make top_final
 # SIGN-OFF
 # One whole run at a time. The top's DRC windows take about two minutes each
 # and its two timing-audit sessions hold two job slots for over two hours, so
-# at four jobs its 624 windows alone would take some nine hours. Ten jobs give the DRC
-# eight slots. At four jobs the memory in use peaked at 32.8 GB of 47 GB with
-# a partition run beside it, so the first run at ten must be watched.
+# at four jobs its 624 windows alone would take some nine hours (run 45).
+# Ten jobs give the DRC eight slots. Run 29, on a smaller top, ran whole at
+# ten jobs in 2.7 hours. Memory is the limit: the sign-off's own process holds
+# 12 GB, and a second top run beside run 45 was killed for memory when the
+# machine's 47 GB ran out, so nothing else may run beside the top.
 step channel_signoff signoff run signoff/ime_channel.toml -j "$channel_jobs" "${extra[@]}"
 step top_signoff signoff run signoff/oxlip_ime.toml -j "$top_jobs" "${extra[@]}"
 
