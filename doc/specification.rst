@@ -907,32 +907,14 @@ sign-off judges the figure against its goal.
 Test rules
 ~~~~~~~~~~
 
-The sign-off runs 40 (the partition's bench, 11 runs) and 41 (the top's
-bench, 12 runs) ran every bench run again on the final RTL, and all passed.
-The results in the table come from commit bc09059, in these folders of a
-working build, except where a row names commit c9d5bf9:
-
-=================================  =================================  ===========================
-run                                folder                             result
-=================================  =================================  ===========================
-top testbench, all twelve runs     ``build/bench``                    12 of 12 ``BENCH PASS``
-(``scripts/run_bench.sh``)
-sign-off, lock, design and bench   ``build/so_bench``                 3 of 3 checks pass, bench
-                                                                      16 of 16 items
-four-state, ``make four_state``    ``build/probe/four_state``         pass
-scan shift, ``make scan_shift``    ``build/checks/scan/final``        10 of 10 items
-keystream probe, seeds 1 to 3      ``build/probe/keystream_latency``  pass on each seed
-top testbench, all twelve runs     ``build/bench``                    c9d5bf9: 12 of 12 ``BENCH PASS``
-sign-off, lock, design and bench   ``build/so_bench``                 c9d5bf9: 3 of 3 checks pass,
-                                                                      bench 16 of 16 items
-partition sign-off, lock, design   ``build/so_pbench``                c9d5bf9: 3 of 3 checks pass,
-                                                                      bench 14 of 14 items
-damaged copies of the RTL          ``build/damage_idle``              c9d5bf9: each fails as listed
-stream walk offsets                ``build/stream_offset``            c9d5bf9: figures below
-=================================  =================================  ===========================
-
-The scan shift ran on the partition's final layout of the working build
-(``SCAN_STAGE=final``). A top run is ``+test=NAME`` of the top testbench.
+The last results in the table come from run 45, ``make signoff`` on a clean
+checkout of commit 25372ae with an empty ``build/``. Its sign-off ran every
+run of both benches on the final RTL (the partition's bench check passed 14
+of 14 items, the top's 16 of 16), and its own checks ran the
+four-state runs, the scan shifts and the keystream probe on the same commit
+and layouts. The stream offsets below and the damaged copies of the RTL that
+each new check was seen to fail on come from earlier commits, as their
+paragraphs say. A top run is ``+test=NAME`` of the top testbench.
 
 .. list-table::
    :header-rows: 1
@@ -948,7 +930,7 @@ The scan shift ran on the partition's final layout of the working build
        read return and a write line open at once. Afterwards ``KEY_ENABLE``
        reads 0 on every channel, ``STATUS`` matches the model, and traffic
        with new keys passes every data check.
-     - pass, ``build/bench``
+     - pass, run 45
    * - ``ring_rst_n`` alone in mid-traffic
      - top, ``ring_reset``
      - A 4-cycle pulse after each of the nine flits of a key write to channel
@@ -956,7 +938,7 @@ The scan shift ran on the partition's final layout of the working build
        first pulse, and once with a ``STATUS`` read queued to every stop. The
        key is then written again and used, and ``STATUS`` of every channel
        matches the model. The outcome of each cut key write is not checked.
-     - pass, ``build/bench``
+     - pass, run 45
    * - access in the first cycle after ``rst_n`` ends
      - top, ``core_reset``
      - Reads to all eight channels and one write are queued at the release,
@@ -965,12 +947,12 @@ The scan shift ran on the partition's final layout of the working build
        channel within 300 cycles of the release (278 on channel 1). The keys
        are cleared, so the reads must return ``err`` with data 0 and the write
        must be dropped.
-     - pass, ``build/bench``
+     - pass, run 45
    * - access in the first cycle after ``ring_rst_n`` ends
      - top, ``ring_reset``
      - A ``SLOTS`` read offered in the first ``ring_clk`` cycle after the
        release must return ``KEY_SLOTS``.
-     - pass, ``build/bench``
+     - pass, run 45
    * - ``rst_n`` alone in mid-traffic and an access in the first cycle after
        it, at the partition's pins
      - partition, ``core_reset``
@@ -984,14 +966,14 @@ The scan shift ran on the partition's final layout of the working build
        full-rate read stream, 100 cycles into the set sweep, and once with a
        key write offered during the pulse. The traffic after the last one
        must pass every data check.
-     - pass, ``build/so_pbench`` at commit c9d5bf9
+     - pass, run 45
    * - each reset alone at its minimum length
      - top, ``core_reset`` and ``ring_reset``
      - Every ``rst_n`` pulse of ``core_reset`` lasts 8 ``clk`` cycles, except
        the 800-cycle pulse under which the ring accesses of the last collision
        row are made. Every ``ring_rst_n`` pulse of ``ring_reset`` lasts 4
        ``ring_clk`` cycles. The other reset stays high.
-     - pass, ``build/bench``
+     - pass, run 45
    * - both resets together at their minimum lengths
      - top, ``both_resets``
      - Both fall in one ``clk`` cycle, 300 cycles into random traffic with
@@ -999,14 +981,14 @@ The scan shift ran on the partition's final layout of the working build
        ``ring_rst_n`` for 4 ``ring_clk`` cycles. Keys are loaded again and new
        traffic passes every data check. Every run also starts with both resets
        together at their minimum lengths.
-     - pass, ``build/bench``
+     - pass, run 45
    * - resets from a random start state
      - top, ``both_resets`` (``+verilator+rand+reset+2``)
      - Every register, memory and testbench variable starts random, and the
        start-up applies both resets together at their minimum lengths. Each
        reset alone from a random start is not run, because a random start
        leaves both domains unknown.
-     - pass for both together, ``build/bench``
+     - pass for both together, run 45
    * - ``rst_n`` in each cycle of a transfer between the clocks
      - top, ``core_reset``
      - An 8-cycle pulse starts 0 to 200 ``clk`` cycles after the last flit of
@@ -1016,14 +998,14 @@ The scan shift ran on the partition's final layout of the working build
        ``KEY_ENABLE`` must then read 0 or the written value, and an error
        status must never come with the write performed. Single cycles away
        from a change of outcome are not run.
-     - pass, write performed in 13 of 47 steps, ``build/bench``
+     - pass, write performed in 13 of 47 steps, run 45
    * - ``ring_rst_n`` in each cycle of a transfer between the clocks
      - top, ``ring_reset``
      - A 4-cycle pulse starts 0 to 9 ``ring_clk`` cycles after the last flit
        of a ``KEY_ENABLE`` write to channel 0, one step per ring cycle.
        ``KEY_ENABLE`` must then read the old or the new value, and the sweep
        must hold both outcomes.
-     - pass, write performed from 4 cycles on, ``build/bench``
+     - pass, write performed from 4 cycles on, run 45
    * - both resets together in each cycle of a transfer between the clocks
      - top, ``both_resets``
      - Both pulses start together 0 to 9 ``ring_clk`` cycles after the last
@@ -1031,7 +1013,7 @@ The scan shift ran on the partition's final layout of the working build
        each write with a value other than the one before. ``KEY_ENABLE`` must
        then read 0 or the value of this write, and the next ring access must
        be answered.
-     - pass, write performed in none of the 10 steps, ``build/bench``
+     - pass, write performed in none of the 10 steps, run 45
    * - resets at minimum length and from a random start, at the partition's
        pins
      - partition, every run and ``min_reset`` (``+verilator+rand+reset+2``)
@@ -1042,7 +1024,7 @@ The scan shift ran on the partition's final layout of the working build
        and a read offered during the pulse. The traffic after it must pass
        every data check. The partition has one clock, so the rule on
        transfers between the clocks is for the top alone.
-     - pass, ``build/so_pbench`` at commit c9d5bf9
+     - pass, run 45
    * - no port takes a transfer in reset, at the block's pins
      - top, every run
      - From the third ``clk`` edge of a core reset on, ``fabP_req_ready``,
@@ -1052,7 +1034,7 @@ The scan shift ran on the partition's final layout of the working build
        the reset reaches the registers through the synchronizers, and in a
        run from a random start the partitions' registers can clear one edge
        after the top's.
-     - pass, ``build/bench``
+     - pass, run 45
    * - no port takes a transfer in reset, at the partition's pins
        (``req_ready``, ``wdat_ready``, ``ch_rdat_ready``, ``ch_fill_ready``,
        ``cfg_ready``)
@@ -1060,7 +1042,7 @@ The scan shift ran on the partition's final layout of the working build
      - From the second ``clk`` edge of a reset to the second edge after its
        release, all five must be low, and ``req_ready`` must stay low for
        256 edges after the release. The first edge of a reset is not judged.
-     - pass, ``build/so_pbench`` at commit c9d5bf9
+     - pass, run 45
    * - same line from two fabric ports
      - top, ``collide``
      - All four ports write and read one line of channel 1 in four rounds.
@@ -1069,7 +1051,7 @@ The scan shift ran on the partition's final layout of the working build
        read after the traffic must return the last write that reached the
        channel. The order is judged against the order in which writes reach
        the channel, not against the split's grants.
-     - pass, ``build/bench``
+     - pass, run 45
    * - read after write, one port, same line
      - top, ``collide``
      - Port 3 writes and reads one line of every channel (write, read, write,
@@ -1078,33 +1060,33 @@ The scan shift ran on the partition's final layout of the working build
        returns before its port's earlier write reached the channel or returns
        an older version. The pair inside the stream must finish within 300
        cycles (80).
-     - pass, ``build/bench``
+     - pass, run 45
    * - two lines on one counter word
      - top, ``collide``
      - Two ports write and read the four lines of one counter word of channel
        2. Every write line must match its own line's counter plus one, so each
        write bumps its own counter.
-     - pass, ``build/bench``
+     - pass, run 45
    * - hit behind a pending miss, other set
      - top, ``collide``
      - With a fill latency of 250 cycles on channel 6, four reads to other
        sets, one of them behind a write to its line, must finish before the
        missing read.
-     - pass, ``build/bench``
+     - pass, run 45
    * - any request to a set with a pending miss
      - top, ``collide``
      - A write and a read to the set of a pending miss on channel 7 must
        finish after the miss. ``ch_meta`` must carry exactly the eviction of
        the dirty victim, the miss read and the victim's word read again, and
        the three lines then read back their data.
-     - pass, ``build/bench``
+     - pass, run 45
    * - miss with a dirty victim
      - top, ``collide``
      - Four sets of channel 3 take two tags each, written and then read.
        ``ch_meta`` must carry exactly the expected sequence for each set, with
        each dirty victim's eviction before the miss read that replaces it and
        no eviction of a clean victim.
-     - pass, ``build/bench``
+     - pass, run 45
    * - ring write racing traffic
      - top, ``keys``
      - Key 2 of channel 2 is written and enabled while 160 reads and writes
@@ -1114,7 +1096,7 @@ The scan shift ran on the partition's final layout of the working build
        return ``err`` with data 0 and drop the write. Which requests in flight
        see a change is free, so no request uses slot 2 during a change and
        that part is not checked.
-     - pass, ``build/bench``
+     - pass, run 45
    * - flush
      - top, ``flush``
      - Twelve dirty lines per channel are flushed. At each ``ch_sync``
@@ -1124,7 +1106,7 @@ The scan shift ran on the partition's final layout of the working build
        ``ch_cmd`` before the transfer. A second flush with nothing dirty must
        send nothing on ``ch_meta``, and after a planned reset every line in
        DRAM must decrypt with its counter in DRAM.
-     - pass, ``build/bench``
+     - pass, run 45
    * - ``IDLE`` while writes wait at the top
      - top, ``keys``
      - A write to channel 6 is offered while the flush of channel 6 is held
@@ -1135,7 +1117,7 @@ The scan shift ran on the partition's final layout of the working build
        drained. The run fails if the flush has ended, or the beats have been
        sent, before the read is answered. Reads of 0x002 and 0x3FF at stop 8
        and writes to ``SUMMARY``, ``IDLE`` and 0x3FF must give status 1.
-     - pass, ``build/bench`` at commit c9d5bf9
+     - pass, run 45
    * - planned reset with writes held at the top
      - top, ``flush``
      - A flush of channel 5 is held open by an eviction that stays undurable
@@ -1147,26 +1129,26 @@ The scan shift ran on the partition's final layout of the working build
        no later than the ``ch_sync`` transfer of channel 5, and the last
        counter of its line on ``ch_meta`` before that transfer must be the
        one the line was encrypted with.
-     - pass, ``IDLE`` read 0 eight times, ``build/bench`` at commit c9d5bf9
+     - pass, ``IDLE`` read 0 eight times, run 45
    * - fill or read return whose tag names no outstanding request
      - top, ``keys``
      - A fill and a four-beat return injected on channel 4, and 64 returns to
        a read slot whose command has not left on channel 0, must be dropped
        and counted in ``STATUS`` (saturating at 255). The read that holds the
        slot must still complete.
-     - pass, ``build/bench``
+     - pass, run 45
    * - packet cut short by a new first flit
      - top, ``ring_reset``
      - A key write to stop 5 is cut after three data flits by a ``SLOTS``
        read. The cut write must get no response and the read must return
        ``KEY_SLOTS``. Packets to stops 9 and 12 must leave at ``ring_out``
        unchanged.
-     - pass, ``build/bench``
+     - pass, run 45
    * - ring access to a partition in reset
      - top, ``core_reset``
      - During an 800-cycle core reset, a write and a read to channel 2 and a
        ``SUMMARY`` read of the top must complete with status 1.
-     - pass, ``build/bench``
+     - pass, run 45
    * - collisions at the partition's pins
      - partition, ``collide``
      - The partition takes requests in order, so every read beat must equal
@@ -1182,67 +1164,67 @@ The scan shift ran on the partition's final layout of the working build
        victim's eviction, the miss read and the victim's word read again. A
        write and a read of one line are placed inside a stream of 120 reads,
        and two misses are answered newest first in eight rounds.
-     - pass, ``build/so_pbench`` at commit c9d5bf9
+     - pass, run 45
    * - four-state run after reset, top
      - own check, ``make four_state``
      - The block's RTL runs from unknown in the four-state simulator, both
        resets at their minimum lengths, then 1,197 ``clk`` and 147
        ``ring_clk`` cycles with one write and one read. No control output of
        the block may be unknown once reset has acted.
-     - pass, ``build/probe/four_state``
+     - pass, run 45
    * - four-state run after reset, partition
-     - not run
-     - The partitions run inside the block only, and their own pins are not
-       judged.
-     -
+     - own check, ``make four_state_channel``
+     - The partition's RTL runs from unknown, ``rst_n`` for 8 cycles, then a
+       key over ``cfg_``, one write and one read against a small controller
+       model, 992 ``clk`` cycles in all. Every valid, ready and ``sts_``
+       output must be known from the end of reset on, and a payload while its
+       valid is high. The write line and the read data are checked.
+     - pass, run 45 (``rsp_beat`` and ``rsp_err`` unknown while ``rsp_valid``
+       is low, as the reset rule allows)
    * - scan shift, partition chains
      - own check, ``make scan_shift``
-     - Each of the eight chains of the partition's final netlist (1,004 flops
-       and seven of 1,005, 8,039 in all) must show its pattern and the
-       complement after its stitched length.
-     - pass, ``build/checks/scan/final``
+     - Each of the eight chains of the partition's final netlist (1,038 or
+       1,039 flops, 8,307 in all) must show its pattern and the complement
+       after its stitched length.
+     - pass, run 45
    * - scan shift, top chains 0 to 8
      - own check, ``make scan_shift_top``
      - Chains 0 to 7 of the top's final netlist, with the partition's final
        netlist in all eight instances, must show their pattern and the
        complement after the top segment plus the eight partition chains
        (10,690 to 10,699 flops), and chain 8 after the ring chain (1,903).
-     - pass on the layouts of runs 40 and 41 at commit fc87950,
-       ``build/checks/scan/top_final`` of a development build
+     - pass, run 45
    * - read request to keystream, at most 13 cycles
      - partition, keystream probe (``scripts/run_keystream_latency.sh``)
      - Every read hit of the probe, about 1,050 a seed, from the edge that
        takes the request to the edge that writes the last keystream word.
-     - 13 on seeds 1 to 3, ``build/probe/keystream_latency``
+     - 13 on seeds 1 to 3, run 45
    * - read beat to fabric, at most 8 cycles
      - top, ``latency``
      - One read at a time on each of the 32 pairs of channel and port, each
        once before and once after a write to its line. The cycles from the
        ``chC_rdat`` transfer of partition beats 0 and 2 to the fabric
        transfer of beats 0 and 1 must not exceed 8.
-     - 8, ``build/bench``
+     - 8, run 45
    * - throughput, two reads to one write
      - top, ``workload``
      - ``FIGURE gbps`` over a window of 2,000 cycles that starts on a slot
        boundary, with each port walking the channels from channel 2p on 16
        warm lines per channel. The run fails when a port runs out of requests
        inside the window.
-     - 102.502 GB/s, ``build/bench``
+     - 102.502 GB/s, run 45
    * - throughput, reads alone
      - top, ``stream``
      - ``FIGURE gbps_read`` over the same walk and window with reads only.
        Each phase warms its own lines.
-     - 102.400 GB/s, ``build/bench``
+     - 102.400 GB/s, run 45
    * - throughput, writes alone
      - top, ``stream``
      - ``FIGURE gbps_write`` over the same walk and window with writes only.
-     - 102.400 GB/s at commit 50acaa5, ``build/bench``
+     - 102.400 GB/s, run 45
 
-The 2:1 walk with random channel bits (``random``, 1,200 requests a port) gave
-77.082 GB/s in ``build/bench`` at commit 50acaa5. With the two-entry request
-queue and 900 requests a port it gave 68.275 GB/s in ``build/bench`` and
-65.587 GB/s in ``build/so_bench``, whose runs seed the random generator
-differently.
+The 2:1 walk with random channel bits (``random``) gave 75.315 GB/s in run 45.
+It has no bound.
 
 The ``stream`` run takes ``+stream_offset=K``, with which port p starts its
 walk at channel K times p (2 by default). At commit c9d5bf9 the figures were
@@ -1314,10 +1296,10 @@ Not covered yet:
 - The core reset sweep runs single cycles only across each change of outcome.
 - The first two ``clk`` edges of a core reset and the first ``ring_clk`` edge
   of a ring reset are not judged at the ready outputs.
-- The top's scan chains and a four-state run at the partition's pins have no
-  check.
-- The write figure stays under its goal until the fabric ports take one
-  write beat per cycle.
+- The four-state run of the partition covers one write and one read, with
+  no flush, no back-pressure and no random start.
+- The scan shifts run without delays, so they show the order and length of
+  each chain but not its timing, which the shift constraints cover.
 - Bits 15 to 1 of ``IDLE`` are not judged, because the interface gives no
   value for them.
 

@@ -55,6 +55,11 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 41   oxlip_ime    sign-off, partial      -2.2      -3.9      +9.3 (FF)   0         0    168,507     closure_session, read_stream
 42   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         closure_session
 43   oxlip_ime    bench, stream offsets  n/a       n/a       n/a         n/a       n/a  n/a         closure_session, read_stream
+44   ime_channel  make signoff, stopped  +63.5     0.0       +8.8 (FF)   0         1    n/a         clean_signoff
+44   oxlip_ime    make signoff, stopped  -8.0      -14.5     +6.8 (FF)   0         n/a  n/a         clean_signoff
+45   ime_channel  make signoff, pass     +61.8     0.0       +7.6 (SS)   0         0    6,115       clean_signoff
+45   oxlip_ime    sign-off, unfinished   +13.5     0.0       +4.2 (FF)   0         n/a  n/a         clean_signoff
+46   both         hand-off views         +13.5     0.0       +4.2 (FF)   n/a       n/a  n/a         clean_signoff
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
@@ -93,6 +98,16 @@ and partition views. Runs 35 and 36 rebuilt the top from
 the floorplan on, with the grid changes of commits 34da082 and b9be38b and
 run 29's synthesized netlist and partition views, and are described in *Top
 south strip feed*.
+
+Runs 44 to 46 are described in ``runs/clean_signoff.rst``. Run 44 is ``make
+signoff`` with ``SIGNOFF_RECORD=1`` on a clean clone of commit 6ffb702 with an
+empty ``build/``, stopped during the top's sign-off. Its partition row is the
+flow's timing and the sign-off's DRC, and its top row the sign-off's slack.
+Run 45 is the same command on a clean clone of commit 25372ae, whose rows are
+the sign-off's own figures. Run 46 is ``make handoff``, ``make
+partition_clock_arrival`` and the top's sign-off ``--only
+size,slack,electrical`` on a working build of the same commit, whose final
+DEFs equal run 45's byte for byte; its figures are the top's sign-off slack.
 
 Run 34 is described in ``runs/hold_padding.rst``. Its partition layout comes
 from commit 452ca80, and its partition row is the sign-off's timing (``--only

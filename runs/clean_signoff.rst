@@ -1,0 +1,211 @@
+make signoff on a clean checkout
+================================
+
+Run 44 was the first ``make signoff`` with ``SIGNOFF_RECORD=1`` on a clean
+clone of commit 6ffb702 with an empty ``build/``, the first layouts of the
+write-data FIFO that selects its entry by compare. Both layouts were built in
+14 minutes. The partition's sign-off failed on one DRC marker, and the top's
+on its cell count and on setup, so the run was stopped during the top's
+sign-off, once ``corners`` had reported. Run 45 is the same command on commit
+25372ae, with the two causes below fixed.
+
+Partition DRC: a router patch beside a cell pin
+-----------------------------------------------
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1122 s
+        fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (28.59, 170.24) in ime_channel; stock blocks have none
+
+The marker lies on pin B of ``_48414_`` (``XOR2x2``). The router had reached
+the pin with two ``VIA12`` cuts 36 nm apart and two M1 patches beside the pin
+(``RECT ( 9 27 17 46 )`` and ``RECT ( 9 -11 17 9 )`` on net ``_27473_``),
+which left the cell's M1 at the V0 cut with two widths. The partition was
+routed with M1 as its lowest layer, and its final DEF held 10,090 M1 patches
+and 10,834 M1 wires. The top, whose windows had always passed, routes from
+M2.
+
+Fix (commit a62bd26): the partition's detailed routes start at M2, as the
+top's do. The DEF then holds no M1 patch or wire, and the router reports no
+violation. On the same windows the partition's DRC passed, with two rule
+classes fewer among the markers that stock blocks have too (14 against 16).
+
+=========================  ==============  ==============
+figure (flow, SS and FF)   M1 and up       M2 and up
+=========================  ==============  ==============
+setup                      +63.5 ps        +65.3 ps
+hold                       +8.8 ps         +9.1 ps
+placed cells               37,939          37,901
+hold buffers               5,864           5,826
+M1 patches in the DEF      10,090          0
+sign-off drc               1 marker        pass
+=========================  ==============  ==============
+
+The DRC deck runs on 39 of the partition's 192 windows, so a marker outside
+them is not seen. The cause of this one is gone everywhere, because no router
+shape is left on M1.
+
+Top setup: channel inputs against the band's mean arrival
+---------------------------------------------------------
+
+::
+
+    FAIL  slack        41 of 42 items passed, 1728 s
+        fail setup/func/SS: -0.007998 ns (at least 0), ch3_rdat_tag[1] to u_chan3/ch_rdat_tag[1]; 6 of 46440 endpoints miss, by 0.0145 ns in all
+
+The block's ``ch`` inputs are timed against the mean clock arrival at the
+band's registers (808.5 ps at SS, late). The path runs from the pin through
+its port buffer (43.0 ps) into the partition pin, whose view asked for
+294.1 ps of setup, and the capturing ``clk`` pin of ``u_chan3`` arrives at
+364.7 ps on the early side. The partition met its own 480 ps budget on the
+same pin by 84.9 ps, so 92.9 ps were lost at the top (85.1 ps at
+``u_chan0``). The budget note had given the top 40 ps for the wire and
+nothing for the clock: the partitions' registers lead the band's mean
+arrival, because the tree builder balances each partition by its latest
+register, and the 5% derates act on the branches that the two do not share.
+
+Fix (commit 25372ae): the partition's channel inputs take 580 ps instead of
+480 ps (*Partition timing budgets*, Channel ports), in the constraints and in
+the partition's sign-off configuration. The partition's own repair then
+shortens those paths, and the view's setup at ``ch_rdat_tag[1]`` came down
+from 294.1 ps to 111.0 ps, while its hold requirement rose from 210.1 ps to
+254.6 ps, which the top's hold round pads. The outputs keep 480 ps, because
+the block's outputs kept at least 87.7 ps in run 44.
+
+The same layouts, built in a working build before run 45 reached them
+(identical partition DEF), read at the top's sign-off (``--only
+size,slack,electrical``):
+
+=======================  ==================  ==================
+figure                   run 44              run 45's layouts
+=======================  ==================  ==================
+partition setup (flow)   +63.5 ps            +46.6 ps
+top setup, SS            -8.0 ps             +13.5 ps
+top hold, FF             +6.8 ps             +4.2 ps
+top size                 60,080 cells        59,749 synthesized
+=======================  ==================  ==================
+
+Top size: a bar that synthesis crosses by chance
+------------------------------------------------
+
+::
+
+    FAIL  size         1 of 2 items passed, 50 s
+        fail cells: 60080 cells (at most 60000), buffers and ties aside; 40000 planned
+
+Run 41 had 59,698 cells on the same top RTL. Synthesis of the top reads the
+partition's timing view and maps the logic behind the ``ch`` pins against it,
+so every new partition layout moves the top's count, by 382 cells between
+runs 41 and 44. The fix of the budgets gave 59,749 cells, under the bar, but
+by no margin that a later partition layout keeps. It stays listed as a
+weakness.
+
+Run 45
+------
+
+Run 45 built both levels in 14 minutes and then ran the two sign-offs one
+after the other, the partition at ``-j 8`` (36 minutes) and the top at ``-j
+4``. The top's sign-off had not ended when this record was written, so the
+script had not reached its own checks either. Those were run by the same
+steps on run 45's build in a call of their own.
+
+::
+
+    SIGNOFF PASS ime_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    (oxlip_ime: no verdict, the run had not ended when this record was written)
+
+=======================  ==================  ==================
+figure                   partition           top
+=======================  ==================  ==================
+setup, SS                +61.8 ps            +13.5 ps
+hold                     +7.6 ps (SS)        +4.2 ps (FF)
+shift setup, hold        +6,732.6, +7.6 ps   +876.6, +4.2 ps
+synthesized cells        29,198              59,749
+placed standard cells    38,231              138,139
+mutants                  26 of 30, 19 of 20  not finished
+coverage, lines          99.7%, 99.4%        passed
+and branches
+power (TT, workload)     36.83 mW            passed
+IR drop                  0.42%               passed
+DRC windows              39 of 192           88 of 624 judged
+=======================  ==================  ==================
+
+The partition's four survivors in the draw over all modules are a reset held
+inactive in the intake's key check of ``u_core0`` (``ime_intake.sv``:445),
+the reset synchronizer's test bypass stuck at 1, the intake's replay index
+inverted and one read-slot compare inverted (``ime_read_path.sv``:227). The
+one survivor of the control draw inverts bit 2 of the flush index. None of
+them was shown to be equivalent, and they stay within the bar (26 of 30 and
+19 of 20 caught).
+
+The top's sign-off passed every check that had reported after 9,450 s:
+lock, size, design, structure, crossings, equiv, placement, grid, coverage,
+macros, bench (16 of 16 items), parasitics, electrical, slack (42 of 42),
+corners, power, rtl, LVS, IR, gatesim (24 of 24) and routing. Its DRC had
+judged 88 of its 624 windows after an hour. Each window takes about two
+minutes, and at four jobs the two sessions of the timing audit, which run
+for over two hours, hold two of the four slots, so the DRC would have needed
+some nine hours. Run 29 ran the whole top at ten jobs in 2.7 hours, and
+``make signoff`` now uses ten (commit 4b7c4ab). A second top run, ``--only
+mutants,routing`` at ``-j 6`` beside run 45, was killed by the kernel when
+the machine's 47 GB ran out during run 45's routing check, so the top must
+run alone.
+
+Own checks on the final layouts, by the steps of ``scripts/signoff.sh``:
+
+::
+
+    PASS channel_floorplan (10 s)
+    PASS top_floorplan (56 s)
+    PASS vt_mix (11 s)
+    PASS scan_shift (7 s)
+    PASS scan_shift_top (57 s)
+    PASS four_state (2 s)
+    PASS four_state_channel (1 s)
+    PASS keystream_latency (38 s)
+    PASS latency_check (0 s)
+    FAIL ir_split (2 s), last lines of build/own45_steps/ir_split.log:
+    FAIL flat_timing (71 s), last lines of build/own45_steps/flat_timing.log:
+
+The IR split check found no report of the top, which the unfinished run had
+not written, and judged the partition alone (0.423% against 0.5%). Flat
+timing read:
+
+::
+
+    FAIL setup/func/SS: worst slack -36.3 ps, total negative -1164.3 ps
+    PASS setup/func/SS/boundary: worst slack 58.4 ps across a partition's pins
+    FAIL hold/func/FF: worst slack -0.3 ps, total negative -0.3 ps
+    PASS hold/func/FF/boundary: worst slack 3.8 ps across a partition's pins
+    FAIL hold/shift/FF: worst slack -0.3 ps, total negative -0.3 ps
+
+The setup miss is ``u_merge.g_output[3].u_output.main_data_n[10]`` to
+``fab3_rsp_data[10]``, and the hold miss ``fab3_req_addr[9]`` to
+``u_split.g_port[3].u_command.spare_data_n[21]``, both paths of the top
+alone, which the top's sign-off passes. Their port delays count from the
+mean clock arrival, and in the flat netlist the mean is taken over every
+register: there it lands on a register inside ``u_chan0``, which the
+capturing edge reaches 772.1 ps after the clock pin at SS, while the top's sign-off takes it over the top's
+own registers. The partitions' registers lead the band's, as the setup miss
+of run 44 showed, and since the partition views of run 45 grew by 50 ps in
+insertion delay (354.8 to 421.4 ps at SS against 304.9 to 367.3 ps in run
+42), the tree builder, which balances each partition by its latest
+register, moved them further ahead. Run 41's flat timing passed with +11.1
+ps. Which reference the flat check should use, and whether the top's tree
+should balance a partition by its mean insertion rather than its latest, is
+open.
+
+Release run of the partition
+----------------------------
+
+After the partition's record was committed (commit 5becde3), ``signoff run
+signoff/ime_channel.toml --release -j 4`` ran on run 45's build, with its
+own output folder, while the top's sign-off went on:
+
+::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS ime_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run needs the top's record of run 45 and is not made in
+this record.

@@ -8,58 +8,62 @@ line address, a 16-bit line counter and the chunk index. The block is eight
 hardened channel partitions (`ime_channel`, four SRAM macros each) and a shared
 top (`oxlip_ime`), on ASAP7 without the SLVT mask at 800 MHz.
 
-![Top level after routing](runs/images/top_routed.png)
+![Top level after routing, run 45](runs/images/top_routed.png)
 
-The design is **not signed off**. The partition passed its full sign-off on
-its final layout (run 40: `SIGNOFF PASS ime_channel`, 28 checks). The top on
-its final layout (run 41) passed every check that it ran, DRC and the timing
-audit (`clocks`, `sdc`, `constrained`, `exceptions`) aside, which were not run
-on this layout. `make signoff` has not yet run whole on a clean checkout with
-the present RTL. Every open item is in `signoff/pending` or in the list below.
+The design is **not signed off**. Run 45, `make signoff` on a clean
+checkout of commit 25372ae with an empty `build/`, gave `SIGNOFF PASS
+ime_channel` (28 checks), and the partition's release run on the same build
+passed too (29 checks, its figures within 2% of the record). The top's
+sign-off in that run passed every check that reported (lock, size, design,
+structure, crossings, equivalence, RTL, placement, grid, coverage, macros,
+bench, parasitics, electrical, slack, corners, power, LVS, IR, gatesim and
+routing), but at four jobs its DRC windows waited behind the two timing-audit
+sessions, and the DRC, the mutant check and the audit had not finished when
+this commit was made, so the top has no verdict and no release run. Flat
+timing across both levels, one of the own checks, misses on two fabric ports
+of the top. Every open item is listed below.
 
 ## Targets and results
 
-Figures are from run 40 (the partition's full sign-off), run 41 (the top's
-sign-off without DRC and the timing audit, in `build/so_top41` and
-`build/so_top41b`) and the own checks on those layouts, listed in
-`runs/runs.rst` and recorded in `runs/closure_session.rst`, unless the row
-names another run. The layouts of runs 40 and 41 come from the RTL of commit
-6122e50. Commit 0ec6553 changed the partition's write-data FIFO to select its
-entry by compare, so that the equivalence proof sees no x past its 14 entries.
-The function is the same for every index the FIFO reaches, but the netlist is
-new, and the next `make signoff` rebuilds both levels from it.
+Figures are from run 45, `make signoff` with `SIGNOFF_RECORD=1` on a clean
+checkout of commit 25372ae with an empty `build/`, and from the own checks
+that it ran on its final layouts, unless the row names another run. The runs
+are listed in `runs/runs.rst`, and run 45 is recorded in
+`runs/clean_signoff.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| SLVT instances, every level | 0 | 0 at both levels (no SLVT view exists in the set-up) | Vt mix report, runs 40 and 41 |
-| RVT share of standard-cell instances | at least 30% | partition 98.5% of 37,461, top 90.2% of 137,005 | Vt mix report, runs 40 and 41 |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.25 ns | partition +45.2 ps; top +10.1 ps; flat +11.1 ps, +20.6 ps across the partitions' pins | sign-off slack; flat timing on the flow's views, run 41 |
-| hold at FF (and SS, TT) | met | partition +9.0 ps; top +0.8 ps; flat +7.3 ps | sign-off slack; flat timing, run 41 |
-| scan shift at 100 MHz | met | top setup +931.5 ps, hold +7.3 ps (flat) | flat timing, run 41 |
-| read request to keystream, counter hit | at most 13 cycles | 13 (probe bench, three seeds); 19 of the derived 20 cycles at the partition's pins | `runs/keystream_latency.rst`; partition bench, run 40 |
-| read beat pin to fabric pin | at most 8 cycles | 8 | bench run `+test=latency`, run 41 |
-| block throughput, 2:1 reads to writes | at least 102.4 GB/s | 102.5 GB/s (75.3 with random channel bits) | bench run `+test=workload`, run 41 |
-| reads alone, writes alone | at least 102.4 GB/s each | 102.4 and 102.4 GB/s, also with each port's walk started at channel 0, p or 3p | bench run `+test=stream`, runs 41 and 43 |
-| outline | partition at most 18,817 um2, top at most 303,989 um2 | 79.920 x 235.440 um (18,816 um2), 799.632 x 380.160 um (303,988 um2) | floorplan, runs 40 and 41 |
-| partition utilization | 52% | 52.1% at the floorplan | `floorplan_size.rpt`, run 40 |
-| plain channels between partitions | at most 12 um | 11.664 um | floorplan check, run 41 |
-| keep-out 45 x 45 um at 0.4 W on the midline | no cells, signals only on M7 | centre (319.7, 190.1), no cell, no wire or via on M1 to M6 | floorplan check, run 41 |
-| static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.36%; top 2.04% on VSS and 1.54% on VDD at the partitions' middle nodes (1.48% and 0.65% at the top's own cells); 2.40% in all | sign-off ir, runs 40 and 41; IR split check, run 41 |
-| DRC and LVS | clean | partition clean; top LVS clean, top DRC not run on the final layout (clean in run 29) | sign-off drc and lvs, runs 40 and 41 |
-| coverage, each level | 90% of lines and branches | partition 99.7% and 99.3%, top 99.8% and 98.8%, no exclusion | sign-off coverage, runs 40 and 41 |
-| mutants, each level | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20, top 27 of 30 and 16 of 20 | sign-off mutants, runs 40 and 41 |
-| partition size | about 24,000 instances | 29,198 synthesized cells, 37,461 standard cells placed, at `KEY_SLOTS` = 4 | run 40, `runs/keyslots.rst` |
-| top size | reported as it comes | 59,698 synthesized cells (the sign-off's bar is 60,000); 137,005 standard cells placed | run 41 |
+| SLVT instances, every level | 0 | 0 at both levels (no SLVT view exists in the set-up) | Vt mix report |
+| RVT share of standard-cell instances | at least 30% | partition 97.0% of 38,231, top 90.4% of 138,139 | Vt mix report |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.25 ns | partition +61.8 ps; top +13.5 ps; flat -36.3 ps on `fab3_rsp_data[10]` (missed), +58.4 ps across the partitions' pins | sign-off slack; flat timing on the flow's views |
+| hold at FF (and SS, TT) | met | partition +7.6 ps; top +4.2 ps; flat -0.3 ps on `fab3_req_addr[9]` (missed), +3.8 ps across the partitions' pins | sign-off slack; flat timing |
+| scan shift at 100 MHz | met | partition setup +6,732.6 ps, hold +7.6 ps; top setup +876.6 ps, hold +4.2 ps | sign-off slack, mode `shift` |
+| read request to keystream, counter hit | at most 13 cycles | 13 (probe bench, three seeds); 19 of the derived 20 cycles at the partition's pins | keystream probe; partition bench |
+| read beat pin to fabric pin | at most 8 cycles | 8 | top bench, `+test=latency` |
+| block throughput, 2:1 reads to writes | at least 102.4 GB/s | 102.502 GB/s (75.315 with random channel bits) | top bench, `+test=workload` |
+| reads alone, writes alone | at least 102.4 GB/s each | 102.400 and 102.400 GB/s; also at each walk offset 0 to 3 in run 43 | top bench, `+test=stream` |
+| outline | partition at most 18,817 um2, top at most 303,989 um2 | 79.920 x 235.440 um (18,816 um2), 799.632 x 380.160 um (303,988 um2) | sign-off placement |
+| partition utilization | 52% | 52.2% at the floorplan | `floorplan_size.rpt` |
+| plain channels between partitions | at most 12 um | 11.664 um | floorplan check |
+| keep-out 45 x 45 um at 0.4 W on the midline | no cells, signals only on M7 | centre (319.7, 190.1), no cell, no wire or via on M1 to M6 | floorplan check |
+| static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.42%; top passed in run 45 (2.04% on VSS in run 41); 2.46% with run 41's top figure in all | sign-off ir; IR split check |
+| DRC and LVS | clean | partition DRC (39 of 192 windows) and LVS clean; top LVS clean; top DRC not finished in run 45 (clean in run 29) | sign-off drc and lvs |
+| coverage, each level | 90% of lines and branches | partition 99.7% and 99.4%, top passed (99.8% and 98.8% in run 41), no exclusion | sign-off coverage |
+| mutants, each level | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20, top not finished in run 45 (27 of 30 and 16 of 20 in run 41) | sign-off mutants |
+| partition size | about 24,000 instances | 29,198 synthesized cells, 38,231 standard cells placed, at `KEY_SLOTS` = 4 | `runs/keyslots.rst` |
+| top size | reported as it comes | 59,749 synthesized cells, under the sign-off's bar of 60,000 (60,080 in run 44); 138,139 standard cells placed | sign-off size and placement |
+| power, 2:1 workload at TT | reported | partition 36.83 mW, block 309.71 (run 41) mW (SRAMs from typical-only views) | sign-off power |
 
 ## RTL freeze
 
 The RTL was frozen at commit e18e906. Since then it changed for reasons named
 in each commit: the write path at one beat per cycle per port and the read
 merge at the full rate for every walk (a review of writes alone at 51.2 GB/s),
-the partition's write-data FIFO (writes alone at 76.8 GB/s), the top's `IDLE`
-register (a review case of a flush with writes still in the split), and the
-skid stage holding its words inverted (the top's size against the sign-off's
-bar).
+the partition's write-data FIFO (writes alone at 76.8 GB/s, then an
+equivalence proof left without an answer), the top's `IDLE` register (a review
+case of a flush with writes still in the split), and the skid stage holding
+its words inverted (the top's size against the sign-off's bar). Runs 44 on
+changed only constraints and layout scripts.
 
 ## Using the repository
 
@@ -74,7 +78,7 @@ repository speaks of synthesis, the router and the simulator.
 |---|---|
 | `.ci/run` (calls `make ci`) | the landing checks, in three lanes side by side: reference model, unit benches, locked limits, design, bench, mutants and coverage sign-off at both levels, the partition through global placement with its floorplan check and equivalence, the early sign-off of both levels |
 | `make unit` | unit benches of the cipher core, the intake, the datapath and the top logic |
-| `make four_state` | four-state simulation of the block after reset |
+| `make four_state`, `make four_state_channel` | four-state simulation after reset of the block and of the partition alone |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make channel_final channel_views`, `make top_final` | the layout flows of the two levels to GDS, and the partition's hand-off views |
 | `make top_handoff` | the top's hand-off views: Liberty for each corner, LEF, netlists, SPEF, constraints and GDS |
@@ -101,24 +105,38 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
 
 ## Open items
 
-- The top's DRC and its timing audit (`clocks`, `sdc`, `constrained`,
-  `exceptions`) have not run on the final layout. Together they take over four
-  hours at the top. DRC was clean in run 29; the VDD straps added on M8 since
-  then have passed only the routing check. `signoff/pending` is empty, because
-  every check that ran on the final layouts passed.
-- `make signoff` has not run whole on a clean checkout with the present RTL,
-  so no run has given `SIGNOFF PASS` at the top.
-- The top's hold slack is +0.8 ps at FF on the `ch` inputs of `u_chan7`, after
-  the last setup pass of the ECO stage sized the hold buffers there.
-- The top carries 30,362 hold buffers. The partition's padding came down from
-  7,993 to 5,140 buffers at its cause (`runs/hold_padding.rst`), while the
-  top's rose with the new split, whose fabric inputs have a minimum delay of 0.
+- The top's sign-off of run 45 has no verdict: its DRC, mutant check and
+  timing audit had not finished. At four jobs the DRC windows (about two
+  minutes each, 624 of them) share two slots with the audit's two sessions,
+  which hold them for over two hours. `make signoff` now runs the top at ten
+  jobs, as run 29 did, with nothing else on the machine, because a second
+  top run beside run 45 was killed for memory.
+- The top's release run (`signoff run signoff/oxlip_ime.toml --release`) and
+  release 1.0 follow a whole top run with `--record`. The partition's rows of
+  `runs/signoff.csv` are run 45's, and its release run passed.
+- Flat timing (`make flat_timing FLAT_VIEWS=final` on run 45's layouts)
+  misses setup by 36.3 ps on `fab3_rsp_data[10]` and hold by 0.3 ps on
+  `fab3_req_addr[9]`, which the top's sign-off passes (+13.5 ps and +4.2 ps
+  on the worst paths). In the flat netlist the port budgets count from the
+  mean arrival over every register, the partitions' included, and the
+  partitions' registers lead the band's. The likely cause is the tree
+  builder balancing each partition by its latest register, which is also
+  behind the budget change of commit 25372ae (review row W10).
+- The IR split check could not judge the top, because the run had written no
+  report; the partition reads 0.42% against its 0.5%.
+- The top's hold slack is +4.2 ps at FF (`fab3_req_addr[9]`), and the top
+  carries about 31,100 hold buffers, because its fabric inputs have a minimum
+  delay of 0.
+- The top's cell count moves with each partition layout, because synthesis
+  maps the logic behind the `ch` pins against the partition's timing view:
+  60,080 cells in run 44 against the bar of 60,000, 59,749 in run 45.
 - The 2:1 workload with every fabric port starting its walk on channel 0 reads
   92.16 GB/s, from head-of-line blocking on the split's in-order write data
   (`runs/read_stream.rst`). The official runs walk from channel 2p.
-- The partition's utilization at the floorplan is 52.1%, 0.1 point over the
+- The partition's utilization at the floorplan is 52.2%, 0.2 point over the
   plan's 52%, inside the fixed outline.
-- The top synthesizes to 59,698 cells against the sign-off's bar of 60,000.
+- The DRC deck runs on a fifth of each level's windows (39 of 192 in the
+  partition), so a marker outside them is not seen.
 - The partition's bench carries its own copies of the channel controller
   model and of the reference package (`tb/ime_channel_ctrl.sv`,
   `tb/ime_channel_ref_pkg.sv`), adapted from the top's with renamed signals;
