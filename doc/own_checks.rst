@@ -138,7 +138,8 @@ The check does not cover the following:
 
 On the final layouts of runs 40 and 41 (RTL of commit 6122e50), the check at
 commit fc87950 passed 11 of 11 items in ``build/checks/scan/top_final`` of a
-development build:
+development build, and on the final layouts of run 45 (commit 25372ae) it
+passed 11 of 11 items again with the same chain lengths, in 57 s:
 
 =========  ===============================  ===============
 chain      flops                            result
