@@ -27,7 +27,7 @@ of the top. Every open item is listed below.
 
 Figures are from run 45, `make signoff` with `SIGNOFF_RECORD=1` on a clean
 checkout of commit 25372ae with an empty `build/`, and from the own checks
-that it ran on its final layouts, unless the row names another run. The runs
+run by its steps on its final layouts, unless the row names another run. The runs
 are listed in `runs/runs.rst`, and run 45 is recorded in
 `runs/clean_signoff.rst`.
 
@@ -35,7 +35,7 @@ are listed in `runs/runs.rst`, and run 45 is recorded in
 |---|---|---|---|
 | SLVT instances, every level | 0 | 0 at both levels (no SLVT view exists in the set-up) | Vt mix report |
 | RVT share of standard-cell instances | at least 30% | partition 97.0% of 38,231, top 90.4% of 138,139 | Vt mix report |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.25 ns | partition +61.8 ps; top +13.5 ps; flat -36.3 ps on `fab3_rsp_data[10]` (missed), +58.4 ps across the partitions' pins | sign-off slack; flat timing on the flow's views |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.25 ns | partition +61.8 ps; top +13.5 ps; flat -36.3 ps on `fab3_rsp_data[10]` (missed), +58.4 ps across the partitions' pins | sign-off slack; flat timing on the sign-off's routed views |
 | hold at FF (and SS, TT) | met | partition +7.6 ps; top +4.2 ps; flat -0.3 ps on `fab3_req_addr[9]` (missed), +3.8 ps across the partitions' pins | sign-off slack; flat timing |
 | scan shift at 100 MHz | met | partition setup +6,732.6 ps, hold +7.6 ps; top setup +876.6 ps, hold +4.2 ps | sign-off slack, mode `shift` |
 | read request to keystream, counter hit | at most 13 cycles | 13 (probe bench, three seeds); 19 of the derived 20 cycles at the partition's pins | keystream probe; partition bench |
@@ -52,7 +52,7 @@ are listed in `runs/runs.rst`, and run 45 is recorded in
 | mutants, each level | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20, top not finished in run 45 (27 of 30 and 16 of 20 in run 41) | sign-off mutants |
 | partition size | about 24,000 instances | 29,198 synthesized cells, 38,231 standard cells placed, at `KEY_SLOTS` = 4 | `runs/keyslots.rst` |
 | top size | reported as it comes | 59,749 synthesized cells, under the sign-off's bar of 60,000 (60,080 in run 44); 138,139 standard cells placed | sign-off size and placement |
-| power, 2:1 workload at TT | reported | partition 36.83 mW, block 309.71 (run 41) mW (SRAMs from typical-only views) | sign-off power |
+| power, 2:1 workload at TT | reported | partition 36.83 mW, block 309.71 mW in run 41 (SRAMs from typical-only views) | sign-off power |
 
 ## RTL freeze
 
