@@ -191,9 +191,23 @@ of run 44 showed, and since the partition views of run 45 grew by 50 ps in
 insertion delay (354.8 to 421.4 ps at SS against 304.9 to 367.3 ps in run
 42), the tree builder, which balances each partition by its latest
 register, moved them further ahead. Run 41's flat timing passed with +11.1
-ps. Which reference the flat check should use, and whether the top's tree
-should balance a partition by its mean insertion rather than its latest, is
-open.
+ps. Run 47 timed the same flat views in ``func`` at SS and FF with one change to
+a copy of the top's constraints: the port budgets count from the reference
+pin that the top's sign-off chose (``u_merge.g_pair[2].word[29]``), in place
+of the flattened mean. Every item then passed:
+
+::
+
+    PASS setup/func/SS: worst slack 13.5 ps, total negative 0.0 ps
+    PASS setup/func/SS/boundary: worst slack 58.4 ps across a partition's pins
+    PASS hold/func/FF: worst slack 3.0 ps, total negative 0.0 ps
+    PASS hold/func/FF/boundary: worst slack 7.1 ps across a partition's pins
+
+So the two misses come from the reference alone, and the paths across the
+partitions' pins meet with real wires either way. Run 47 is a trial outside
+the check, whose constraints are unchanged. Which reference the flat check
+should use, and whether the top's tree should balance a partition by its mean
+insertion rather than its latest, is open.
 
 Release run of the partition
 ----------------------------

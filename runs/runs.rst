@@ -60,6 +60,7 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 45   ime_channel  make signoff, pass     +61.8     0.0       +7.6 (SS)   0         0    6,115       clean_signoff
 45   oxlip_ime    sign-off, unfinished   +13.5     0.0       +4.2 (FF)   0         n/a  n/a         clean_signoff
 46   both         hand-off views         +13.5     0.0       +4.2 (FF)   n/a       n/a  n/a         clean_signoff
+47   both         flat timing, trial     +13.5     0.0       +3.0 (FF)   n/a       n/a  n/a         clean_signoff
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
@@ -108,6 +109,8 @@ the sign-off's own figures. Run 46 is ``make handoff``, ``make
 partition_clock_arrival`` and the top's sign-off ``--only
 size,slack,electrical`` on a working build of the same commit, whose final
 DEFs equal run 45's byte for byte; its figures are the top's sign-off slack.
+Run 47 is flat timing in ``func`` on run 45's sign-off views with the top's
+sign-off reference pin in a copy of the constraints.
 
 Run 34 is described in ``runs/hold_padding.rst``. Its partition layout comes
 from commit 452ca80, and its partition row is the sign-off's timing (``--only

@@ -122,7 +122,10 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
   partitions' registers lead the band's. The likely cause is the tree
   builder balancing each partition by its latest register, which is also
   behind the budget change of commit 25372ae (review row W10). The own-checks
-  note states this difference of reference; the check is not changed here.
+  note states this difference of reference. With the top's sign-off
+  reference pin in a copy of the constraints, the same flat views pass
+  (setup +13.5 ps, hold +3.0 ps; run 47, a trial); the check is not changed
+  here.
 - The IR split check could not judge the top, because the run had written no
   report; the partition reads 0.42% against its 0.5%.
 - The top's hold slack is +4.2 ps at FF (`fab3_req_addr[9]`), and the top
