@@ -100,7 +100,7 @@ the floorplan on, with the grid changes of commits 34da082 and b9be38b and
 run 29's synthesized netlist and partition views, and are described in *Top
 south strip feed*.
 
-Runs 44 to 46 are described in ``runs/clean_signoff.rst``. Run 44 is ``make
+Runs 44 to 47 are described in ``runs/clean_signoff.rst``. Run 44 is ``make
 signoff`` with ``SIGNOFF_RECORD=1`` on a clean clone of commit 6ffb702 with an
 empty ``build/``, stopped during the top's sign-off. Its partition row is the
 flow's timing and the sign-off's DRC, and its top row the sign-off's slack.
