@@ -202,7 +202,9 @@ FF on ``fab3_req_addr[9]``, both ports of the top. The flat netlist takes the
 mean clock arrival over every register, the partitions' included, as the
 reference of the port budgets, and the partitions' registers lead the band's,
 so the reference moves earlier than in the top's own sign-off, which passes
-both paths (see Open items).
+both paths. With the sign-off's reference pin given in a copy of the
+constraints, the same flat views met setup by +13.5 ps and hold by +3.0 ps
+(run 47, a trial outside the check; see Open items).
 
 Resets
 ------
