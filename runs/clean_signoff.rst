@@ -142,7 +142,9 @@ The top's sign-off passed every check that had reported after 9,450 s:
 lock, size, design, structure, crossings, equiv, placement, grid, coverage,
 macros, bench (16 of 16 items), parasitics, electrical, slack (42 of 42),
 corners, power, rtl, LVS, IR, gatesim (24 of 24) and routing. Its DRC had
-judged 88 of its 624 windows after an hour. Each window takes about two
+judged 88 of its 624 windows after an hour and 166 after two, and the timing
+audit was still running after 2 hours 50 minutes, when the run was left to be
+ended with the session. Each window takes about two
 minutes, and at four jobs the two sessions of the timing audit, which run
 for over two hours, hold two of the four slots, so the DRC would have needed
 some nine hours. Run 29 ran the whole top at ten jobs in 2.7 hours, and
