@@ -16,10 +16,11 @@ ime_channel` (28 checks), and the partition's release run on the same build
 passed too (29 checks, its figures within 2% of the record). The top's
 sign-off in that run passed every check that reported (lock, size, design,
 structure, crossings, equivalence, RTL, placement, grid, coverage, macros,
-bench, parasitics, electrical, slack, corners, power, LVS, IR, gatesim and
-routing), but at four jobs its DRC windows waited behind the two timing-audit
-sessions, and the DRC, the mutant check and the audit had not finished when
-this commit was made, so the top has no verdict and no release run. Flat
+bench, parasitics, electrical, slack, corners, power, LVS, IR, gatesim,
+routing and the timing audit: exceptions, clocks, constrained and sdc), but at
+four jobs its DRC windows waited behind the audit's two sessions for three and
+a half hours, and the DRC and the mutant check had not finished when this
+commit was made, so the top has no verdict and no release run. Flat
 timing across both levels, one of the own checks, misses on two fabric ports
 of the top. Every open item is listed below.
 
@@ -105,10 +106,10 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
 
 ## Open items
 
-- The top's sign-off of run 45 has no verdict: its DRC, mutant check and
-  timing audit had not finished. At four jobs the DRC windows (about two
+- The top's sign-off of run 45 has no verdict: its DRC (187 of 624 windows
+  judged) and its mutant check had not finished. At four jobs the DRC windows (about two
   minutes each, 624 of them) share two slots with the audit's two sessions,
-  which hold them for over two hours. `make signoff` now runs the top at ten
+  which held them for 3.5 hours. `make signoff` now runs the top at ten
   jobs, as run 29 did, with nothing else on the machine, because a second
   top run beside run 45 was killed for memory.
 - The top's release run (`signoff run signoff/oxlip_ime.toml --release`) and
