@@ -319,8 +319,8 @@ The block is not signed off. The partition passed its full sign-off in run 45
 (``make signoff`` on a clean checkout) and its release run on the same build.
 The top's sign-off of run 45 passed every check that had reported when these
 notes were written, among them slack, electrical, LVS, routing, IR, power,
-gatesim, bench and coverage, but its DRC, its mutant check and its timing
-audit had not finished, so it has no verdict yet. The top's release run has not
+gatesim, bench, coverage and the timing audit, but its DRC and its mutant
+check had not finished, so it has no verdict yet. The top's release run has not
 been made. Flat timing of both levels (run 45's own checks) misses on two
 fabric ports of the top, as described under Clocks, which the next top layout
 must settle. ``signoff/pending`` is empty.

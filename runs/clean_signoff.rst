@@ -142,13 +142,23 @@ The top's sign-off passed every check that had reported after 9,450 s:
 lock, size, design, structure, crossings, equiv, placement, grid, coverage,
 macros, bench (16 of 16 items), parasitics, electrical, slack (42 of 42),
 corners, power, rtl, LVS, IR, gatesim (24 of 24) and routing. Its DRC had
-judged 88 of its 624 windows after an hour and 166 after two, and the timing
-audit was still running after 2 hours 50 minutes, when the run was left to be
-ended with the session. Each window takes about two
-minutes, and at four jobs the two sessions of the timing audit, which run
-for over two hours, hold two of the four slots, so the DRC would have needed
+judged 88 of its 624 windows after an hour and 166 after two. The timing
+audit then passed too, after 3 hours 29 minutes:
+
+::
+
+    PASS  exceptions   3 of 3 items passed, 12553 s
+    PASS  clocks       16 of 16 items passed, 12555 s
+    PASS  constrained  19 of 19 items passed, 12556 s
+    PASS  sdc          21 of 21 items passed, 12569 s
+
+The DRC (187 windows judged) and the mutant check were still running
+when this record was committed, and the run ends with the session. Each window takes about two
+minutes, and at four jobs the two sessions of the timing audit, which ran
+for 3.5 hours, hold two of the four slots, so the DRC would have needed
 some nine hours. Run 29 ran the whole top at ten jobs in 2.7 hours, and
-``make signoff`` now uses ten (commit 4b7c4ab). A second top run, ``--only
+``make signoff`` now uses ten (commit 4b7c4ab). The audit alone now takes 3.5
+hours, so a whole top run takes at least that. A second top run, ``--only
 mutants,routing`` at ``-j 6`` beside run 45, was killed by the kernel when
 the machine's 47 GB ran out during run 45's routing check, so the top must
 run alone.
