@@ -61,6 +61,8 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 45   oxlip_ime    sign-off, unfinished   +13.5     0.0       +4.2 (FF)   0         n/a  n/a         clean_signoff
 46   both         hand-off views         +13.5     0.0       +4.2 (FF)   n/a       n/a  n/a         clean_signoff
 47   both         flat timing, trial     +13.5     0.0       +3.0 (FF)   n/a       n/a  n/a         clean_signoff
+48   ime_channel  release run, pass      +61.8     0.0       +7.6 (SS)   0         0    6,115       clean_signoff
+49   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         this table
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
@@ -100,7 +102,7 @@ the floorplan on, with the grid changes of commits 34da082 and b9be38b and
 run 29's synthesized netlist and partition views, and are described in *Top
 south strip feed*.
 
-Runs 44 to 47 are described in ``runs/clean_signoff.rst``. Run 44 is ``make
+Runs 44 to 48 are described in ``runs/clean_signoff.rst``. Run 44 is ``make
 signoff`` with ``SIGNOFF_RECORD=1`` on a clean clone of commit 6ffb702 with an
 empty ``build/``, stopped during the top's sign-off. Its partition row is the
 flow's timing and the sign-off's DRC, and its top row the sign-off's slack.
@@ -110,7 +112,14 @@ partition_clock_arrival`` and the top's sign-off ``--only
 size,slack,electrical`` on a working build of the same commit, whose final
 DEFs equal run 45's byte for byte; its figures are the top's sign-off slack.
 Run 47 is flat timing in ``func`` on run 45's sign-off views with the top's
-sign-off reference pin in a copy of the constraints.
+sign-off reference pin in a copy of the constraints. Run 48 is ``signoff run
+signoff/ime_channel.toml --release`` on run 45's build at commit 5becde3,
+which carries the partition's record of run 45 (``SIGNOFF PASS ime_channel:
+29 passed``, record 23 of 23). Run 49 is ``.ci/run`` with ``HOME`` unset on a
+clean clone of commit a77e428 with an empty ``build/``: 25 of 25 steps passed
+in 18 minutes 18 seconds, the partition's four-state run and its bad input
+among them. The commits after a77e428 change only documents, run records and
+``scripts/signoff.sh``, which the landing checks do not run.
 
 Run 34 is described in ``runs/hold_padding.rst``. Its partition layout comes
 from commit 452ca80, and its partition row is the sign-off's timing (``--only
