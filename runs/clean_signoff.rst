@@ -221,8 +221,8 @@ the check, whose constraints are unchanged. Which reference the flat check
 should use, and whether the top's tree should balance a partition by its mean
 insertion rather than its latest, is open.
 
-Release run of the partition
-----------------------------
+Release run of the partition (run 48)
+----------------------------------------
 
 After the partition's record was committed (commit 5becde3), ``signoff run
 signoff/ime_channel.toml --release -j 4`` ran on run 45's build, with its
