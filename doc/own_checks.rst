@@ -219,10 +219,19 @@ Placed views are the default until both levels have been signed off. Their
 hold figures mean little before the clock tree is built, and the output says
 which views were timed.
 
-The top's port budgets are set against the mean clock arrival of the
-registers (``at_mean_arrival``). Flat, that mean takes in the partitions'
-registers too, so a path between a top port and a top register can read
-differently from the top's own timing.
+The top's port budgets count from the mean clock arrival at the top's own
+registers (``at_mean_arrival`` in the constraints), which the top's sign-off
+takes with each partition as a macro. Flat, ``at_mean_arrival`` would average
+over the partitions' registers as well, which the tree clocks ahead of the
+band's, and every top port would count from an earlier edge than in the top's
+own timing (run 45: setup -36.3 ps on ``fab3_rsp_data[10]``, hold -0.3 ps on
+``fab3_req_addr[9]``, both passing in the top's sign-off). The check therefore
+reads a copy of the constraints, ``<mode>_<corner>.sdc`` beside the report,
+in which each ``at_mean_arrival`` is replaced by ``top_reference``: the same
+choice, the register nearest the mean at the corner, made over the
+registers outside the ``ime_channel`` copies. The item
+``reference/<mode>/<corner>`` names the register, the count and the mean for
+each clock, and fails when the constraints take no ``at_mean_arrival``.
 
 Floorplan and scan targets
 --------------------------
@@ -356,7 +365,10 @@ target                             damaged input
                                    netlist with the SI links of two flops swapped
 ``ir_split_bad_input``             a partition figure of 1.2%, a report without the
                                    ``ir`` check, no report, a top cell at 2.5%
-``flat_timing_bad_input``          a run without the top's parasitics file
+``flat_timing_bad_input``          a run without the top's parasitics file, and
+                                   ``func`` constraints whose port delays count
+                                   from the bare clock edge (no
+                                   ``at_mean_arrival``)
 ``check_floorplan_bad_input``      a line bank or ``u_chan0`` turned around, one SI
                                    link cut, and at the top on a routed DEF an M3
                                    wire across the keep-out

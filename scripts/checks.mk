@@ -217,12 +217,13 @@ $(FLAT_DIR)/oxlip_ime.v: $(TOP_DIR)/place.odb $(ROOT)/scripts/placed_views.tcl
 	$(call place_route,$(ROOT)/scripts/placed_views.tcl,$(@D)/views_oxlip_ime.log)
 endif
 
-# $(call flat_run,MODE,CORNER,PARTITION_SPEF,TOP_SPEF,OUT) times one mode at one
-# corner and adds its items to the counts.
+# $(call flat_run,MODE,CORNER,PARTITION_SPEF,TOP_SPEF,OUT[,SDC]) times one mode at
+# one corner and adds its items to the counts; SDC replaces the mode's
+# constraints.
 define flat_run
 	( FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_VIEWS=$(FLAT_VIEWS) FLAT_LIBERTY="$(strip $(call flat_liberty,$(2)))" \
 	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	  FLAT_PARTITION_SPEF=$(3) FLAT_TOP_SPEF=$(4) FLAT_SDC=$(ROOT)/constraints/oxlip_ime_$(1).sdc FLAT_REPORT=$(5).rpt \
+	  FLAT_PARTITION_SPEF=$(3) FLAT_TOP_SPEF=$(4) FLAT_SDC=$(or $(6),$(ROOT)/constraints/oxlip_ime_$(1).sdc) FLAT_REPORT=$(5).rpt \
 	  $(call place_route,$(ROOT)/scripts/flat_timing.tcl,$(5).log) ) > /dev/null 2>&1; \
 	grep -E '^(flat timing|parasitics:|PASS|FAIL) ' $(5).log 2>/dev/null || true; \
 	passed=$$((passed + $$(cat $(5).log 2>/dev/null | grep -c '^PASS '))); \
@@ -239,7 +240,9 @@ flat_timing: $(FLAT_INPUTS)
 	test $$failed -eq 0
 
 # BAD INPUT
-# The same run without the top's parasitics must stop at its inputs.
+# The same run without the top's parasitics must stop at its inputs, and one
+# on constraints whose port delays count from the bare clock edge must fail
+# the reference item.
 flat_timing_bad_input: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)/bad_input
 	@passed=0; failed=0; \
@@ -247,6 +250,12 @@ flat_timing_bad_input: $(FLAT_INPUTS)
 	if [ $$failed -eq 0 ]; then echo "FAIL flat timing passed without the top's parasitics"; exit 1; fi; \
 	if ! grep -q '^FAIL inputs: missing' $(FLAT_DIR)/bad_input/func_SS.log; then \
 	  echo "FAIL flat timing refused the run for another reason"; exit 1; fi; \
-	echo "PASS flat timing fails a run without the top's parasitics"
+	echo "PASS flat timing fails a run without the top's parasitics"; \
+	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $(ROOT)/constraints/oxlip_ime_func.sdc > $(FLAT_DIR)/bad_input/unreferenced_func.sdc; \
+	passed=0; failed=0; \
+	$(call flat_run,func,SS,$(call flat_spef,ime_channel,SS),$(call flat_spef,oxlip_ime,SS),$(FLAT_DIR)/bad_input/unreferenced_SS,$(FLAT_DIR)/bad_input/unreferenced_func.sdc); \
+	if ! grep -q '^FAIL reference/' $(FLAT_DIR)/bad_input/unreferenced_SS.log; then \
+	  echo "FAIL flat timing took constraints without a port reference"; exit 1; fi; \
+	echo "PASS flat timing fails constraints whose port delays name no reference register"
 
 endif

@@ -80,12 +80,84 @@ puts "parasitics: [llength $copy_names] copies of [file tail $partition_spef] an
     $unannotated drivers without and $partial with partial parasitics, listed in [file tail $annotation_report]"
 
 # CONSTRAINTS
-if {$routed} {
-    set ::clock_tree_built 1
+# The port budgets count from the mean clock arrival at the top's own
+# registers, the ones that the top's sign-off averages over with each
+# partition as a macro. Flat, the mean over every register would take in the
+# partitions' registers as well, which the tree clocks ahead of the band's,
+# and would move the reference of every top port. The constraints are read
+# from a copy in which each at_mean_arrival names top_reference instead.
+proc top_register {pin} {
+    global copy_names
+    set name [get_full_name [$pin instance]]
+    foreach copy $copy_names {
+        if {[string first "$copy/" $name] == 0} {
+            return 0
+        }
+    }
+    return 1
 }
-read_sdc $sdc
+
+# The words '-clock CLOCK -reference_pin PIN' for the top register whose
+# rising clock arrives nearest the mean over the top's registers at every
+# corner; '-clock CLOCK' before the tree. The arrivals come from the helpers
+# that the constraints source for at_mean_arrival: {corner {pin latency}} of
+# the rising-edge registers, in the session's time unit.
+proc top_reference {clock} {
+    global references
+    if {!$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set offsets {}
+    set counts {}
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set times {}
+        dict for {pin time} $pins {
+            if {[top_register $pin]} {
+                dict set times $pin $time
+            }
+        }
+        if {![dict size $times]} {
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+        lappend counts [format "%s: %d top registers, mean %.1f" $corner [dict size $times] $mean]
+        dict for {pin time} $times {
+            dict lappend offsets $pin [expr {abs($time - $mean)}]
+        }
+    }
+    if {![dict size $offsets]} {
+        error "top_reference: clock $clock reaches no rising-edge register of the top"
+    }
+    set ranked [lmap {pin gaps} $offsets {list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin}]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    dict set references $clock "$label ([join $counts {, }], [format %.1f $off] off)"
+    return [list -clock $clock -reference_pin $pin]
+}
+
+set ::clock_tree_built $routed
+set references {}
+set sdc_in [open $sdc]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set replaced [regsub -all {\[at_mean_arrival } $sdc_text {[top_reference } sdc_text]
+set flat_sdc [file rootname $report].sdc
+set sdc_out [open $flat_sdc w]
+puts -nonewline $sdc_out $sdc_text
+close $sdc_out
+if {[catch {read_sdc $flat_sdc} message]} {
+    item 0 reference/$mode/$corner "the constraints stopped: $message"
+    finish
+}
 if {$routed} {
     set_propagated_clock [all_clocks]
+}
+if {!$replaced} {
+    item 0 reference/$mode/$corner "[file tail $sdc] takes no at_mean_arrival, so its port delays name no reference register"
+} elseif {$routed} {
+    item [expr {[dict size $references] == $replaced}] reference/$mode/$corner \
+        "$replaced port references in [file tail $sdc]: [join [lmap {clock text} $references {string cat "$clock at $text"}] {; }]"
+} else {
+    item [expr {$replaced > 0}] reference/$mode/$corner "$replaced port references in [file tail $sdc], against the clock edge before the tree"
 }
 
 # COVERAGE
