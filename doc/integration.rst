@@ -80,7 +80,8 @@ Pins
 ----
 
 Every port budget is the chip's share of the cycle at the block's pin, counted
-from the mean clock arrival at the block's own registers. The minimum delay
+from the mean clock arrival at the top level's own registers, those outside
+the partitions. The minimum delay
 is 0 at every port, so each side meets hold with its own paths.
 
 =======  =====  =====  ======================================  =========  ==========
@@ -195,16 +196,16 @@ FF      205.8 to 218.4   231.3 to 245.9   14.6
 A partition's registers therefore clock ahead of the band's mean arrival,
 which the partition's channel inputs budget for (*Partition timing budgets*).
 
-Flat timing across both levels (run 45, on the flow's views) met hold
-by +3.8 ps and setup by +58.4 ps on paths across a partition's pins, but
-missed setup by 36.3 ps at SS on ``fab3_rsp_data[10]`` and hold by 0.3 ps at
-FF on ``fab3_req_addr[9]``, both ports of the top. The flat netlist takes the
-mean clock arrival over every register, the partitions' included, as the
-reference of the port budgets, and the partitions' registers lead the band's,
-so the reference moves earlier than in the top's own sign-off, which passes
-both paths. With the sign-off's reference pin given in a copy of the
-constraints, the same flat views met setup by +13.5 ps and hold by +3.0 ps
-(run 47, a trial outside the check; see Open items).
+Flat timing across both levels (run 51, on run 45's sign-off views, with
+each partition copy's parasitics) met setup by +15.0 ps at SS and hold by
++4.2 ps at FF over all paths, and setup by +58.4 ps and hold by +8.3 ps on
+the paths across a partition's pins. Its port budgets count from the
+register nearest the mean clock arrival over the top's own registers (19,094
+on ``clk``), as the top's sign-off takes them with each partition as a
+macro. Over every register, the partitions' included, that mean lands
+inside ``u_chan0`` and moves every top port's reference earlier: run 45's
+flat timing read -36.3 ps of setup on ``fab3_rsp_data[10]`` and -0.3 ps of
+hold on ``fab3_req_addr[9]`` that way, both paths of the top alone.
 
 Resets
 ------
@@ -330,7 +331,7 @@ Also not checked for this hand-off:
 - LVS of ``LEVEL_physical.v`` against the GDS. The sign-off's LVS (run 45,
   clean at both levels) compared its own netlist.
 - The Liberty views against flat timing of the chip. Flat timing of the
-  block alone passed in run 45, on the flow's views.
+  block alone passed in run 51, on run 45's sign-off views.
 - The bump plan, which is an assumption until the package plan confirms it.
 - The monitor's connections through the keep-out.
 

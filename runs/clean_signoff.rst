@@ -221,6 +221,58 @@ the check, whose constraints are unchanged. Which reference the flat check
 should use, and whether the top's tree should balance a partition by its mean
 insertion rather than its latest, is open.
 
+Flat timing reference (run 51)
+------------------------------
+
+The flat check now counts the top's port budgets from the mean clock arrival
+over the top's own registers, the set that the top's sign-off averages over
+with each partition as a macro (commit 7daa698). It reads a copy of the
+constraints in which each ``at_mean_arrival`` is replaced by its own
+``top_reference``, which makes the same choice, the register nearest the
+mean at the corner, over the registers outside the ``ime_channel`` copies,
+and its ``reference`` item names the register, the count and the mean. The
+choice of reference is the only change: the netlists, parasitics, corners,
+derates and the paths across the partitions' pins are timed as before.
+
+Run 51 is ``make flat_timing FLAT_VIEWS=final`` and ``make
+flat_timing_bad_input FLAT_VIEWS=final`` at commit 7daa698 on run 45's build,
+whose sign-off views run 50 had written again (the same final DEFs):
+
+::
+
+    PASS reference/func/SS: 2 port references in oxlip_ime_func.sdc: clk at u_merge.g_output[3].u_output.main_data_n[24]$_DFF_P_/CLK (default: 19094 top registers, mean 850.9, 0.0 off); ring_clk at u_ring.g_channel[5].u_stop.access_data[98]$_DFFE_PP_/CLK (default: 1905 top registers, mean 679.6, 0.0 off)
+    PASS setup/func/SS: worst slack 15.0 ps, total negative 0.0 ps
+    PASS setup/func/SS/boundary: worst slack 58.4 ps across a partition's pins
+    PASS hold/func/FF: worst slack 4.2 ps, total negative 0.0 ps
+    PASS hold/func/FF/boundary: worst slack 8.3 ps across a partition's pins
+    PASS setup/shift/SS: worst slack 876.2 ps, total negative 0.0 ps
+    PASS hold/shift/FF: worst slack 4.2 ps, total negative 0.0 ps
+    32 passed, 0 failed
+
+=========================  ==================  ==================  ===============
+figure                     run 45 (every       run 47 (sign-off's  run 51 (top's
+                           register)           pin, a trial)       registers)
+=========================  ==================  ==================  ===============
+setup, func, SS            -36.3 ps            +13.5 ps            +15.0 ps
+setup across the pins      +58.4 ps            +58.4 ps            +58.4 ps
+hold, func, FF             -0.3 ps             +3.0 ps             +4.2 ps
+hold across the pins, FF   +3.8 ps             +7.1 ps             +8.3 ps
+=========================  ==================  ==================  ===============
+
+The top's sign-off of run 45 read setup +13.5 ps and hold +4.2 ps on the same
+layout. The reference register differs from the sign-off's
+(``u_merge.g_pair[2].word[29]``), since the check picks it at each corner on
+its own, which moves the figures by up to 1.5 ps. The bad inputs failed as
+they should: the run without the top's parasitics stopped at its inputs, and
+constraints whose port delays count from the bare clock edge failed the
+reference item (and every slack item).
+
+Each corner's run reports 5,356 drivers without parasitics. In ``u_chan0``
+all 669 drive a net with no load (661 unused ``CON`` outputs of full adders)
+or no net at all (eight buffers), as read from the partition's netlist, and
+so do the top's four (three ``CON`` outputs on nets with no load, one buffer
+without an output net).
+
 Release run of the partition (run 48)
 ----------------------------------------
 
