@@ -13,7 +13,8 @@ its findings are added here. A covering run that does not exist yet is marked
 found by the verification and layout runs after the plan was fixed, and are
 reviewed the same way. Rows W1 to W8 come from the review of the write path
 at one beat per cycle per port, which was made after RTL freeze because a
-stream of writes alone reached only 51.2 GB/s. No requirement was eased.
+stream of writes alone reached only 51.2 GB/s. Rows W9 to W12 were found by
+the runs of the closure after it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -370,3 +371,14 @@ stream of writes alone reached only 51.2 GB/s. No requirement was eased.
      - The partition routes from M2, as the top does, and leaves M1 to the
        cells and rails.
      - sign-off drc of the partition
+   * - W12 Flat timing against another port reference
+     - The flat check took the port budgets from the mean clock arrival over
+       every register, the partitions' included, which the tree clocks ahead
+       of the band's, while the top's sign-off takes the top's own registers.
+       It missed setup by 36.3 ps and hold by 0.3 ps on two fabric ports
+       that the top's sign-off passes (run 45).
+     - minor
+     - The flat check takes the reference over the top's own registers and
+       names it in an item of its own; a bad input without
+       ``at_mean_arrival`` fails that item.
+     - ``make flat_timing FLAT_VIEWS=final`` (run 51, 32 of 32)
