@@ -20,26 +20,28 @@ ime_channel,setup_slack_ns,0.061811
 ime_channel,synth_cells,29198
 ime_channel,timed_endpoints,35270
 ime_channel,wire_length_um,290314
-oxlip_ime,bench_cycles,6914
+oxlip_ime,bench_cycles,6694
 oxlip_ime,bench_gbps,102.502
-oxlip_ime,bench_gbps_random,65.587
+oxlip_ime,bench_gbps_random,75.315
+oxlip_ime,bench_gbps_read,102.4
+oxlip_ime,bench_gbps_write,102.4
 oxlip_ime,bench_read_beat_latency_cycles,8
 oxlip_ime,bench_reset_sweep_performed,13
 oxlip_ime,bench_reset_sweep_steps,47
 oxlip_ime,bench_reset_to_command_cycles,278
-oxlip_ime,bench_workload_end_ns,8075.62
-oxlip_ime,bench_workload_start_ns,5575.62
-oxlip_ime,bench_write_read_latency_cycles,80
-oxlip_ime,cell_area_um2,14325.6
+oxlip_ime,bench_workload_end_ns,7800.62
+oxlip_ime,bench_workload_start_ns,5300.62
+oxlip_ime,bench_write_read_latency_cycles,87
+oxlip_ime,cell_area_um2,17968.6
 oxlip_ime,core_area_um2,301444
 oxlip_ime,die_area_um2,303988
-oxlip_ime,excepted_endpoints,5064
+oxlip_ime,excepted_endpoints,5084
 oxlip_ime,exceptions,16
-oxlip_ime,hold_slack_ns,0.008188
+oxlip_ime,hold_slack_ns,0.004219
 oxlip_ime,max_delays_ns,1.25
 oxlip_ime,period_ns,1.25
-oxlip_ime,power_mw,261.915
-oxlip_ime,setup_slack_ns,0.016414
-oxlip_ime,synth_cells,44834
-oxlip_ime,timed_endpoints,74704
-oxlip_ime,wire_length_um,1.3796e+06
+oxlip_ime,power_mw,310.741
+oxlip_ime,setup_slack_ns,0.013521
+oxlip_ime,synth_cells,59749
+oxlip_ime,timed_endpoints,99712
+oxlip_ime,wire_length_um,1.59363e+06
