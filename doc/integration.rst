@@ -10,9 +10,10 @@ edge) and runs on ``clk`` (800 MHz) with a 100 MHz register ring on
 and registers are specified in *Oxlip-IME interface*, and the design in
 *Oxlip-IME specification*.
 
-The block is not signed off yet (see Open items). Every figure below names the run that made it. The layouts are those
-of run 45, ``make signoff`` on a clean checkout of commit 25372ae, and the
-views those of run 46, made on a working build from the same layouts.
+Both levels are signed off; release 1.0 is not yet made (see Open items).
+Every figure below names the run that made it. The layouts are those of run
+45, ``make signoff`` on a clean checkout of commit 25372ae, and the views those
+of run 46, made on a working build from the same layouts.
 
 Views
 -----
@@ -288,9 +289,10 @@ partition copy at that figure:
 level               power (mW)  SRAMs (mW)   run
 ==================  ==========  ===========  ====================================
 partition, each     36.83       24.27        45, the partition's sign-off
-top, its own cells  16.35       none         41, the top's power run
-block               309.71      194.1        41, eight partitions at 36.67 each
-                                             and the top's own cells
+top, its own cells  16.08       none         50, the block's figure less the eight
+                                             partitions
+block               310.74      194.1        50, the top's sign-off, eight
+                                             partitions at 36.83 each
 ==================  ==========  ===========  ====================================
 
 The SRAM figures come from their typical-only Liberty views and are
@@ -303,28 +305,26 @@ supply:
 level                           limit  measured                                 run
 ==============================  =====  =======================================  ============
 partition, from its M6 pins     0.5%   0.42% (2.96 mV)                          45
-top, from the bump points       2.5%   2.04% on VSS at the middle node of       41
-                                       ``u_chan5``
-together                        3.0%   2.46%, run 45's partition and run 41's   45 and 41
-                                       top
+top, from the bump points       2.5%   2.05% on VSS (14.3 mV) at the middle     50
+                                       node of ``u_chan5``, 1.54% on VDD
+together                        3.0%   2.47%                                    45 and 50
 ==============================  =====  =======================================  ============
 
 The sign-off's analysis of the top draws each partition copy's whole current
 at a single M1 node in its middle, while the partition takes it from its M6
-straps over its whole area, so the top's figure overstates the drop. The top's own cells read 1.48% on VSS and 0.65% on VDD in run 41. Run 45's power and IR checks at the top passed, but their figures are written with the run's report, which the run had not reached when these notes were written, so the top's rows above are still those of run 41.
+straps over its whole area, so the top's figure overstates the drop. The top's own cells read 1.48% on VSS and 0.65% on VDD (run 50's
+analysis, ``make ir_split_cells``).
 
 Open items
 ----------
 
-The block is not signed off. The partition passed its full sign-off in run 45
-(``make signoff`` on a clean checkout) and its release run on the same build.
-The top's sign-off of run 45 passed every check that had reported when these
-notes were written, among them slack, electrical, LVS, routing, IR, power,
-gatesim, bench, coverage and the timing audit, but its DRC and its mutant
-check had not finished, so it has no verdict yet. The top's release run has not
-been made. Flat timing of both levels (run 45's own checks) misses on two
-fabric ports of the top, as described under Clocks, which the next top layout
-must settle. ``signoff/pending`` is empty.
+Both levels are signed off on the layouts of run 45 (``make signoff`` on a
+clean checkout of commit 25372ae): the partition in run 45 itself, the top in
+run 50, its whole sign-off on the same build after the session's stop had
+ended run 45's, and the own checks, flat timing among them, in run 52. The
+partition's release run passed (run 48); the top's release run, and with it
+release 1.0, had not ended when these notes were written.
+``signoff/pending`` is empty.
 
 Also not checked for this hand-off:
 

@@ -912,7 +912,9 @@ checkout of commit 25372ae with an empty ``build/``. Its sign-off ran every
 run of both benches on the final RTL (the partition's bench check passed 14
 of 14 items, the top's 16 of 16), and the own checks, run by
 its steps on the same build, ran the four-state runs, the scan shifts and the
-keystream probe on the same commit and layouts. The stream offsets below and the damaged copies of the RTL that
+keystream probe on the same commit and layouts. Run 50, the top's whole
+sign-off on the same build, ran every top run again and its bench check
+passed 16 of 16 items. The stream offsets below and the damaged copies of the RTL that
 each new check was seen to fail on come from earlier commits, as their
 paragraphs say. A top run is ``+test=NAME`` of the top testbench.
 

@@ -285,5 +285,129 @@ own output folder, while the top's sign-off went on:
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS ime_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run needs the top's record of run 45 and is not made in
-this record.
+The top's release run needed the top's record, which run 50 wrote.
+
+The top's whole sign-off (run 50)
+---------------------------------
+
+The session's stop ended run 45's top sign-off before its DRC and mutant
+check had finished. Run 50 is the same sign-off of the top, whole, with
+``--record``, on run 45's build in its clean clone (updated to commit ecb08e8,
+whose changes since 25372ae are documents, run records and
+``scripts/signoff.sh``, none of which the sign-off reads), at ``-j 10``. Beside
+it ran only run 51's flat-timing sessions (two minutes each) and, for a
+minute, the partition stages described under run 52. It took 3 hours 35 minutes (23:02 to 02:37 UTC), most of it the
+timing audit (12,306 s), and its memory peaked at 31 GB of the machine's 47.
+The DRC's 624 windows took 7,730 s on eight slots.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  design       14 of 14 items passed, 114 s
+    PASS  structure    6 of 6 items passed, 115 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 196 s
+    PASS  placement    4 of 4 items passed, 361 s
+    PASS  crossings    7 of 7 items passed, 365 s
+    PASS  coverage     3 of 3 items passed, 365 s
+    PASS  equiv        6 of 6 items passed, 391 s
+    PASS  rtl          6 of 6 items passed, 592 s
+    PASS  gatesim      24 of 24 items passed, 826 s
+    PASS  grid         7 of 7 items passed, 997 s
+    PASS  macros       7 of 7 items passed, 1017 s
+    PASS  power        4 of 4 items passed, 1268 s
+    PASS  parasitics   3 of 3 items passed, 1415 s
+    PASS  electrical   13 of 13 items passed, 1420 s
+    PASS  slack        42 of 42 items passed, 1430 s
+    PASS  corners      11 of 11 items passed, 1434 s
+    PASS  mutants      2 of 2 items passed, 1529 s
+    PASS  lvs          7 of 7 items passed, 1946 s
+    PASS  ir           2 of 2 items passed, 2613 s
+    PASS  routing      6 of 6 items passed, 5519 s
+    PASS  drc          3 of 3 items passed, 7730 s
+    PASS  exceptions   3 of 3 items passed, 12294 s
+    PASS  clocks       16 of 16 items passed, 12296 s
+    PASS  constrained  19 of 19 items passed, 12297 s
+    PASS  sdc          21 of 21 items passed, 12306 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS oxlip_ime: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` read the partition's report of run 45 (``SIGNOFF PASS``). The top's
+record rows of ``runs/signoff.csv`` are this run's (commit f7cc012).
+
+=========================  ===========================================
+figure                     run 50
+=========================  ===========================================
+setup, func, SS            +13.5 ps
+hold, func, FF             +4.2 ps
+shift setup, hold          +876.6 ps, +4.2 ps
+cells (size check)         59,687 of at most 60,000 (59,749 synthesized)
+placed standard cells      138,139
+mutants                    27 of 30 (one proved equivalent, one set
+                           aside), 16 of 20
+coverage                   99.8% of lines, 98.8% of branches
+power, workload at TT      310.74 mW (the partitions at 36.83 mW each)
+IR drop                    2.048% on VSS at ``u_chan5``, 1.545% on VDD
+DRC                        624 of 3,120 windows, no marker judged
+bench                      102.502 GB/s (2:1), 102.4 read, 102.4 write,
+                           8-cycle read beat
+=========================  ===========================================
+
+The three survivors of the draw over all modules are a read slot's
+``!free_found`` stuck at 0 (``ime_read_path.sv``:83), the intake's replay
+index inverted (``ime_intake.sv``:629, which survived at the partition too)
+and the first stage of a partition's reset synchronizer stuck at 1
+(``reset_sync.sv``:13). The four of the control draw are a ring bridge's
+read-hold select inverted (``ring_bridge.sv``:154), the write path's
+``core_line_done`` stuck at 0 in the drop-free logic (``ime_write_path.sv``:95),
+a ring stop's ``head_is_key`` inverted (``ring_stop.sv``:122) and the top
+bridge's ``decode_status == STATUS_DONE`` stuck at 1 (``ring_stop.sv``:181).
+None was shown to be equivalent; both draws are within their bars.
+
+Own checks on run 45's layouts (run 52)
+---------------------------------------
+
+After run 50, the own-check steps of ``scripts/signoff.sh`` ran in a call of
+their own on the same build at commit 0322236:
+
+::
+
+    PASS channel_floorplan (7 s)
+    PASS top_floorplan (60 s)
+    PASS vt_mix (13 s)
+    PASS scan_shift (76 s)
+    PASS scan_shift_top (59 s)
+    PASS four_state (3 s)
+    PASS four_state_channel (2 s)
+    PASS keystream_latency (2 s)
+    PASS latency_check (0 s)
+    PASS ir_split (2 s)
+    PASS flat_timing (114 s)
+
+    11 passed, 0 failed
+
+The IR split check read the top's report of run 50:
+
+::
+
+    PASS partition: 0.423% (ir_drop_pct), at most 0.5%, from ir_drop_pct 0.423
+    PASS top: 2.048% (ir_drop_pct), at most 2.5%, from ir_drop_pct 2.048
+    PASS sum: 2.471% from the two worst figures, at most 3%
+
+The scan-shift step remade the partition's stages from the clock tree on
+before it wrote its netlist. An earlier ``make`` call from another checkout
+with the build folder given on the command line had taken the stamp of the
+partition's synthesized netlist from that checkout's own ``build/``, and the
+stage files' dates had been set back by hand after it. The remade
+``final.def`` has the same SHA-256 as the one the sign-off runs read
+(``0109f75a...``, the input recorded in run 45's partition report), and the
+GDS, the views and the top were not remade. The build folder given on the
+command line is not a supported use: the stamps of built files name
+``build/`` under the checkout.
+

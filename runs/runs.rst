@@ -63,6 +63,9 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 47   both         flat timing, trial     +13.5     0.0       +3.0 (FF)   n/a       n/a  n/a         clean_signoff
 48   ime_channel  release run, pass      +61.8     0.0       +7.6 (SS)   0         0    6,115       clean_signoff
 49   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         this table
+50   oxlip_ime    sign-off, pass         +13.5     0.0       +4.2 (FF)   0         0    17,969      clean_signoff
+51   both         flat timing, pass      +15.0     0.0       +4.2 (FF)   n/a       n/a  n/a         clean_signoff
+52   both         own checks, pass       n/a       n/a       n/a         n/a       n/a  n/a         clean_signoff
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
@@ -102,7 +105,7 @@ the floorplan on, with the grid changes of commits 34da082 and b9be38b and
 run 29's synthesized netlist and partition views, and are described in *Top
 south strip feed*.
 
-Runs 44 to 48 are described in ``runs/clean_signoff.rst``. Run 44 is ``make
+Runs 44 to 48 and 50 to 52 are described in ``runs/clean_signoff.rst``. Run 44 is ``make
 signoff`` with ``SIGNOFF_RECORD=1`` on a clean clone of commit 6ffb702 with an
 empty ``build/``, stopped during the top's sign-off. Its partition row is the
 flow's timing and the sign-off's DRC, and its top row the sign-off's slack.
@@ -119,7 +122,12 @@ which carries the partition's record of run 45 (``SIGNOFF PASS ime_channel:
 clean clone of commit a77e428 with an empty ``build/``: 25 of 25 steps passed
 in 18 minutes 18 seconds, the partition's four-state run and its bad input
 among them. The commits after a77e428 change only documents, run records and
-``scripts/signoff.sh``, which the landing checks do not run.
+``scripts/signoff.sh``, which the landing checks do not run. Run 50 is the
+top's whole sign-off with ``--record`` on run 45's build (``SIGNOFF PASS
+oxlip_ime: 29 passed``), whose figures are the top's record rows. Run 51 is
+flat timing with the top's own registers as the port reference (commit
+7daa698) on the sign-off views of run 50, and run 52 the own-check steps of
+``make signoff`` on the same build at commit 0322236 (11 of 11).
 
 Run 34 is described in ``runs/hold_padding.rst``. Its partition layout comes
 from commit 452ca80, and its partition row is the sign-off's timing (``--only

@@ -10,34 +10,33 @@ top (`oxlip_ime`), on ASAP7 without the SLVT mask at 800 MHz.
 
 ![Top level after routing, run 45](runs/images/top_routed.png)
 
-The design is **not signed off**. Run 45, `make signoff` on a clean
-checkout of commit 25372ae with an empty `build/`, gave `SIGNOFF PASS
-ime_channel` (28 checks), and the partition's release run on the same build
-passed too (29 checks, its figures within 2% of the record). The top's
-sign-off in that run passed every check that reported (lock, size, design,
-structure, crossings, equivalence, RTL, placement, grid, coverage, macros,
-bench, parasitics, electrical, slack, corners, power, LVS, IR, gatesim,
-routing and the timing audit: exceptions, clocks, constrained and sdc), but at
-four jobs its DRC windows waited behind the audit's two sessions for three and
-a half hours, and the DRC and the mutant check had not finished when this
-commit was made, so the top has no verdict and no release run. Flat
-timing across both levels, one of the own checks, misses on two fabric ports
-of the top. Every open item is listed below.
+Both levels are signed off: `SIGNOFF PASS` at the partition and at the top
+on the layouts of run 45, `make signoff` on a clean checkout of commit
+25372ae with an empty `build/`. Run 45's partition sign-off passed in that
+call (28 checks). Its top sign-off was ended by the session's stop before its
+DRC and mutant check had finished, so run 50 ran the top's sign-off again,
+whole and unchanged, on the same build: `SIGNOFF PASS oxlip_ime: 29 passed`.
+The own checks passed on the same layouts (run 52, 11 of 11 steps, flat
+timing among them). Release 1.0 is not made yet: the partition's release run
+passed (run 48), and the top's release run (run 53) was started on the same
+build at commit f7cc012 and had not ended when this commit was made. Every
+open item is listed below.
 
 ## Targets and results
 
 Figures are from run 45, `make signoff` with `SIGNOFF_RECORD=1` on a clean
-checkout of commit 25372ae with an empty `build/`, and from the own checks
-run by its steps on its final layouts, unless the row names another run. The runs
-are listed in `runs/runs.rst`, and run 45 is recorded in
-`runs/clean_signoff.rst`.
+checkout of commit 25372ae with an empty `build/` (the partition), from run
+50, the top's whole sign-off with `--record` on the same build (the top), and
+from run 52, the own checks on the same layouts, unless the row names another
+run. The runs are listed in `runs/runs.rst`, and runs 45 to 52 are recorded
+in `runs/clean_signoff.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | SLVT instances, every level | 0 | 0 at both levels (no SLVT view exists in the set-up) | Vt mix report |
 | RVT share of standard-cell instances | at least 30% | partition 97.0% of 38,231, top 90.4% of 138,139 | Vt mix report |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.25 ns | partition +61.8 ps; top +13.5 ps; flat -36.3 ps on `fab3_rsp_data[10]` (missed), +58.4 ps across the partitions' pins | sign-off slack; flat timing on the sign-off's routed views |
-| hold at FF (and SS, TT) | met | partition +7.6 ps; top +4.2 ps; flat -0.3 ps on `fab3_req_addr[9]` (missed), +3.8 ps across the partitions' pins | sign-off slack; flat timing |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.25 ns | partition +61.8 ps; top +13.5 ps; flat +15.0 ps, +58.4 ps across the partitions' pins (run 51) | sign-off slack; flat timing on the sign-off's routed views |
+| hold at FF (and SS, TT) | met | partition +7.6 ps; top +4.2 ps; flat +4.2 ps, +8.3 ps across the partitions' pins (run 51) | sign-off slack; flat timing |
 | scan shift at 100 MHz | met | partition setup +6,732.6 ps, hold +7.6 ps; top setup +876.6 ps, hold +4.2 ps | sign-off slack, mode `shift` |
 | read request to keystream, counter hit | at most 13 cycles | 13 (probe bench, three seeds); 19 of the derived 20 cycles at the partition's pins | keystream probe; partition bench |
 | read beat pin to fabric pin | at most 8 cycles | 8 | top bench, `+test=latency` |
@@ -47,13 +46,13 @@ are listed in `runs/runs.rst`, and run 45 is recorded in
 | partition utilization | 52% | 52.2% at the floorplan | `floorplan_size.rpt` |
 | plain channels between partitions | at most 12 um | 11.664 um | floorplan check |
 | keep-out 45 x 45 um at 0.4 W on the midline | no cells, signals only on M7 | centre (319.7, 190.1), no cell, no wire or via on M1 to M6 | floorplan check |
-| static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.42%; top passed in run 45 (2.04% on VSS in run 41); 2.46% with run 41's top figure in all | sign-off ir; IR split check |
-| DRC and LVS | clean | partition DRC (39 of 192 windows) and LVS clean; top LVS clean; top DRC not finished in run 45 (clean in run 29) | sign-off drc and lvs |
-| coverage, each level | 90% of lines and branches | partition 99.7% and 99.4%, top passed (99.8% and 98.8% in run 41), no exclusion | sign-off coverage |
-| mutants, each level | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20, top not finished in run 45 (27 of 30 and 16 of 20 in run 41) | sign-off mutants |
+| static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.42%; top 2.05% on VSS (1.54% on VDD); 2.47% in all | sign-off ir; IR split check |
+| DRC and LVS | clean | partition DRC (39 of 192 windows) and LVS clean; top DRC (624 of 3,120 windows) and LVS clean | sign-off drc and lvs |
+| coverage, each level | 90% of lines and branches | partition 99.7% and 99.4%, top 99.8% and 98.8%, no exclusion | sign-off coverage |
+| mutants, each level | 26 of 30 and 14 of 20 | partition 26 of 30 and 19 of 20, top 27 of 30 and 16 of 20 | sign-off mutants |
 | partition size | about 24,000 instances | 29,198 synthesized cells, 38,231 standard cells placed, at `KEY_SLOTS` = 4 | `runs/keyslots.rst` |
-| top size | reported as it comes | 59,749 synthesized cells, under the sign-off's bar of 60,000 (60,080 in run 44); 138,139 standard cells placed | sign-off size and placement |
-| power, 2:1 workload at TT | reported | partition 36.83 mW, block 309.71 mW in run 41 (SRAMs from typical-only views) | sign-off power |
+| top size | reported as it comes | 59,749 synthesized cells, 59,687 counted by the sign-off (buffers and ties aside) against its bar of 60,000 (60,080 in run 44); 138,139 standard cells placed | sign-off size and placement |
+| power, 2:1 workload at TT | reported | partition 36.83 mW, block 310.74 mW (SRAMs from typical-only views) | sign-off power |
 
 ## RTL freeze
 
@@ -106,35 +105,24 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
 
 ## Open items
 
-- The top's sign-off of run 45 has no verdict: its DRC (187 of 624 windows
-  judged) and its mutant check had not finished. At four jobs the DRC windows (about two
-  minutes each, 624 of them) share two slots with the audit's two sessions,
-  which held them for 3.5 hours. `make signoff` now runs the top at ten
-  jobs, as run 29 did, with nothing else on the machine, because a second
-  top run beside run 45 was killed for memory.
-- The top's release run (`signoff run signoff/oxlip_ime.toml --release`) and
-  release 1.0 follow a whole top run with `--record`. The partition's rows of
-  `runs/signoff.csv` are run 45's, and its release run passed.
-- Flat timing (`make flat_timing FLAT_VIEWS=final` on run 45's layouts)
-  misses setup by 36.3 ps on `fab3_rsp_data[10]` and hold by 0.3 ps on
-  `fab3_req_addr[9]`, which the top's sign-off passes (+13.5 ps and +4.2 ps
-  on the worst paths). In the flat netlist the port budgets count from the
-  mean arrival over every register, the partitions' included, and the
-  partitions' registers lead the band's. The likely cause is the tree
-  builder balancing each partition by its latest register, which is also
-  behind the budget change of commit 25372ae (review row W10). The own-checks
-  note states this difference of reference. With the top's sign-off
-  reference pin in a copy of the constraints, the same flat views pass
-  (setup +13.5 ps, hold +3.0 ps; run 47, a trial); the check is not changed
-  here.
-- The IR split check could not judge the top, because the run had written no
-  report; the partition reads 0.42% against its 0.5%.
+- Release 1.0: the top's release run (`signoff run signoff/oxlip_ime.toml
+  --release`, run 53) was started on run 45's build at commit f7cc012, which
+  carries the top's record of run 50. A whole top sign-off takes about 3.6
+  hours (run 50: 3 h 35 min at ten jobs, most of it the timing audit), and
+  nothing else heavy may run beside it: a second top run beside run 45 was
+  killed for memory. `make handoff` on the same build and
+  `runs/release_1_0.rst` (written by `scripts/release_record.py`) follow it.
+- Run 45's `make signoff` did not reach the top's verdict and its own checks
+  in one call: the session's stop ended its top sign-off, which run 50 then
+  ran whole on the same build, and run 52 ran the own-check steps. One
+  uninterrupted `make signoff` takes about 4.6 hours.
 - The top's hold slack is +4.2 ps at FF (`fab3_req_addr[9]`), and the top
   carries about 31,100 hold buffers, because its fabric inputs have a minimum
   delay of 0.
 - The top's cell count moves with each partition layout, because synthesis
   maps the logic behind the `ch` pins against the partition's timing view:
-  60,080 cells in run 44 against the bar of 60,000, 59,749 in run 45.
+  60,080 cells in run 44 against the bar of 60,000, 59,749 in run 45
+  (59,687 as the sign-off counts them, buffers and ties aside).
 - The 2:1 workload with every fabric port starting its walk on channel 0 reads
   92.16 GB/s, from head-of-line blocking on the split's in-order write data
   (`runs/read_stream.rst`). The official runs walk from channel 2p.
