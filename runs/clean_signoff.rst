@@ -411,3 +411,21 @@ GDS, the views and the top were not remade. The build folder given on the
 command line is not a supported use: the stamps of built files name
 ``build/`` under the checkout.
 
+
+Hand-off views on the same build (run 54)
+-----------------------------------------
+
+``make handoff HANDOFF_RUN=54`` ran in the same clone at commit f7cc012 while
+the top's release run (run 53) went on, at four threads. Make found both
+layouts current and wrote only the top's views and the manifest, in 2
+minutes 8 seconds:
+
+::
+
+    PASS rvt_share: 97.0% of 38231 standard cells are RVT, at least 30%
+    PASS rvt_share: 90.4% of 138139 standard cells are RVT, at least 30%
+    PASS oxlip_ime/lef: 6358 signal pins, VDD, VSS and obstructions
+    PASS oxlip_ime/gds: 8 copies of ime_channel (need 8), its cell holds 373140 shapes and 670656 instances
+    PASS commit: f7cc01200653abc6affcaff86423facbc5002ceb (clean)
+    12 passed, 0 failed
+    manifest of 30 files in /work/release/build/handoff/manifest.txt

@@ -66,6 +66,7 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 50   oxlip_ime    sign-off, pass         +13.5     0.0       +4.2 (FF)   0         0    17,969      clean_signoff
 51   both         flat timing, pass      +15.0     0.0       +4.2 (FF)   n/a       n/a  n/a         clean_signoff
 52   both         own checks, pass       n/a       n/a       n/a         n/a       n/a  n/a         clean_signoff
+54   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         clean_signoff
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
@@ -127,7 +128,11 @@ top's whole sign-off with ``--record`` on run 45's build (``SIGNOFF PASS
 oxlip_ime: 29 passed``), whose figures are the top's record rows. Run 51 is
 flat timing with the top's own registers as the port reference (commit
 7daa698) on the sign-off views of run 50, and run 52 the own-check steps of
-``make signoff`` on the same build at commit 0322236 (11 of 11).
+``make signoff`` on the same build at commit 0322236 (11 of 11). Run 53 is
+the top's release run on the same build at commit f7cc012, started after run
+52. Run 54 is ``make handoff HANDOFF_RUN=54`` in the same clone and build
+at commit f7cc012 while run 53 went on: the layouts were not remade, and the
+manifest of 30 files passed 12 of 12 items.
 
 Run 34 is described in ``runs/hold_padding.rst``. Its partition layout comes
 from commit 452ca80, and its partition row is the sign-off's timing (``--only
