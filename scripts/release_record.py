@@ -7,7 +7,8 @@ release run and the run's printed output, whose check lines and verdict line
 are quoted as they stand. The own checks are given as RESULTS,LOG_DIR: the
 step runner's results file and the folder of its logs, from which each step's
 last summary line is quoted. The manifest is the hand-off manifest, quoted
-whole. A missing or unreadable input stops the script with exit 1 and writes
+whole, and so is the list of what the release did not run, if given. A
+missing or unreadable input stops the script with exit 1 and writes
 nothing; so does a report that is not a release run or whose level's name
 differs from the one given.
 """
@@ -108,6 +109,7 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME=REPORT.json,LOG")
     parser.add_argument("--own", required=True, help="RESULTS,LOG_DIR")
     parser.add_argument("--manifest", required=True)
+    parser.add_argument("--not-run", help="a file of reStructuredText listing what the release did not run, quoted whole")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -134,6 +136,11 @@ def main():
     lines += ["Hand-off manifest", "-----------------", "", "::", ""]
     lines += [f"   {line}" if line else "" for line in manifest]
     lines.append("")
+
+    if args.not_run:
+        lines += ["Not run", "-------", ""]
+        lines += read_text(args.not_run).rstrip().splitlines()
+        lines.append("")
 
     with open(args.out, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines))
