@@ -130,8 +130,8 @@ flat timing with the top's own registers as the port reference (commit
 7daa698) on the sign-off views of run 50, and run 52 the own-check steps of
 ``make signoff`` on the same build at commit 0322236 (11 of 11). Run 53 is
 the top's release run on the same build at commit f7cc012, started after run
-52 at 02:44 UTC. Every check but the timing audit had passed by 05:00 (DRC
-at 8,039 s), but at 06:03 the audit's ``func`` session had written 87,710
+52 at 02:44 UTC. By 05:00 every check had passed but the timing audit and
+the three judged last (levels, goals, record), DRC at 8,039 s, but at 06:03 the audit's ``func`` session had written 87,710
 of the 143,360 lines that it wrote in run 50, so the run was not expected
 to end before the session's stop, which ends it without a verdict. Run 54 is ``make handoff HANDOFF_RUN=54`` in the same clone and build
 at commit f7cc012 while run 53 went on: the layouts were not remade, and the

@@ -110,8 +110,8 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
   carries the top's record of run 50. A whole top sign-off takes about 3.6
   hours (run 50: 3 h 35 min at ten jobs, most of it the timing audit), and
   nothing else heavy may run beside it: a second top run beside run 45 was
-  killed for memory. Run 53 had passed every check but the timing audit by
-  05:00 UTC, but its audit ran slower than run 50's (61% of run 50's audit
+  killed for memory. By 05:00 UTC run 53 had passed every check but the
+  timing audit and the three judged last (levels, goals, record), but its audit ran slower than run 50's (61% of run 50's audit
   output after three hours), so the session's stop ends it without a
   verdict. `make handoff` on the same build passed (run 54), and
   `runs/release_1_0.rst` (written by `scripts/release_record.py`) follows the
