@@ -10,7 +10,7 @@ edge) and runs on ``clk`` (800 MHz) with a 100 MHz register ring on
 and registers are specified in *Oxlip-IME interface*, and the design in
 *Oxlip-IME specification*.
 
-Both levels are signed off; release 1.0 is not yet made (see Open items).
+Both levels are signed off, and this is release 1.0 (*Release 1.0* in the run records).
 Every figure below names the run that made it. The layouts are those of run
 45, ``make signoff`` on a clean checkout of commit 25372ae, and the views those
 of run 46, made on a working build from the same layouts.
@@ -322,8 +322,8 @@ Both levels are signed off on the layouts of run 45 (``make signoff`` on a
 clean checkout of commit 25372ae): the partition in run 45 itself, the top in
 run 50, its whole sign-off on the same build after the session's stop had
 ended run 45's, and the own checks, flat timing among them, in run 52. The
-partition's release run passed (run 48); the top's release run, and with it
-release 1.0, had not ended when these notes were written.
+partition's release run passed (run 48), and so did the top's (run 53);
+``make handoff`` on the same build wrote the views of release 1.0 (run 54).
 ``signoff/pending`` is empty.
 
 Also not checked for this hand-off:

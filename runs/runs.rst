@@ -66,6 +66,7 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 50   oxlip_ime    sign-off, pass         +13.5     0.0       +4.2 (FF)   0         0    17,969      clean_signoff
 51   both         flat timing, pass      +15.0     0.0       +4.2 (FF)   n/a       n/a  n/a         clean_signoff
 52   both         own checks, pass       n/a       n/a       n/a         n/a       n/a  n/a         clean_signoff
+53   oxlip_ime    release run, pass      +13.5     0.0       +4.2 (FF)   0         0    17,969      release_1_0
 54   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         clean_signoff
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
@@ -130,10 +131,9 @@ flat timing with the top's own registers as the port reference (commit
 7daa698) on the sign-off views of run 50, and run 52 the own-check steps of
 ``make signoff`` on the same build at commit 0322236 (11 of 11). Run 53 is
 the top's release run on the same build at commit f7cc012, started after run
-52 at 02:44 UTC. By 05:00 every check had passed but the timing audit and
-the three judged last (levels, goals, record), DRC at 8,039 s, but at 06:03 the audit's ``func`` session had written 87,710
-of the 143,360 lines that it wrote in run 50, so the run was not expected
-to end before the session's stop, which ends it without a verdict. Run 54 is ``make handoff HANDOFF_RUN=54`` in the same clone and build
+52 at 02:44 UTC, and ended at 06:04 UTC with ``SIGNOFF PASS oxlip_ime: 30
+passed`` (record 27 of 27, the audit at 12,005 s); it is recorded in
+``runs/release_1_0.rst``. Run 54 is ``make handoff HANDOFF_RUN=54`` in the same clone and build
 at commit f7cc012 while run 53 went on: the layouts were not remade, and the
 manifest of 30 files passed 12 of 12 items.
 

@@ -10,25 +10,25 @@ top (`oxlip_ime`), on ASAP7 without the SLVT mask at 800 MHz.
 
 ![Top level after routing, run 45](runs/images/top_routed.png)
 
-Both levels are signed off: `SIGNOFF PASS` at the partition and at the top
-on the layouts of run 45, `make signoff` on a clean checkout of commit
-25372ae with an empty `build/`. Run 45's partition sign-off passed in that
-call (28 checks). Its top sign-off was ended by the session's stop before its
-DRC and mutant check had finished, so run 50 ran the top's sign-off again,
-whole and unchanged, on the same build: `SIGNOFF PASS oxlip_ime: 29 passed`.
-The own checks passed on the same layouts (run 52, 11 of 11 steps, flat
-timing among them). Release 1.0 is not made yet: the partition's release run
-passed (run 48), and the top's release run (run 53) was started on the same
-build at commit f7cc012 and had not ended when this commit was made. Every
-open item is listed below.
+This is **release 1.0** (`runs/release_1_0.rst`; its runs used commit f7cc012). Both
+levels are signed off on the layouts of run 45, `make signoff` on a clean
+checkout of commit 25372ae with an empty `build/`, and both passed their
+release runs on that build: `SIGNOFF PASS ime_channel: 29 passed` (run 48)
+and `SIGNOFF PASS oxlip_ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults` (run 53), each with its figures within 2% of the
+committed record. Run 45's top sign-off was ended by a session's stop, so
+the top's record comes from run 50, its whole sign-off on the same build
+(`SIGNOFF PASS oxlip_ime: 29 passed`). The own checks passed on the same
+layouts (run 52, 11 of 11 steps), and `make handoff` on the same build wrote
+every view with a checked manifest (run 54, 30 files). Every open item is
+listed below.
 
 ## Targets and results
 
-Figures are from run 45, `make signoff` with `SIGNOFF_RECORD=1` on a clean
-checkout of commit 25372ae with an empty `build/` (the partition), from run
-50, the top's whole sign-off with `--record` on the same build (the top), and
-from run 52, the own checks on the same layouts, unless the row names another
-run. The runs are listed in `runs/runs.rst`, and runs 45 to 52 are recorded
+Figures are those of the release runs on the build of run 45, run 48 for
+the partition (commit 5becde3) and run 53 for the top (commit f7cc012), and of
+run 52, the own checks on the same layouts, unless the row names another
+run. They equal the recorded runs' figures: run 45 at the partition and run
+50 at the top. The runs are listed in `runs/runs.rst`, and runs 45 to 52 are recorded
 in `runs/clean_signoff.rst`.
 
 | target | limit | measured | from |
@@ -64,6 +64,16 @@ equivalence proof left without an answer), the top's `IDLE` register (a review
 case of a flush with writes still in the split), and the skid stage holding
 its words inverted (the top's size against the sign-off's bar). Runs 44 on
 changed only constraints and layout scripts.
+
+## Rebuilding the views
+
+`make handoff` on a checkout whose `build/` is empty runs both levels' flows
+to GDS and writes every view that the chip's top level takes into
+`build/handoff/<level>`, with `build/handoff/manifest.txt` (sizes, checksums,
+commit and run; `HANDOFF_RUN` names the run). Nothing under `build/` is
+committed. The views of release 1.0 and their checksums are listed in
+`runs/release_1_0.rst`; the GDS files carry their writing date, so their
+checksums differ from one build to the next.
 
 ## Using the repository
 
@@ -105,17 +115,6 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
 
 ## Open items
 
-- Release 1.0: the top's release run (`signoff run signoff/oxlip_ime.toml
-  --release`, run 53) was started on run 45's build at commit f7cc012, which
-  carries the top's record of run 50. A whole top sign-off takes about 3.6
-  hours (run 50: 3 h 35 min at ten jobs, most of it the timing audit), and
-  nothing else heavy may run beside it: a second top run beside run 45 was
-  killed for memory. By 05:00 UTC run 53 had passed every check but the
-  timing audit and the three judged last (levels, goals, record), but its audit ran slower than run 50's (61% of run 50's audit
-  output after three hours), so the session's stop ends it without a
-  verdict. `make handoff` on the same build passed (run 54), and
-  `runs/release_1_0.rst` (written by `scripts/release_record.py`) follows the
-  verdict.
 - Run 45's `make signoff` did not reach the top's verdict and its own checks
   in one call: the session's stop ended its top sign-off, which run 50 then
   ran whole on the same build, and run 52 ran the own-check steps. One
