@@ -28,8 +28,9 @@ Figures are those of the release runs on the build of run 45, run 48 for
 the partition (commit 5becde3) and run 53 for the top (commit f7cc012), and of
 run 52, the own checks on the same layouts, unless the row names another
 run. They equal the recorded runs' figures: run 45 at the partition and run
-50 at the top. The runs are listed in `runs/runs.rst`, and runs 45 to 52 are recorded
-in `runs/clean_signoff.rst`.
+50 at the top. The runs are listed in `runs/runs.rst`; runs 45 to 52 and 54 are
+recorded in `runs/clean_signoff.rst`, and runs 48 and 53 with the release in
+`runs/release_1_0.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -119,6 +120,14 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
   in one call: the session's stop ended its top sign-off, which run 50 then
   ran whole on the same build, and run 52 ran the own-check steps. One
   uninterrupted `make signoff` takes about 4.6 hours.
+- The layout rules' stamps name `build/` under the checkout, so a `make`
+  call from another checkout with `BUILD=` on its command line compares the
+  wrong synthesized netlist and remakes the partition's stages (seen once,
+  with byte-identical results; see run 52 in `runs/clean_signoff.rst`). Run
+  `make` only in the checkout that owns the build.
+- The flat-timing check counts the top's port budgets from the top's own
+  registers since commit 7daa698, as the top's sign-off does (review row
+  W12); over every register it missed two top ports in run 45.
 - The top's hold slack is +4.2 ps at FF (`fab3_req_addr[9]`), and the top
   carries about 31,100 hold buffers, because its fabric inputs have a minimum
   delay of 0.
