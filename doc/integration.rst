@@ -318,20 +318,20 @@ analysis, ``make ir_split_cells``).
 Open items
 ----------
 
-Both levels are signed off on the layouts of run 45 (``make signoff`` on a
-clean checkout of commit 25372ae): the partition in run 45 itself, the top in
-run 50, its whole sign-off on the same build after the session's stop had
-ended run 45's, and the own checks, flat timing among them, in run 52. The
-partition's release run passed (run 48), and so did the top's (run 53);
-``make handoff`` on the same build wrote the views of release 1.0 (run 54).
+Both levels are signed off by run 55, one ``make signoff`` on a clean
+checkout of commit b67c7f0, in which both sign-offs passed and the own checks,
+flat timing among them, passed too. Its layouts equal those of run 45 byte
+for byte. Release 1.0 was made on run 45's build: the partition's release run
+passed (run 48), and so did the top's (run 53), and ``make handoff`` on the
+same build wrote the views of release 1.0 (run 54).
 ``signoff/pending`` is empty.
 
 Also not checked for this hand-off:
 
-- LVS of ``LEVEL_physical.v`` against the GDS. The sign-off's LVS (run 45,
-  clean at both levels) compared its own netlist.
+- LVS of ``LEVEL_physical.v`` against the GDS. The sign-off's LVS (runs 45
+  and 55, clean at both levels) compared its own netlist.
 - The Liberty views against flat timing of the chip. Flat timing of the
-  block alone passed in run 51, on run 45's sign-off views.
+  block alone passed in runs 51 and 55, on the sign-off's views.
 - The bump plan, which is an assumption until the package plan confirms it.
 - The monitor's connections through the keep-out.
 

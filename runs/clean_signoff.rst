@@ -8,6 +8,8 @@ write-data FIFO that selects its entry by compare. Both layouts were built in
 on its cell count and on setup, so the run was stopped during the top's
 sign-off, once ``corners`` had reported. Run 45 is the same command on commit
 25372ae, with the two causes below fixed.
+Run 55, at the end of this record, is the first such call to reach both
+verdicts and every own check.
 
 Partition DRC: a router patch beside a cell pin
 -----------------------------------------------
@@ -429,3 +431,80 @@ minutes 8 seconds:
     PASS commit: f7cc01200653abc6affcaff86423facbc5002ceb (clean)
     12 passed, 0 failed
     manifest of 30 files in /work/release/build/handoff/manifest.txt
+
+One make signoff to the end (run 55)
+------------------------------------
+
+Run 55 is ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of commit
+b67c7f0 with an empty ``build/``. It was started at 06:50 UTC ahead of any
+other work and ran alone on the machine until it ended at 10:42 UTC, 3 hours
+52 minutes in all. Both layouts were rebuilt from synthesis, and their final
+DEFs have the same SHA-256 as run 45's (``0109f75a...`` for the partition,
+``5e7041d4...`` for the top). The rewritten ``runs/signoff.csv`` equals the
+committed file.
+
+::
+
+    PASS channel_layout (122 s)
+    PASS top_layout (452 s)
+    PASS channel_signoff (1227 s)
+    PASS top_signoff (11882 s)
+    PASS channel_floorplan (7 s)
+    PASS top_floorplan (60 s)
+    PASS vt_mix (11 s)
+    PASS scan_shift (7 s)
+    PASS scan_shift_top (54 s)
+    PASS four_state (3 s)
+    PASS four_state_channel (1 s)
+    PASS keystream_latency (40 s)
+    PASS latency_check (0 s)
+    PASS ir_split (2 s)
+    PASS flat_timing (81 s)
+
+    15 passed, 0 failed
+
+The two verdict lines:
+
+::
+
+    SIGNOFF PASS ime_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS oxlip_ime: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` is not applicable in a run that writes the record. At the top,
+routing passed at 4,837 s, DRC (624 of 3,120 windows) at 6,814 s and the
+timing audit at 11,863 s, against 12,306 s in run 50. Memory was not logged
+beyond spot readings, which stayed at or under 24 GB used during the top's
+sign-off.
+
+=========================  ==================  ==================
+figure                     partition           top
+=========================  ==================  ==================
+setup, SS                  +61.8 ps            +13.5 ps
+hold                       +7.6 ps (SS)        +4.2 ps (FF)
+shift setup, hold          +6,732.6, +7.6 ps   +876.6, +4.2 ps
+synthesized cells          29,198              59,749 (59,687 counted)
+placed standard cells      38,231              138,139
+RVT share, SLVT            97.0%, 0            90.4%, 0
+mutants                    26 of 30, 19 of 20  27 of 30, 16 of 20
+coverage, lines            99.7%, 99.4%        99.8%, 98.8%
+and branches
+power (TT, workload)       36.83 mW            310.74 mW
+IR drop                    0.423%              2.048% (VSS)
+DRC windows                39 of 192           624 of 3,120
+bench                      14 of 14 items      16 of 16 items
+=========================  ==================  ==================
+
+The own checks read the same figures as runs 51 and 52. IR split: partition
+0.423%, top 2.048%, sum 2.471% against 3%. Flat timing passed 32 of 32
+items, among them:
+
+::
+
+    PASS setup/func/SS: worst slack 15.0 ps, total negative 0.0 ps
+    PASS setup/func/SS/boundary: worst slack 58.4 ps across a partition's pins
+    PASS hold/func/FF: worst slack 4.2 ps, total negative 0.0 ps
+    PASS hold/func/FF/boundary: worst slack 8.3 ps across a partition's pins
+
+The partition's mutant survivors are those of run 45, listed above. The
+DRC deck still ran on a fifth of each level's windows, as the sign-off
+configures it, so a marker outside them is not seen.

@@ -68,6 +68,8 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 52   both         own checks, pass       n/a       n/a       n/a         n/a       n/a  n/a         clean_signoff
 53   oxlip_ime    release run, pass      +13.5     0.0       +4.2 (FF)   0         0    17,969      release_1_0
 54   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         clean_signoff
+55   ime_channel  make signoff, pass     +61.8     0.0       +7.6 (SS)   0         0    6,115       clean_signoff
+55   oxlip_ime    make signoff, pass     +13.5     0.0       +4.2 (FF)   0         0    17,969      clean_signoff
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
@@ -107,7 +109,7 @@ the floorplan on, with the grid changes of commits 34da082 and b9be38b and
 run 29's synthesized netlist and partition views, and are described in *Top
 south strip feed*.
 
-Runs 44 to 48 and 50 to 52 are described in ``runs/clean_signoff.rst``. Run 44 is ``make
+Runs 44 to 48, 50 to 52 and 55 are described in ``runs/clean_signoff.rst``. Run 44 is ``make
 signoff`` with ``SIGNOFF_RECORD=1`` on a clean clone of commit 6ffb702 with an
 empty ``build/``, stopped during the top's sign-off. Its partition row is the
 flow's timing and the sign-off's DRC, and its top row the sign-off's slack.
@@ -135,7 +137,12 @@ the top's release run on the same build at commit f7cc012, started after run
 passed`` (record 27 of 27, the audit at 12,005 s); it is recorded in
 ``runs/release_1_0.rst``. Run 54 is ``make handoff HANDOFF_RUN=54`` in the same clone and build
 at commit f7cc012 while run 53 went on: the layouts were not remade, and the
-manifest of 30 files passed 12 of 12 items.
+manifest of 30 files passed 12 of 12 items. Run 55 is ``make signoff`` with ``SIGNOFF_RECORD=1`` on a clean
+clone of commit b67c7f0 with an empty ``build/``, alone on the machine from
+06:50 to 10:42 UTC: both layouts, both sign-offs (``SIGNOFF PASS`` at each
+level) and the own checks passed in that one call, 15 of 15 steps. Its rows
+are the sign-off's own figures, and its final DEFs equal run 45's byte for
+byte.
 
 Run 34 is described in ``runs/hold_padding.rst``. Its partition layout comes
 from commit 452ca80, and its partition row is the sign-off's timing (``--only

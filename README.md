@@ -10,34 +10,34 @@ top (`oxlip_ime`), on ASAP7 without the SLVT mask at 800 MHz.
 
 ![Top level after routing, run 45](runs/images/top_routed.png)
 
-This is **release 1.0** (`runs/release_1_0.rst`; its runs used commit f7cc012). Both
-levels are signed off on the layouts of run 45, `make signoff` on a clean
-checkout of commit 25372ae with an empty `build/`, and both passed their
-release runs on that build: `SIGNOFF PASS ime_channel: 29 passed` (run 48)
-and `SIGNOFF PASS oxlip_ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults` (run 53), each with its figures within 2% of the
-committed record. Run 45's top sign-off was ended by a session's stop, so
-the top's record comes from run 50, its whole sign-off on the same build
-(`SIGNOFF PASS oxlip_ime: 29 passed`). The own checks passed on the same
-layouts (run 52, 11 of 11 steps), and `make handoff` on the same build wrote
-every view with a checked manifest (run 54, 30 files). Every open item is
-listed below.
+Both levels are signed off. Run 55, one `make signoff` on a clean checkout
+of commit b67c7f0 with an empty `build/`, rebuilt both levels to GDS and gave
+`SIGNOFF PASS ime_channel: 28 passed` and `SIGNOFF PASS oxlip_ime: 29 passed`,
+and the own checks passed in the same call (15 of 15 steps,
+`runs/clean_signoff.rst`). This is **release 1.0** (`runs/release_1_0.rst`;
+its runs used commit f7cc012). It was made on the layouts of run 45, which
+are byte for byte those of run 55: both levels passed their release runs on
+that build, `SIGNOFF PASS ime_channel: 29 passed` (run 48) and `SIGNOFF PASS
+oxlip_ime: 30 passed; not applicable: frozen, antenna, rebuilt,
+faults` (run 53), each with its figures within 2% of the committed record,
+and `make handoff` wrote every view with a checked manifest (run 54, 30
+files). Every open item is listed below.
 
 ## Targets and results
 
-Figures are those of the release runs on the build of run 45, run 48 for
-the partition (commit 5becde3) and run 53 for the top (commit f7cc012), and of
-run 52, the own checks on the same layouts, unless the row names another
-run. They equal the recorded runs' figures: run 45 at the partition and run
-50 at the top. The runs are listed in `runs/runs.rst`; runs 45 to 52 and 54 are
-recorded in `runs/clean_signoff.rst`, and runs 48 and 53 with the release in
-`runs/release_1_0.rst`.
+Figures are those of run 55 at commit b67c7f0, the two sign-offs and the own
+checks of one `make signoff`, unless the row names another run. The release
+runs on run 45's identical layouts (48 and 53) and the recorded runs 45 and 50
+gave the same figures. The runs are listed in `runs/runs.rst`; runs 45 to 52,
+54 and 55 are recorded in `runs/clean_signoff.rst`, and runs 48 and 53 with
+the release in `runs/release_1_0.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | SLVT instances, every level | 0 | 0 at both levels (no SLVT view exists in the set-up) | Vt mix report |
 | RVT share of standard-cell instances | at least 30% | partition 97.0% of 38,231, top 90.4% of 138,139 | Vt mix report |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.25 ns | partition +61.8 ps; top +13.5 ps; flat +15.0 ps, +58.4 ps across the partitions' pins (run 51) | sign-off slack; flat timing on the sign-off's routed views |
-| hold at FF (and SS, TT) | met | partition +7.6 ps; top +4.2 ps; flat +4.2 ps, +8.3 ps across the partitions' pins (run 51) | sign-off slack; flat timing |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.25 ns | partition +61.8 ps; top +13.5 ps; flat +15.0 ps, +58.4 ps across the partitions' pins | sign-off slack; flat timing on the sign-off's routed views |
+| hold at FF (and SS, TT) | met | partition +7.6 ps; top +4.2 ps; flat +4.2 ps, +8.3 ps across the partitions' pins | sign-off slack; flat timing |
 | scan shift at 100 MHz | met | partition setup +6,732.6 ps, hold +7.6 ps; top setup +876.6 ps, hold +4.2 ps | sign-off slack, mode `shift` |
 | read request to keystream, counter hit | at most 13 cycles | 13 (probe bench, three seeds); 19 of the derived 20 cycles at the partition's pins | keystream probe; partition bench |
 | read beat pin to fabric pin | at most 8 cycles | 8 | top bench, `+test=latency` |
@@ -94,7 +94,7 @@ repository speaks of synthesis, the router and the simulator.
 | `make channel_final channel_views`, `make top_final` | the layout flows of the two levels to GDS, and the partition's hand-off views |
 | `make top_handoff` | the top's hand-off views: Liberty for each corner, LEF, netlists, SPEF, constraints and GDS |
 | `make handoff` | both levels to GDS, then every view that the chip's top level takes, with a checked manifest, in `build/handoff/<level>` (`HANDOFF_RUN` names the run; `make handoff_bad_input` shows the manifest failing) |
-| `make signoff` | both levels to GDS, the sign-off of each, then the floorplan, Vt mix, scan shift (partition and top), four-state (block and partition), latency, IR split and flat timing checks on the final layouts (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars and compares with the committed record) |
+| `make signoff` | about four hours alone on the machine (run 55: 3 hours 52 minutes): both levels to GDS, the sign-off of each, then the floorplan, Vt mix, scan shift (partition and top), four-state (block and partition), latency, IR split and flat timing checks on the final layouts (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars and compares with the committed record) |
 | `make own_checks` | Vt mix, scan shift of the partition and of the top, IR split and flat timing on the placed views |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
@@ -116,10 +116,6 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
 
 ## Open items
 
-- Run 45's `make signoff` did not reach the top's verdict and its own checks
-  in one call: the session's stop ended its top sign-off, which run 50 then
-  ran whole on the same build, and run 52 ran the own-check steps. One
-  uninterrupted `make signoff` takes about 4.6 hours.
 - The layout rules' stamps name `build/` under the checkout, so a `make`
   call from another checkout with `BUILD=` on its command line compares the
   wrong synthesized netlist and remakes the partition's stages (seen once,
