@@ -13,7 +13,7 @@ top (`oxlip_ime`), on ASAP7 without the SLVT mask at 800 MHz.
 Both levels are signed off. Run 55, one `make signoff` on a clean checkout
 of commit b67c7f0 with an empty `build/`, rebuilt both levels to GDS and gave
 `SIGNOFF PASS ime_channel: 28 passed` and `SIGNOFF PASS oxlip_ime: 29 passed`,
-and the own checks passed in the same call (15 of 15 steps,
+and the 11 own-check steps passed in the same call (15 of 15 steps in all,
 `runs/clean_signoff.rst`). This is **release 1.0** (`runs/release_1_0.rst`;
 its runs used commit f7cc012). It was made on the layouts of run 45, which
 are byte for byte those of run 55: both levels passed their release runs on
