@@ -8,7 +8,7 @@ line address, a 16-bit line counter and the chunk index. The block is eight
 hardened channel partitions (`ime_channel`, four SRAM macros each) and a shared
 top (`oxlip_ime`), on ASAP7 without the SLVT mask at 800 MHz.
 
-![Top level after routing, run 45](runs/images/top_routed.png)
+![Top level after routing, run 45, whose layout run 55 rebuilt byte for byte](runs/images/top_routed.png)
 
 Both levels are signed off. Run 55, one `make signoff` on a clean checkout
 of commit b67c7f0 with an empty `build/`, rebuilt both levels to GDS and gave
