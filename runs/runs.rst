@@ -70,6 +70,7 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 54   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         clean_signoff
 55   ime_channel  make signoff, pass     +61.8     0.0       +7.6 (SS)   0         0    6,115       clean_signoff
 55   oxlip_ime    make signoff, pass     +13.5     0.0       +4.2 (FF)   0         0    17,969      clean_signoff
+56   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         this table
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
@@ -142,7 +143,9 @@ clone of commit b67c7f0 with an empty ``build/``, alone on the machine from
 06:50 to 10:42 UTC: both layouts, both sign-offs (``SIGNOFF PASS`` at each
 level) and the own checks passed in that one call, 15 of 15 steps. Its rows
 are the sign-off's own figures, and its final DEFs equal run 45's byte for
-byte.
+byte. Run 56 is ``.ci/run`` with ``HOME`` unset on a clean clone of commit
+e787e75, whose changes since b67c7f0 are documents and run records: 25 of 25
+steps passed.
 
 Run 34 is described in ``runs/hold_padding.rst``. Its partition layout comes
 from commit 452ca80, and its partition row is the sign-off's timing (``--only
