@@ -324,7 +324,7 @@ flat timing among them, passed too. Its layouts equal those of run 45 byte
 for byte. Release 1.0 was made on run 45's build: the partition's release run
 passed (run 48), and so did the top's (run 53), and ``make handoff`` on the
 same build wrote the views of release 1.0 (run 54).
-``signoff/pending`` is empty.
+The list of open items (``tb/pending``) holds no row of release 1.0.
 
 Also not checked for this hand-off:
 

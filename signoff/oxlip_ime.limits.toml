@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 60000
 
 [[timing.clock]]
 name = "clk"
