@@ -16,21 +16,50 @@ foreach macro [instances_of_master fakeram*] {
     lappend sram_clock_pins $pin
 }
 
+# CLOCK GATES AMONG THEIR REGISTERS
+# Global placement leaves some gates far from what they drive (the write
+# path's command gates about 90 um from the middle of their 49 registers), and
+# the tree below a gate starts at the gate. Each gate is moved to the median
+# place of its registers and the rows are legalized again.
+foreach gate [instances_of_master ICG*] {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        fail "clock gate [$gate getName] drives nothing"
+    }
+    set middle [expr {[llength $xs] / 2}]
+    $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+}
+detailed_placement
+
 # CLOCK TREE
-# M5 is priced for the clock wires, which the tree is routed on. The skew
-# bound keeps the port registers near the mean arrival that the port budgets
-# count from.
+# M5 is priced for the clock wires, which the tree is routed on. The tree is
+# built of LVT buffers, and each leaf takes up to 64 sinks within 60 um, which
+# leaves five cells between the clk pin and a gated register (seven with RVT
+# buffers and clusters of 20 to 30). The skew bound keeps the port registers
+# near the mean arrival that the port budgets count from.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    -sink_clustering_size 64 -sink_clustering_max_diameter 60 \
     -max_skew 25
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own, of the master of the nearest leaf
-# buffer and fed from that leaf buffer's input, so that it sits at the depth
-# of the registers. Its clock pin loads 25 fF, which a shared leaf would feel.
-# Only leaves that reach clk through buffers alone are taken, because a leaf
+# buffer, fed from the net one level above that leaf. Its clock then leads
+# the registers by about 20 ps at SS, which covers most of the 50 ps hold
+# that the SRAM views ask at every input (fed from the leaf's own input, the
+# SRAMs trailed the registers by 17 ps and 337 SRAM inputs were under the
+# margin). Its clock pin loads 25 fF, which a shared leaf would feel. Only
+# leaves that reach clk through buffers alone are taken, because a leaf
 # behind a clock gate would gate the SRAM.
 proc ungated_leaf_buffers {root} {
     set leaves {}
@@ -75,7 +104,13 @@ foreach pin $sram_clock_pins {
             set best_distance $distance
         }
     }
-    $pin connect [[$best findITerm A] getNet]
+    set feed [[$best findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set feed [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    $pin connect $feed
     set master [[$best getMaster] getName]
     set macro_box [$macro getBBox]
     set inward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -3.0 : 3.0}]
