@@ -121,6 +121,10 @@ foreach pin $sram_clock_pins {
     puts $file [format "%s %s from %s, %.1f um" [$macro getName] $master [$best getName] [to_micron $best_distance]]
 }
 close $file
+
+# SCAN ORDER BY CLOCK BRANCH
+source $flow_dir/lib/scan_order.tcl
+order_scan_chains_by_clock partition $report_dir/scan_chains.rpt $report_dir/clock_scan_order.rpt
 detailed_placement
 set_propagated_clock [all_clocks]
 

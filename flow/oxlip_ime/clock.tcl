@@ -39,6 +39,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
     -max_skew 25
+
+# SCAN ORDER BY CLOCK BRANCH
+source $flow_dir/lib/scan_order.tcl
+order_scan_chains_by_clock top $report_dir/scan_chains.rpt $report_dir/clock_scan_order.rpt
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS AFTER THE TREE
