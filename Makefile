@@ -6,6 +6,7 @@ include tools/equiv.mk
 include tools/four_state.mk
 -include flow/oxlip_ime.mk
 include scripts/checks.mk
+include scripts/clock_inventory.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := help
