@@ -111,19 +111,19 @@ $(TOP_REPORTS)/congestion_map.csv: $(TOP_DIR)/place.odb $(call top_stamps,flow/o
 # partition's view of each.
 TOP_CORNER_VIEWS := $(PARTITION_VIEWS)/ime_channel_SS.lib $(PARTITION_VIEWS)/ime_channel_FF.lib
 
-$(TOP_DIR)/clock.odb: $(TOP_DIR)/place.odb $(call top_stamps,flow/oxlip_ime/clock.tcl) $(TOP_CORNER_VIEWS) $(TOP_SETUP)
+$(TOP_DIR)/clock.odb: $(TOP_DIR)/place.odb $(call top_stamps,flow/oxlip_ime/clock.tcl flow/oxlip_ime/clock_trunk.tcl flow/oxlip_ime/trunk_balance.tcl) $(TOP_CORNER_VIEWS) $(TOP_SETUP)
 	$(call top_stage,clock,clock.tcl,$<)
 
 # The route stage writes its database ahead of the extraction and leaves the
 # SPEF for the hold round.
-$(TOP_DIR)/route.odb: $(TOP_DIR)/clock.odb $(call top_stamps,flow/oxlip_ime/route.tcl) $(TOP_CORNER_VIEWS) $(TOP_SETUP)
+$(TOP_DIR)/route.odb: $(TOP_DIR)/clock.odb $(call top_stamps,flow/oxlip_ime/route.tcl flow/oxlip_ime/trunk_balance.tcl) $(TOP_CORNER_VIEWS) $(TOP_SETUP)
 	$(call top_stage,route,route.tcl,$<,STAGE_SAVE=0)
 
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call top_stamps,flow/oxlip_ime/eco.tcl) $(TOP_CORNER_VIEWS) $(TOP_SETUP)
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call top_stamps,flow/oxlip_ime/eco.tcl flow/oxlip_ime/trunk_balance.tcl) $(TOP_CORNER_VIEWS) $(TOP_SETUP)
 	$(call top_stage,eco,eco.tcl,$<)
 
 # The final stage writes its database and DEF itself, ahead of the extraction.
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(call top_stamps,flow/oxlip_ime/final.tcl) $(TOP_CORNER_VIEWS) $(TOP_SETUP)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(call top_stamps,flow/oxlip_ime/final.tcl flow/oxlip_ime/trunk_balance.tcl) $(TOP_CORNER_VIEWS) $(TOP_SETUP)
 	$(call top_stage,final,final.tcl,$<,STAGE_SAVE=0)
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
@@ -193,13 +193,17 @@ $(TOP_REPORTS)/routed.png: $(TOP_DIR)/final.def $(call top_stamps,flow/oxlip_ime
 	LAYOUT_DEF=$(TOP_DIR)/final.def PARTITION_LEF=$(PARTITION_LEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	ROUTED=1 $(call view,$(ROOT)/flow/oxlip_ime/picture.tcl,$(TOP_LOGS)/routed_picture.log)
 
+$(TOP_REPORTS)/trunk.png: $(TOP_DIR)/final.def $(call top_stamps,flow/oxlip_ime/picture.tcl)
+	LAYOUT_DEF=$(TOP_DIR)/final.def PARTITION_LEF=$(PARTITION_LEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	TRUNK=1 $(call view,$(ROOT)/flow/oxlip_ime/picture.tcl,$(TOP_LOGS)/trunk_picture.log)
+
 # TARGETS
 .PHONY: top_views top_synth top_floorplan top_global_place top_place top_route_trial top_pictures top_clean
 .PHONY: top_clock top_route top_final top_gds top_handoff
 top_handoff: $(TOP_HANDOFF_FILES) $(TOP_DIR)/final.gds
 top_clock: $(TOP_DIR)/clock.odb
 top_route: $(TOP_DIR)/eco.odb
-top_final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_REPORTS)/routed.png $(PARTITION_CORNERS:%=$(PARTITION_VIEWS)/ime_channel_%.lib)
+top_final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_REPORTS)/routed.png $(TOP_REPORTS)/trunk.png $(PARTITION_CORNERS:%=$(PARTITION_VIEWS)/ime_channel_%.lib)
 top_gds: $(TOP_DIR)/final.gds
 top_views: $(PARTITION_CORNERS:%=$(PARTITION_VIEWS)/ime_channel_%.lib)
 top_synth: $(TOP_DIR)/synth.v
@@ -207,6 +211,6 @@ top_floorplan: $(TOP_DIR)/floorplan.odb
 top_global_place: $(TOP_DIR)/global_place.odb
 top_place: $(TOP_DIR)/place.odb
 top_route_trial: $(TOP_REPORTS)/congestion_map.csv
-top_pictures: $(TOP_REPORTS)/placed.png $(TOP_REPORTS)/congestion.png $(TOP_REPORTS)/routed.png
+top_pictures: $(TOP_REPORTS)/placed.png $(TOP_REPORTS)/congestion.png $(TOP_REPORTS)/routed.png $(TOP_REPORTS)/trunk.png
 top_clean:
 	rm -rf $(TOP_DIR)

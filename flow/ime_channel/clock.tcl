@@ -18,26 +18,8 @@ foreach macro [instances_of_master fakeram*] {
 
 # CLOCK GATES AMONG THEIR REGISTERS
 # Global placement leaves some gates far from what they drive (the write
-# path's command gates about 90 um from the middle of their 49 registers), and
-# the tree below a gate starts at the gate. Each gate is moved to the median
-# place of its registers and the rows are legalized again.
-foreach gate [instances_of_master ICG*] {
-    set xs {}
-    set ys {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    if {![llength $xs]} {
-        fail "clock gate [$gate getName] drives nothing"
-    }
-    set middle [expr {[llength $xs] / 2}]
-    $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
-}
-detailed_placement
+# path's command gates about 90 um from the middle of their 49 registers).
+place_clock_gates_among_registers
 
 # CLOCK TREE
 # M5 is priced for the clock wires, which the tree is routed on. The tree is

@@ -157,6 +157,30 @@ proc stitch_scan_chains {chain_count scan_in scan_out band_height} {
     return $lengths
 }
 
+# CLOCK GATES
+# The tree below a clock gate starts at the gate, so each gate is moved to the
+# median place of the registers that it drives, and the rows are legalized
+# again.
+proc place_clock_gates_among_registers {} {
+    foreach gate [instances_of_master ICG*] {
+        set xs {}
+        set ys {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {![llength $xs]} {
+            fail "clock gate [$gate getName] drives nothing"
+        }
+        set middle [expr {[llength $xs] / 2}]
+        $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+    }
+    detailed_placement
+}
+
 # A scan output that the RTL tied off leaves a tie cell with no reader.
 proc drop_dangling_net {net} {
     if {[llength [$net getBTerms]]} {

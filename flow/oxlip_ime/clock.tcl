@@ -26,19 +26,38 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch $port_buffers
 
-# CLOCK TREES
-# clk runs from its pin at the middle of the north edge to the band's
-# registers and to the clk pins of u_chan0 to u_chan7. The tree builder
-# counts each partition's insertion delay from its timing view
-# (max_clock_tree_path) into the balance, so the partitions' own registers
-# line up with the band's. ring_clk reaches the ring logic alone. The skew
-# bound keeps the port registers near the mean arrival that the port budgets
-# count from.
+# The top's clock gates stay where global placement put them. Moved to the
+# middle of their registers, the fabric ports' gates took their enables some
+# 100 um from the pins, and fab0_wdat_valid missed the gate's setup by 50 ps.
+source $flow_dir/oxlip_ime/clock_trunk.tcl
+
+# LOCAL TREES
+# The tree builder makes the trees below the taps and the whole ring_clk
+# tree, of LVT buffers as in the partition. The skew bound keeps the port
+# registers near the mean arrival that the port budgets count from.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    -sink_clustering_size 64 -sink_clustering_max_diameter 60 \
     -max_skew 25
+set_propagated_clock [all_clocks]
+
+source $flow_dir/oxlip_ime/trunk_balance.tcl
+
+# The fabric ports' gates take their enables from the pins, 625 ps into the
+# period, and check them against their own clock, which the fabric taps
+# bring early. The tree builder leaves the gates on a tap as they are, and an
+# RVT gate there missed that check by 40 ps, where its LVT twin, with a setup
+# time 30 ps shorter, meets it. The fabric taps' RVT gates are swapped.
+foreach gate [instances_of_master ICG*_ASAP7_75t_R] {
+    if {[string match clock_fabric_tap* [tap_of_register [$gate findITerm CLK]]]} {
+        replace_cell [$gate getName] [string map {_75t_R _75t_L} [[$gate getMaster] getName]]
+    }
+}
+set trunk_parasitics -placement
+estimate_parasitics -placement
+trunk_balance clock 2
 
 # SCAN ORDER BY CLOCK BRANCH
 source $flow_dir/lib/scan_order.tcl

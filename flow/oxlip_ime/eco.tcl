@@ -9,6 +9,9 @@ set_wire_rc -clock -layer M5
 foreach corner $corners {
     read_spef -corner $corner $out_dir/route.spef
 }
+# The port budgets' reference register is picked again on these wires.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_corner_timing eco_start
 
 # SETUP AND HOLD ROUND
@@ -22,6 +25,15 @@ report_corner_timing eco_start
 # ends under the margin.
 remove_fillers
 global_route -start_incremental
+
+# TRUNK ON EXTRACTED WIRES
+# The taps are balanced on the route stage's extraction, in two rounds. The
+# nets of the delay cells that a round adds or takes away are not in it, so
+# the second round and the report read those few nets as estimates.
+source $flow_dir/oxlip_ime/trunk_balance.tcl
+set trunk_parasitics {}
+trunk_balance eco 2
+
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 {*}$::hold_repair_scope
 

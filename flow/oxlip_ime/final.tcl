@@ -31,8 +31,14 @@ write_spef $out_dir/final.spef
 foreach corner $corners {
     read_spef -corner $corner $out_dir/final.spef
 }
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_stage_timing final
 report_corner_timing final
+# TRUNK ON EXTRACTED WIRES
+source $flow_dir/oxlip_ime/trunk_balance.tcl
+trunk_report final [tap_arrivals] [trunk_targets]
+
 # Skew and latency by corner, with the partitions' insertion delay added at
 # their clk pins.
 file delete $report_dir/final_skew.rpt

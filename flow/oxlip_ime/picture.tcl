@@ -58,6 +58,22 @@ if {[info exists ::env(CONGESTION_MAP)]} {
     exit
 }
 
+# CLOCK TRUNK
+# Only the clock nets on M6 and M7, which carry the trunk. The local trees
+# lie mostly on M4 and M5 below it.
+if {[info exists ::env(TRUNK)]} {
+    foreach layer {M6 M7} {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    foreach kind {Signal Power Ground Reset Tie Analog Scan} {
+        gui::set_display_controls "Nets/$kind" visible false
+    }
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    save_image -area $area -resolution 0.9 $::env(PICTURE)
+    exit
+}
+
 # ROUTING
 # The signal layers over the partitions and the band, with the supply nets
 # and the cells hidden, so that the wires show.

@@ -23,13 +23,28 @@ report_hold_groups global_route_before_repair FF 10.0
 # enable tree is repaired with it lifted. With it in place the tree's leaves
 # came out at up to 0.347 ns against 0.32 on extracted wires, at both 10% and
 # 20% of slew margin. Setup repair keeps to the cells of failing paths,
-# because sizing every cell here undid the tree stage's hold padding.
+# because sizing every cell here undid the tree stage's hold padding. Hold
+# is padded only at the ends under the margin: the slew repair leaves some
+# 830 of them, mostly within 6 ps of it, and a repair free to pad the ends
+# around them put in 7,261 buffers where this one puts in about 1,250.
 global_route -start_incremental
+
+# TRUNK ON THE GLOBAL ROUTES
+# The trunk's long wires read 30 to 50 ps slower on their routes than the
+# clock stage's estimate. The taps are measured here but balanced only on the
+# extracted routes of the hold round: balanced on these estimates, which put
+# the west half of the trunk 25 ps slower than its extraction, they came out
+# 12 ps early at FF.
+source $flow_dir/oxlip_ime/trunk_balance.tcl
+set trunk_parasitics -global_routing
+trunk_balance global_route 0
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 {*}$::setup_repair_scope
-repair_timing -hold -hold_margin 10
+report_hold_groups global_route_before_hold FF 10.0
+repair_timing -hold -hold_margin 10 {*}$::hold_repair_scope
 detailed_placement
 global_route -end_incremental
 

@@ -85,3 +85,28 @@ proc place_top_fill {} {
     global_connect
     check_placement
 }
+
+# CLOCK TRUNK NETS
+# The trunk's nets carry the rule clock_trunk, which the database keeps. The
+# layer range does not stay in the database, so each stage sets it again,
+# with a length limit a tenth over each net's span. Without it the routes of
+# the two halves came out 10 ps apart in one layout and level in the next.
+proc trunk_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc route_trunk_on_upper_layers {} {
+    foreach net [trunk_nets] {
+        set box [$net getTermBBox]
+        set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        set_net_routing -layers M6-M7 -max_length [expr {1.1 * $span + 10.0}] [get_nets [$net getName]]
+    }
+}
+route_trunk_on_upper_layers
