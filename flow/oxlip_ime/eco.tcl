@@ -34,6 +34,11 @@ source $flow_dir/oxlip_ime/trunk_balance.tcl
 set trunk_parasitics {}
 trunk_balance eco 2
 
+# The taps moved the mean arrival, so the budgets' reference is picked again
+# before the repairs.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 {*}$::hold_repair_scope
 

@@ -65,9 +65,7 @@ if {[info exists ::env(TRUNK)]} {
     foreach layer {M6 M7} {
         gui::set_display_controls "Layers/$layer" visible true
     }
-    foreach kind {Signal Power Ground Reset Tie Analog Scan} {
-        gui::set_display_controls "Nets/$kind" visible false
-    }
+    gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Instances/StdCells/*" visible false
     save_image -area $area -resolution 0.9 $::env(PICTURE)
