@@ -31,6 +31,7 @@ FAMILIES = (
     ("hold", re.compile(r"hold\d+$")),
     ("clkbuf", re.compile(r"clkbuf_")),
     ("sram_clock_buffer", re.compile(r".+_clock_buffer\d*$")),
+    ("clock_trunk", re.compile(r"clock_(root|centre|half\d|pair\d|pin\d|tap\d|fabric_tap\d)(_feed|_delay\d+)?$")),
     ("rebuffer", re.compile(r"rebuffer\d+$")),
     ("load_slew", re.compile(r"load_slew\d+$")),
     ("max_length", re.compile(r"max_length\d+$")),
@@ -41,7 +42,7 @@ FAMILIES = (
 )
 SYNTHESIZED = "synthesized"
 HOLD_FAMILIES = ("hold", "hold_pad")
-CLOCK_BUFFER_FAMILIES = ("clkbuf", "sram_clock_buffer")
+CLOCK_BUFFER_FAMILIES = ("clkbuf", "sram_clock_buffer", "clock_trunk")
 CLOCK_GATE = re.compile(r"ICG")
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 
@@ -338,8 +339,9 @@ def inventory(build, arrival_paths):
 
     # CLOCK TREE CELLS
     out += ["CLOCK TREE CELLS, IN FINAL",
-            "Clock buffers are the tree builder's clkbuf* and the partition's SRAM clock",
-            "buffers (*_clock_buffer). Clock gates are the ICG masters.", ""]
+            "Clock buffers are the tree builder's clkbuf*, the partition's SRAM clock",
+            "buffers (*_clock_buffer) and the top's trunk (clock_*, with its feeds and",
+            "delay cells). Clock gates are the ICG masters.", ""]
     rows = []
     clock = {}
     for level in LEVELS:
