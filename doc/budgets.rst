@@ -46,16 +46,20 @@ pin to the partition's pin. We keep 40 ps for that wire.
 - Input delay at the partition: 580 ps, so 635 ps inside.
 
 An input adds 100 ps, because the block times its ``ch`` inputs against the
-mean clock arrival at the band's registers, which a partition's own registers
-lead. At SS the top's tree reaches the band 808 ps after the ``clk`` pin on
-the late side, a partition's ``clk`` pin 365 ps after it on the early side,
-and the tree builder balances each partition by its latest register, so the
-5% derates on the unshared branches and the partition's spread of 62 ps add
-up. The first layout with 480 ps at every ``ch`` port (run 44) met the
-partition's budget on ``ch_rdat_tag[1]`` by 84.9 ps and missed the block's
-by 8.0 ps, a loss of 85 to 93 ps across the four western partitions. The
-block's outputs kept at least 87.7 ps in the same run, so the output budget
-stays.
+mean clock arrival at the band's registers, with no common-path credit
+between that reference and the partition's capturing register, and the 5%
+derates on the two whole clock paths add up. In release 1.0 the top's stock
+tree also let the partitions' registers lead the band: at SS it reached the
+band 808 ps after the ``clk`` pin on the late side and a partition's ``clk``
+pin 365 ps after it on the early side. The first layout with 480 ps at every
+``ch`` port (run 44) met the partition's budget on ``ch_rdat_tag[1]`` by 84.9
+ps and missed the block's by 8.0 ps, a loss of 85 to 93 ps across the four
+western partitions. Since release 1.1 the trunk keeps the partitions'
+registers level with the band, and what the extra 100 ps covers is the derate
+on the two clock paths of some 500 ps each at SS, about 55 ps, with the
+partitions' few picoseconds off the band's mean. The budget stays as it was.
+The block's outputs kept at least 87.7 ps in run 44, so the output budget
+stays too.
 
 North ports (``req_*``, ``wdat_*``, ``rsp_*``, ``cfg_*``, ``sts_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,7 +14,10 @@ found by the verification and layout runs after the plan was fixed, and are
 reviewed the same way. Rows W1 to W8 come from the review of the write path
 at one beat per cycle per port, which was made after RTL freeze because a
 stream of writes alone reached only 51.2 GB/s. Rows W9 to W12 were found by
-the runs of the closure after it. No requirement was eased.
+the runs of the closure after it. Rows C1 to C6 come from the review of the
+release 1.1 plan for the clock distribution and the hold padding, made before
+the work on it, and rows X1 to X9 from a second review of the plan as written
+into the specification and of its first layouts. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +385,129 @@ the runs of the closure after it. No requirement was eased.
        names it in an item of its own; a bad input without
        ``at_mean_arrival`` fails that item.
      - ``make flat_timing FLAT_VIEWS=final`` (run 51, 32 of 32)
+   * - C1 Early fabric input registers bounded by the sign-off
+     - The sign-off holds every port register within 62.5 ps of the mean
+       arrival at every corner. Release 1.0's worst fabric input end needed
+       some 60 ps at FF, which at the tree's FF to SS ratio of about 0.55
+       would take 90 to 120 ps of advance at SS.
+     - serious
+     - The advance stays within the bound less the band's own spread, and
+       the pads that remain count in the hold-buffer aim.
+     - sign-off clocks at every corner (planned, the 1.1 ``make signoff``);
+       fabric hold group before repair in run 63
+   * - C2 Hold margins taken from the partition's own correlation
+     - Flat timing reads hold inside a partition 4 to 6 ps worse than the
+       partition's own timing, and a 10 ps margin at the top's clock stage
+       left hold at -6.7 ps at FF.
+     - serious
+     - The margins stay at release 1.0's: 10 ps in the partition with its
+       pads after routing, 15 ps at the top's clock stage.
+     - flat timing of the 1.1 layouts (run 64)
+   * - C3 Aims resting on an older partition view
+     - With the partitions' pins at 300 ps and 355 to 421 ps of partition
+       insertion, the partitions' registers would come 5 to 70 ps after a
+       band at 650 ps and lose hold on the 4,240 pins into them.
+     - serious
+     - The partitions' registers and the band stay level: the trunk is
+       fitted to the rebuilt partition's views, within 10 ps at SS and FF.
+     - trunk reports of run 63 (clock stage, global route, hold round,
+       final); see X1
+   * - C4 New partition views move the top's size across its bar
+     - The top synthesizes against the partition's view, and past layouts
+       moved its count by 331 and 382 cells, with release 1.0 313 cells
+       under the bar.
+     - medium
+     - The top's plan is its measured 60,000 synthesized cells (locked).
+     - synthesis of run 63 (59,706 cells); sign-off size planned in the
+       1.1 ``make signoff``
+   * - C5 Early fabric registers move the port budgets' reference
+     - The budgets count from the mean over the top's own clk registers, of
+       which the fabric input registers are 13.7%, so their advance moves
+       the mean and the fabric outputs lose that much setup.
+     - medium
+     - The advance is derived with the shift of the mean included and held
+       within the fabric outputs' setup slack.
+     - sign-off setup on the fabric outputs (run 62 on run 61's layout;
+       planned for the 1.1 ``make signoff``)
+   * - C6 Reordered chains and the lengths that the shift run reads
+     - The scan shift simulation takes each chain's length from the report
+       written when the chains are stitched.
+     - low
+     - The reordering keeps every chain's length, head and tail.
+     - scan shift of both levels on the final netlists (run 64)
+   * - X1 Partitions and band not level at every corner
+     - The first trunk added a pin cell only past an 18 ps lag, balanced the
+       taps at SS alone with 25 ps steps, and was never measured after the
+       clock stage. Routed, the partitions' registers came 13 to 14 ps
+       before the band's mean at SS, TT and FF, and taps with five to seven
+       delay cells drifted 10 to 15 ps early from SS to FF.
+     - serious
+     - Every pin has a driver of its own. Each tap is balanced over SS and
+       FF together, in steps of a BUFx4 and a BUFx2, with cells added or
+       taken away, on estimated wires, again on the global routes and once
+       more on the extracted routes, and the final stage reports every
+       partition against the band's mean on the final extraction.
+     - ``final_trunk.rpt`` of run 63; the per-partition figures stand in
+       the release 1.1 record
+   * - X2 Trunk fitted to placement estimates
+     - The half stage read 93 ps at the clock stage and 123 to 129 ps
+       routed, so the pins' 300 ps aim was met only on the estimate.
+     - medium
+     - The taps are balanced again on the global routes and on the route
+       stage's extraction.
+     - trunk reports of run 63
+   * - X3 Partition insertion read at zero slew
+     - The view's tables are indexed by the clk pin's slew, and the pins
+       driven straight from a pair node saw 45 to 59 ps, which adds 7 to
+       15 ps to the insertion read at index 0.
+     - medium
+     - The insertion is interpolated at each pin's slew, and every pin has
+       the same driver beside it, so the slews are equal.
+     - trunk reports of run 63
+   * - X4 Fabric advance not the one planned
+     - The fabric taps were fed over 185 to 238 um of half-node wire through
+       a BUFx4, which read 30 ps slower routed, so the advance came out 6
+       to 15 ps at SS, and the eco and final stages picked the budgets'
+       reference before reading the extraction.
+     - medium
+     - The fabric taps have feeds of their own at the half nodes, two on
+       each, and aim 15 ps at SS and 10 ps at FF ahead of the partitions'
+       mean. The eco and final stages read the constraints again after the
+       extraction.
+     - trunk and hold reports of run 63
+   * - X5 Gate-enable bound from a wrong release 1.0 figure
+     - In release 1.0 15 of the 16 fabric gates were LVT already, and the
+       swap of every RVT gate had no stated need.
+     - minor
+     - Only the gates on a fabric tap are swapped. The tree builder leaves
+       them as synthesized, and an RVT gate there missed its enable setup
+       by 40 ps in a clock-stage trial.
+     - sign-off setup on the fabric gates (planned, 1.1 ``make signoff``)
+   * - X6 Hold-group figures of the plan
+     - The plan quoted a trial's fabric group (2,233 ends) for release 1.0
+       (1,190 ends, mean -23.2 ps), stated no hold-buffer aim, and left out
+       the ch inputs into the partitions and the register-to-register group.
+     - minor
+     - The specification quotes release 1.0's own groups and the aims of at
+       most 3,000 hold buffers in a partition and 12,000 at the top.
+     - hold groups of runs 58 and 63
+   * - X7 Partition budget reasons of the release 1.0 tree
+     - The ch inputs' extra 100 ps is explained by the partitions leading
+       the band by up to 93 ps, which the level tree no longer does.
+     - minor
+     - The budgets note gives the 1.1 reason (the derate on a port path
+       without common-path credit); the budget itself stays.
+     - *Partition port budgets*, and sign-off setup of run 59
+   * - X8 Trunk node heights as constants
+     - The heights of the pair, half and centre nodes were fixed numbers.
+     - minor
+     - They are taken from the partitions' pins and the die.
+     - ``flow/oxlip_ime/clock_trunk.tcl``
+   * - X9 Numbers that did not follow
+     - The stage sum, the delay cell's delay, the count of fabric registers,
+       the partition's cell count on a gated path, the SRAM lead at FF and
+       the reason for the top's margin were misstated.
+     - minor
+     - Corrected in the specification from the runs' reports.
+     - run 63 reports
+

@@ -593,15 +593,152 @@ clock          period   reaches
 =============  =======  ==========================================================
 
 ``clk`` is the LPDDR5X-6400 command clock. It enters at the middle of the north
-edge. The top's tree feeds the band's registers and the eight partition clock
-pins at the partitions' north edges, balanced against each partition's insertion
-delay as its timing views give it. Each partition has its own tree from its
-``clk`` pin. The SRAM clock pins hang on the register tree, not on a separate
-macro tree, so that hold into and out of the macros stays small. The macros need
-about 50 ps of hold at every corner.
+edge and reaches the eight partitions' clock pins and the band's taps through a
+designed trunk. Each partition has its own tree from its ``clk`` pin. The SRAM
+clock pins hang on the register tree, not on a separate macro tree, so that
+hold into and out of the macros stays small. The macros need about 50 ps of
+hold at every corner.
 
 ``ring_clk`` enters on the west edge and runs along the north end of the
 partition row to the nine stops. Each partition is single clock.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The partitions' registers and the band's registers are kept level at SS and
+at FF, because every path between them and every port budget counts on it.
+The trunk's delay to a partition's ``clk`` pin must therefore equal the band's
+mean arrival less the partition's insertion delay, within 10 ps at SS and at
+FF. The partition is built first and the top's trunk is fitted to its timing
+views. Arrivals below are the middle of early and late, as the sign-off
+counts them, unless they are called late.
+
+**Partition tree.** The tree is built of LVT buffers (BUFx8 to BUFx24) from a
+BUFx24 root, and each leaf takes up to 64 sinks within 60 um. Each clock gate
+is moved to the median place of the registers that it drives before the tree
+is built, since global placement left some gates up to 95 um from theirs.
+That leaves six cells between the ``clk`` pin and a gated register (root, two
+levels, a leaf, the gate and a leaf below it), where release 1.0 had eight RVT
+cells with leaves of 20 to 30 sinks. Each SRAM clock pin gets its own buffer,
+fed from the net one level above the nearest ungated leaf, so that the SRAMs
+lead the registers by 17 to 21 ps at SS and 8 to 10 ps at FF, which halves
+the ends into the SRAMs that need padding for the 50 ps hold of their views.
+The aim is the latest register at most 350 ps after the ``clk`` pin at SS.
+
+**Trunk.** The top's trunk is a tree of LVT buffers on M6 and M7, at twice the
+layers' width and spacing (rule ``clock_trunk``). The script finds the pins
+and the band's sinks by query and places each node from them:
+
+==============  ====================================  ==================================
+node            place                                 drives
+==============  ====================================  ==================================
+root (BUFx24)   under the ``clk`` pin                 the centre node, about 70 um away
+centre          midway between the halves, in the     the two half nodes, about 200 um
+(BUFx24)        middle of the band's height           each
+half (BUFx24)   midway between its two pairs, 22 um   its two pair nodes, about 100 um
+                above the partitions' pins            each, and two fabric tap feeds
+pair (BUFx24)   midway between its partitions' pins,  two pin drivers and two column
+                6 um above them                       tap feeds
+pin driver      at the mean reach of the pairs from   one partition's ``clk`` pin
+(BUFx12)        their pins, above its pin
+tap feed        beside the node that feeds it         a tap, over the band
+(BUFx12)
+tap (BUFx24)    at the middle of its sinks            a local tree
+==============  ====================================  ==================================
+
+There are eight column taps, one for each partition's column, which take the
+band's sinks nearest to that column in x, and four fabric taps, one for each
+fabric port's input registers. Every node of a level drives the same loads, so
+the levels' delays match. A BUFx24 stage with 100 to 200 um of doubled M6
+behind it takes about 35 ps of cell and 40 to 80 ps of wire at SS, and the
+wire part stays the same at FF. Five stages to a partition pin (root, centre,
+half, pair, pin driver) gave about 270 ps at SS and 180 ps at FF on the clock
+stage's estimate, and 300 to 330 ps late at SS on the routes. The partition's
+view insertion at the pins' slew is about 235 ps at SS and 153 ps at FF (the
+middle of its earliest and latest register), so the partitions' registers and
+the band sit near 510 ps at SS and 340 ps at FF.
+
+Measured on the final extraction of run 63 (middle of early and late, ps):
+
+==========================================  ===========  ===========
+stage                                       SS           FF
+==========================================  ===========  ===========
+pin to root                                 7.0          3.8
+root cell, and its wire to the centre       28.7, 7.7    16.1, 7.5
+centre cell                                 32.5         19.8
+centre to half, wire                        72.4, 85.4   70.6, 83.4
+half cell (west, east)                      61.1, 63.9   33.9, 35.0
+half to pair, wire                          15.0 to 18   15.0 to 18
+pair cell                                   40 to 42     24 to 25
+pair to partition pin, wire and driver      35 to 36     23 to 24
+partition pins                              303.6–315.6  216.9–227.8
+==========================================  ===========  ===========
+
+The wire from the centre to each half is nearly all of the difference
+between the corners, as derived, but it came 13 ps longer on the east, where
+the router took it with many M7 jogs through the band's buses, and the
+partitions' pins came 4 to 16 ps over the aim of 300 ps (middle) at SS.
+
+**Band taps and local trees.** The tree builder makes the local trees below
+the taps, of the partition's cells and clustering, and leaves the trunk as it
+is. A local tree comes out shorter than the partition's own tree, so delay
+cells go in ahead of each tap's feed until its registers' mean meets the
+partitions' mean. The cells are BUFx4 (about 25 ps at SS and 12 ps at FF) and
+BUFx2 (about 17 and 8 ps), and a tap takes the count that leaves the smaller
+error over SS and FF together. Because a cell's delay halves from SS to FF
+while the partitions' path, half of it wire, falls by a third, a tap with
+several cells that is right at SS comes early at FF, and whole cells can only
+split that error. The taps are balanced on the clock stage's estimate, again
+on the global routes, and once more on the route stage's extraction, and the
+final stage writes every partition against the band's mean on the final
+extraction (``final_trunk.rpt``). The aims are the partitions' pins at most
+300 ps after the block's ``clk`` pin and the band and the partitions'
+registers at most 650 ps, late, at SS.
+
+**Fabric input registers.** The registers that a fabric port's inputs reach
+first (the command and beat skid registers of each port, 2,576 behind 16
+clock gates and 32 ungated) take their clock from a fabric tap of the port's
+own. They may come earlier than the band's mean, which shortens their hold
+window at FF, where their minimum input delay of 0 ps made them the second
+hold group of release 1.0 (1,190 ends at the clock stage, mean -23.2 ps,
+worst -52.6 ps). The advance is bounded three ways:
+
+- The sign-off holds every register on a port path within 5% of the period
+  (62.5 ps) of the mean arrival at every corner. The mean moves with the
+  advance, by the fabric registers' share of the top's clk registers (2,608 of
+  19,094, 13.7%). The band's other port registers reach up to 42 ps after the
+  mean at SS (the merge's output registers). An advance X therefore needs
+  0.86 X + 42 <= 62.5 for the late side and leaves the fabric registers'
+  own spread on the early side, so at most about 20 ps at SS.
+- Every port budget counts from the mean, so the fabric outputs lose 0.14 X
+  of setup (about 2 ps for X = 15 ps), which their slack covers.
+- The fabric input paths themselves lose X of setup, and the fabric ports'
+  clock gates check their enables, which come from the pins 625 ps into the
+  period through about 250 ps of logic and wire, against the gate's own clock,
+  which leads its registers by some 200 ps. Release 1.0 met the gate
+  ``u_split.g_port[0].u_beat.u_main_gate`` by 13.9 ps.
+
+The advance is set at 15 ps at SS and 10 ps at FF, ahead of the partitions'
+mean. The tree builder leaves the gates on a tap as synthesized, and an RVT
+gate there missed its enable setup by 40 ps in a trial, so the fabric taps'
+RVT gates are swapped for their LVT twins, whose setup time is 30 ps shorter.
+The ends that the advance leaves under the margin are padded and count in the
+hold-buffer aims below. Their minimum input delay stays 0 ps.
+
+**Scan order.** Once the tree stands, the scan chains of both levels are
+ordered again by clock branch, so that the registers under one clock gate or
+leaf buffer follow each other (``flow/lib/scan_order.tcl``). The number of
+chains, their lengths, heads and tails, and the top's chains through the
+partitions stay as stitched, so the chain report that the scan shift
+simulation reads stays true. The SI wire grows by about a fifth.
+
+**Hold margins and aims.** The flow's hold margins stay at release 1.0's: 10
+ps in the partition with its pads after routing, because flat timing reads
+hold inside a partition 4 to 6 ps worse than the partition's own timing, and
+15 ps at the top's clock stage, because 10 ps there was seen to leave -6.7 ps
+at FF. The route stage pads only the ends under its margin, as the hold round
+does. The aims are at most 3,000 hold buffers in a partition and 12,000 at the
+top, and block power at TT on the 2:1 workload below release 1.0's 310.74 mW.
 
 The two domains meet only inside the ring bridges. Each bridge passes three
 signals through two-flop synchronizers (``sync_bit``): the request, the

@@ -3,81 +3,91 @@ Runs
 
 One row a run that decided something. Timing is at SS 0.63 V 100 C with 5%
 OCV and 35 ps setup uncertainty, from the flow's own reports, with ideal clocks
-before the clock tree. Area is the placed design area (cells and macros).
-Records of the runs are beside this file.
+before the clock tree. Two area columns are kept, in um2: ``cells`` is the
+placed standard-cell area without fill, and ``design`` the placed area of
+cells and macros (at the top the partitions are its macros). Where a run's
+record gives only one of them, the other is n/a. Records of the runs are
+beside this file.
 
-===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
-run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  record
-===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
-1    ime_channel  detailed placement     -37.2     -38.9     +33.9       not run   n/a  9,306       keyslots (KEY_SLOTS = 8)
-2    ime_channel  detailed placement     -48.7     -298.5    +26.8       not run   n/a  9,075       keyslots (KEY_SLOTS = 4)
-3    ime_channel  probe bench            n/a       n/a       n/a         n/a       n/a  n/a         keystream_latency
-4    oxlip_ime    four-state simulation  n/a       n/a       n/a         n/a       n/a  n/a         four_state
-5    oxlip_ime    detailed placement     +11.2     0.0       -8.3        not run   n/a  157,828     top_global_route
-6    oxlip_ime    global route trial     +26.6     0.0       -8.3        0         n/a  157,828     top_global_route
-7    ime_channel  routed, GDS, views     +135.6    0.0       +3.8 (FF)   0         0    10,101      ime_channel_route
-8    ime_channel  sign-off (partial)     +61.9     0.0       +15.3 (FF)  0         n/a  10,101      ime_channel_signoff
-9    oxlip_ime    routed, GDS            -1.0      -1.0      +13.7 (FF)  0         0    n/a         oxlip_ime_route
-10   oxlip_ime    bench workload         n/a       n/a       n/a         n/a       n/a  n/a         throughput (90.5 -> 102.4 GB/s)
-11   both         mutants                n/a       n/a       n/a         n/a       n/a  n/a         mutants
-12   ime_channel  sign-off, full         +82.3     0.0       +16.1 (FF)  0         0    10,215      ime_channel_signoff
-13   oxlip_ime    routed, GDS            +21.7     0.0       +14.3 (FF)  0         0    n/a         top_second_pass
-14   both         flat timing            -123.7    -41079.3  -24.5 (FF)  n/a       n/a  n/a         flat_timing
-15   oxlip_ime    clock tree (stopped)   n/a       n/a       -257.4      n/a       n/a  n/a         top_second_pass, flat_timing
-16   oxlip_ime    routed, flat timing    +5.2      0.0       +10.2 (FF)  0         0    n/a         top_second_pass, flat_timing
-17   oxlip_ime    sign-off, partial      met       0.0       met         n/a       n/a  n/a         top_second_pass
-18   oxlip_ime    routed, GDS            +6.2      0.0       +11.8 (FF)  0         0    n/a         top_second_pass
-19   ime_channel  make signoff, open     +82.2     0.0       +8.4 (FF)   0         0    10,002      ime_channel_signoff
-19   oxlip_ime    make signoff, stopped  +10.9     0.0       +12.2 (FF)  0         n/a  n/a         oxlip_ime_signoff
-20   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         mutants
-21   oxlip_ime    gatesim, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         oxlip_ime_signoff
-22   both         own checks, final      +20.7     0.0       +12.2 (FF)  n/a       n/a  n/a         flat_timing, oxlip_ime_signoff
-23   oxlip_ime    mutants, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         mutants
-24   ime_channel  mutants, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         mutants
-25   oxlip_ime    tool rows, run 19      n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
-26   oxlip_ime    routed, M7 straps      -2.3      -4.4      +11.1 (FF)  0         0    n/a         top_supply_drc
-27   ime_channel  mutants, pin watch     n/a       n/a       n/a         n/a       n/a  n/a         mutants
-28   oxlip_ime    routed, setup round    +10.1     0.0       +11.1 (FF)  0         0    n/a         top_supply_drc
-29   ime_channel  sign-off, full, open   +82.2     0.0       +8.4 (FF)   0         0    10,002      top_supply_drc, mutants
-29   oxlip_ime    sign-off, full, open   +16.4     0.0       +8.2 (FF)   0         0    n/a         top_supply_drc
-30   both         clean-clone layouts    n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
-31   both         own checks, final      +23.4     0.0       +9.6 (FF)   n/a       n/a  n/a         flat_timing, top_supply_drc
-32   oxlip_ime    power, IR, levels      n/a       n/a       n/a         n/a       n/a  n/a         top_supply_drc
-33   both         hand-off, clean build  n/a       n/a       n/a         n/a       n/a  n/a         handoff
-34   ime_channel  sign-off, partial      +82.3     0.0       +8.8 (FF)   0         0    9,823       hold_padding
-34   oxlip_ime    routed, trial          +11.1     0.0       +10.3 (FF)  0         0    n/a         hold_padding
-35   oxlip_ime    routed, strip strap    +12.0     0.0       +11.2 (FF)  0         0    n/a         top_strip_feed
-36   oxlip_ime    routed, bump straps    +11.1     0.0       +10.5 (FF)  0         0    n/a         top_strip_feed
-37   ime_channel  routed, hold margins   n/a       n/a       n/a         0         n/a  n/a         closure_session (sign-off stopped)
-38   oxlip_ime    routed, new split      -7.0      -16.6     +6.1 (FF)   0         0    n/a         closure_session
-39   oxlip_ime    routed, port buffers   +1.5      0.0       +11.3 (FF)  0         0    n/a         closure_session
-40   ime_channel  sign-off, full         +41.3     0.0       +9.9 (FF)   0         0    9,947       closure_session, write_stream
-41   oxlip_ime    sign-off, partial      -2.2      -3.9      +9.3 (FF)   0         0    168,507     closure_session, read_stream
-42   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         closure_session
-43   oxlip_ime    bench, stream offsets  n/a       n/a       n/a         n/a       n/a  n/a         closure_session, read_stream
-44   ime_channel  make signoff, stopped  +63.5     0.0       +8.8 (FF)   0         1    n/a         clean_signoff
-44   oxlip_ime    make signoff, stopped  -8.0      -14.5     +6.8 (FF)   0         n/a  n/a         clean_signoff
-45   ime_channel  make signoff, pass     +61.8     0.0       +7.6 (SS)   0         0    6,115       clean_signoff
-45   oxlip_ime    sign-off, unfinished   +13.5     0.0       +4.2 (FF)   0         n/a  n/a         clean_signoff
-46   both         hand-off views         +13.5     0.0       +4.2 (FF)   n/a       n/a  n/a         clean_signoff
-47   both         flat timing, trial     +13.5     0.0       +3.0 (FF)   n/a       n/a  n/a         clean_signoff
-48   ime_channel  release run, pass      +61.8     0.0       +7.6 (SS)   0         0    6,115       clean_signoff
-49   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         this table
-50   oxlip_ime    sign-off, pass         +13.5     0.0       +4.2 (FF)   0         0    17,969      clean_signoff
-51   both         flat timing, pass      +15.0     0.0       +4.2 (FF)   n/a       n/a  n/a         clean_signoff
-52   both         own checks, pass       n/a       n/a       n/a         n/a       n/a  n/a         clean_signoff
-53   oxlip_ime    release run, pass      +13.5     0.0       +4.2 (FF)   0         0    17,969      release_1_0
-54   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         clean_signoff
-55   ime_channel  make signoff, pass     +61.8     0.0       +7.6 (SS)   0         0    6,115       clean_signoff
-55   oxlip_ime    make signoff, pass     +13.5     0.0       +4.2 (FF)   0         0    17,969      clean_signoff
-56   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         this table
-===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ===============================
+===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ==========  ===============================
+run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  cells       design      record
+===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ==========  ===============================
+1    ime_channel  detailed placement     -37.2     -38.9     +33.9       not run   n/a  n/a         9,306       keyslots (KEY_SLOTS = 8)
+2    ime_channel  detailed placement     -48.7     -298.5    +26.8       not run   n/a  n/a         9,075       keyslots (KEY_SLOTS = 4)
+3    ime_channel  probe bench            n/a       n/a       n/a         n/a       n/a  n/a         n/a         keystream_latency
+4    oxlip_ime    four-state simulation  n/a       n/a       n/a         n/a       n/a  n/a         n/a         four_state
+5    oxlip_ime    detailed placement     +11.2     0.0       -8.3        not run   n/a  n/a         157,828     top_global_route
+6    oxlip_ime    global route trial     +26.6     0.0       -8.3        0         n/a  n/a         157,828     top_global_route
+7    ime_channel  routed, GDS, views     +135.6    0.0       +3.8 (FF)   0         0    n/a         10,101      ime_channel_route
+8    ime_channel  sign-off (partial)     +61.9     0.0       +15.3 (FF)  0         n/a  n/a         10,101      ime_channel_signoff
+9    oxlip_ime    routed, GDS            -1.0      -1.0      +13.7 (FF)  0         0    n/a         n/a         oxlip_ime_route
+10   oxlip_ime    bench workload         n/a       n/a       n/a         n/a       n/a  n/a         n/a         throughput (90.5 -> 102.4 GB/s)
+11   both         mutants                n/a       n/a       n/a         n/a       n/a  n/a         n/a         mutants
+12   ime_channel  sign-off, full         +82.3     0.0       +16.1 (FF)  0         0    n/a         10,215      ime_channel_signoff
+13   oxlip_ime    routed, GDS            +21.7     0.0       +14.3 (FF)  0         0    n/a         n/a         top_second_pass
+14   both         flat timing            -123.7    -41079.3  -24.5 (FF)  n/a       n/a  n/a         n/a         flat_timing
+15   oxlip_ime    clock tree (stopped)   n/a       n/a       -257.4      n/a       n/a  n/a         n/a         top_second_pass, flat_timing
+16   oxlip_ime    routed, flat timing    +5.2      0.0       +10.2 (FF)  0         0    n/a         n/a         top_second_pass, flat_timing
+17   oxlip_ime    sign-off, partial      met       0.0       met         n/a       n/a  n/a         n/a         top_second_pass
+18   oxlip_ime    routed, GDS            +6.2      0.0       +11.8 (FF)  0         0    n/a         n/a         top_second_pass
+19   ime_channel  make signoff, open     +82.2     0.0       +8.4 (FF)   0         0    n/a         10,002      ime_channel_signoff
+19   oxlip_ime    make signoff, stopped  +10.9     0.0       +12.2 (FF)  0         n/a  n/a         n/a         oxlip_ime_signoff
+20   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         mutants
+21   oxlip_ime    gatesim, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         n/a         oxlip_ime_signoff
+22   both         own checks, final      +20.7     0.0       +12.2 (FF)  n/a       n/a  n/a         n/a         flat_timing, oxlip_ime_signoff
+23   oxlip_ime    mutants, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         n/a         mutants
+24   ime_channel  mutants, mended bench  n/a       n/a       n/a         n/a       n/a  n/a         n/a         mutants
+25   oxlip_ime    tool rows, run 19      n/a       n/a       n/a         n/a       n/a  n/a         n/a         top_supply_drc
+26   oxlip_ime    routed, M7 straps      -2.3      -4.4      +11.1 (FF)  0         0    n/a         n/a         top_supply_drc
+27   ime_channel  mutants, pin watch     n/a       n/a       n/a         n/a       n/a  n/a         n/a         mutants
+28   oxlip_ime    routed, setup round    +10.1     0.0       +11.1 (FF)  0         0    n/a         n/a         top_supply_drc
+29   ime_channel  sign-off, full, open   +82.2     0.0       +8.4 (FF)   0         0    n/a         10,002      top_supply_drc, mutants
+29   oxlip_ime    sign-off, full, open   +16.4     0.0       +8.2 (FF)   0         0    n/a         n/a         top_supply_drc
+30   both         clean-clone layouts    n/a       n/a       n/a         n/a       n/a  n/a         n/a         top_supply_drc
+31   both         own checks, final      +23.4     0.0       +9.6 (FF)   n/a       n/a  n/a         n/a         flat_timing, top_supply_drc
+32   oxlip_ime    power, IR, levels      n/a       n/a       n/a         n/a       n/a  n/a         n/a         top_supply_drc
+33   both         hand-off, clean build  n/a       n/a       n/a         n/a       n/a  n/a         n/a         handoff
+34   ime_channel  sign-off, partial      +82.3     0.0       +8.8 (FF)   0         0    n/a         9,823       hold_padding
+34   oxlip_ime    routed, trial          +11.1     0.0       +10.3 (FF)  0         0    n/a         n/a         hold_padding
+35   oxlip_ime    routed, strip strap    +12.0     0.0       +11.2 (FF)  0         0    n/a         n/a         top_strip_feed
+36   oxlip_ime    routed, bump straps    +11.1     0.0       +10.5 (FF)  0         0    n/a         n/a         top_strip_feed
+37   ime_channel  routed, hold margins   n/a       n/a       n/a         0         n/a  n/a         n/a         closure_session (sign-off stopped)
+38   oxlip_ime    routed, new split      -7.0      -16.6     +6.1 (FF)   0         0    n/a         n/a         closure_session
+39   oxlip_ime    routed, port buffers   +1.5      0.0       +11.3 (FF)  0         0    n/a         n/a         closure_session
+40   ime_channel  sign-off, full         +41.3     0.0       +9.9 (FF)   0         0    n/a         9,947       closure_session, write_stream
+41   oxlip_ime    sign-off, partial      -2.2      -3.9      +9.3 (FF)   0         0    n/a         168,507     closure_session, read_stream
+42   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         n/a         closure_session
+43   oxlip_ime    bench, stream offsets  n/a       n/a       n/a         n/a       n/a  n/a         n/a         closure_session, read_stream
+44   ime_channel  make signoff, stopped  +63.5     0.0       +8.8 (FF)   0         1    n/a         n/a         clean_signoff
+44   oxlip_ime    make signoff, stopped  -8.0      -14.5     +6.8 (FF)   0         n/a  n/a         n/a         clean_signoff
+45   ime_channel  make signoff, pass     +61.8     0.0       +7.6 (SS)   0         0    6,115       n/a         clean_signoff
+45   oxlip_ime    sign-off, unfinished   +13.5     0.0       +4.2 (FF)   0         n/a  n/a         n/a         clean_signoff
+46   both         hand-off views         +13.5     0.0       +4.2 (FF)   n/a       n/a  n/a         n/a         clean_signoff
+47   both         flat timing, trial     +13.5     0.0       +3.0 (FF)   n/a       n/a  n/a         n/a         clean_signoff
+48   ime_channel  release run, pass      +61.8     0.0       +7.6 (SS)   0         0    6,115       n/a         clean_signoff
+49   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         this table
+50   oxlip_ime    sign-off, pass         +13.5     0.0       +4.2 (FF)   0         0    17,969      n/a         clean_signoff
+51   both         flat timing, pass      +15.0     0.0       +4.2 (FF)   n/a       n/a  n/a         n/a         clean_signoff
+52   both         own checks, pass       n/a       n/a       n/a         n/a       n/a  n/a         n/a         clean_signoff
+53   oxlip_ime    release run, pass      +13.5     0.0       +4.2 (FF)   0         0    17,969      n/a         release_1_0
+54   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         n/a         clean_signoff
+55   ime_channel  make signoff, pass     +61.8     0.0       +7.6 (SS)   0         0    6,115       n/a         clean_signoff
+55   oxlip_ime    make signoff, pass     +13.5     0.0       +4.2 (FF)   0         0    17,969      n/a         clean_signoff
+56   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         this table
+57   ime_channel  routed, new tree       +74.2     0.0       +6.7 (FF)   0         0    n/a         n/a         release_1_1
+58   ime_channel  routed, scan order     +39.6     0.0       +8.4 (FF)   0         0    5,681       n/a         release_1_1
+59   ime_channel  sign-off, full         +47.4     0.0       +6.4 (FF)   0         0    5,681       n/a         release_1_1
+60   oxlip_ime    routed, first trunk    +12.4     0.0       +11.5 (FF)  0         0    n/a         n/a         release_1_1
+61   oxlip_ime    routed, hold on misses +12.7     0.0       +10.2 (FF)  0         0    n/a         n/a         release_1_1
+62   oxlip_ime    sign-off, partial      met       0.0       met         n/a       n/a  n/a         n/a         release_1_1
+63   oxlip_ime    routed, reviewed trunk +12.4     0.0       +9.8 (FF)   0         0    16,338      n/a         release_1_1
+64   both         flat timing, flow views+12.4     0.0       +9.1 (FF)   n/a       n/a  n/a         n/a         release_1_1
+===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
 DRC deck ran. Hold in rows 1 to 6 is before hold repair, which comes with the
 clock tree. Runs 8, 12, 17 and 29 are the sign-off's own timing, run 14 is flat
-timing, and the other layout rows are the flow's. Area is the placed cell
-area without fill, where given.
+timing, and the other layout rows are the flow's.
 
 Runs 1 to 6 were made on the commits that carry their records. Runs 7 to 9
 were built from the working tree between commits 4bcd9ac and 6ca1fea, whose

@@ -23,6 +23,29 @@ faults` (run 53), each with its figures within 2% of the committed record,
 and `make handoff` wrote every view with a checked manifest (run 54, 30
 files). Every open item is listed below.
 
+## Release 1.1, in progress
+
+Release 1.1 recovers the hold padding and clock area of release 1.0 at their
+causes, with no change to the RTL, the bench or the constraints: the
+partition's tree has fewer levels with its clock gates among their registers,
+the top's stock tree is replaced by a designed trunk to the partitions' pins
+and to taps over the band (*Oxlip-IME specification*, section *Clock
+distribution*), the scan chains of both levels are ordered by clock branch,
+and the fabric input registers are clocked 15 ps early at SS. It is **not
+signed off yet**: the whole `make signoff` of release 1.1 has not run. Runs
+57 to 65 are recorded in `runs/release_1_1.rst`.
+
+| figure | release 1.0 (run 55) | release 1.1 layouts | from |
+|---|---|---|---|
+| hold buffers, partition | 5,739 | 1,348 | run 58 |
+| hold buffers, top | 31,133 | 9,043 | run 63 |
+| placed standard cells, partition and top | 38,231 and 138,139 | 33,363 and 117,633 | runs 58 and 63 |
+| partition's latest register after its `clk` pin, late, SS | 449 ps | 280 ps | run 58, extracted |
+| partitions' registers from the band's mean, SS and FF | not designed | -10.0 to +1.6 ps and +2.8 to +13.5 ps | run 63, `final_trunk.rpt` |
+| partition sign-off | pass | 28 passed, failed on `record` alone (the figures moved from release 1.0's) | run 59 |
+
+![Clock nets on M6 and M7 of the top, run 63](runs/images/top_trunk.png)
+
 ## Targets and results
 
 Figures are those of run 55 at commit b67c7f0, the two sign-offs and the own
@@ -135,7 +158,16 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
   W12); over every register it missed two top ports in run 45.
 - The top's hold slack is +4.2 ps at FF (`fab3_req_addr[9]`), and the top
   carries about 31,100 hold buffers, because its fabric inputs have a minimum
-  delay of 0.
+  delay of 0. Release 1.1's layouts carry 9,043 (run 63).
+- Release 1.1 is not signed off: its whole `make signoff` on a clean checkout
+  has not run, and the top's DRC, LVS, timing audit, bench, gate-level
+  simulation, equivalence and mutants have not run on its layouts. The open
+  items of release 1.1 stand in `tb/pending`.
+- Release 1.1's partitions and band are not level within 10 ps at FF: run 63
+  puts the partitions' registers +2.8 to +13.5 ps after the band's mean at FF
+  (-10.0 to +1.6 ps at SS). The taps' delay cells halve from SS to FF while
+  the partitions' path, half of it wire, falls by a third, and the two halves
+  of the trunk route about 10 ps apart.
 - The top's cell count moves with each partition layout by some 300 to 400
   cells, because synthesis maps the logic behind the `ch` pins against the
   partition's timing view (60,080 in run 44, 59,749 in run 45). Release 1.0
