@@ -402,7 +402,7 @@ into the specification and of its first layouts. No requirement was eased.
      - serious
      - The margins stay at release 1.0's: 10 ps in the partition with its
        pads after routing, 15 ps at the top's clock stage.
-     - flat timing of the 1.1 layouts (run 64)
+     - flat timing of the 1.1 layouts (runs 64 and 67, 32 of 32 each)
    * - C3 Aims resting on an older partition view
      - With the partitions' pins at 300 ps and 355 to 421 ps of partition
        insertion, the partitions' registers would come 5 to 70 ps after a
@@ -418,8 +418,7 @@ into the specification and of its first layouts. No requirement was eased.
        under the bar.
      - medium
      - The top's plan is its measured 60,000 synthesized cells (locked).
-     - synthesis of run 63 (59,706 cells); sign-off size planned in the
-       1.1 ``make signoff``
+     - sign-off size of run 65 (59,617 cells against the bar of 90,000)
    * - C5 Early fabric registers move the port budgets' reference
      - The budgets count from the mean over the top's own clk registers, of
        which the fabric input registers are 13.7%, so their advance moves
@@ -427,14 +426,14 @@ into the specification and of its first layouts. No requirement was eased.
      - medium
      - The advance is derived with the shift of the mean included and held
        within the fabric outputs' setup slack.
-     - sign-off setup on the fabric outputs (run 62 on run 61's layout;
-       planned for the 1.1 ``make signoff``)
+     - sign-off setup of run 65 (+19.2 ps at SS) and flat timing of run 67
    * - C6 Reordered chains and the lengths that the shift run reads
      - The scan shift simulation takes each chain's length from the report
        written when the chains are stitched.
      - low
      - The reordering keeps every chain's length, head and tail.
-     - scan shift of both levels on the final netlists (run 64)
+     - scan shift simulation of both levels on the final netlists of runs
+       58 and 63 (10 of 10 and 11 of 11)
    * - X1 Partitions and band not level at every corner
      - The first trunk added a pin cell only past an 18 ps lag, balanced the
        taps at SS alone with 25 ps steps, and was never measured after the
@@ -497,7 +496,7 @@ into the specification and of its first layouts. No requirement was eased.
      - minor
      - The budgets note gives the 1.1 reason (the derate on a port path
        without common-path credit); the budget itself stays.
-     - *Partition port budgets*, and sign-off setup of run 59
+     - *Partition timing budgets*, and sign-off setup of runs 59 and 65
    * - X8 Trunk node heights as constants
      - The heights of the pair, half and centre nodes were fixed numbers.
      - minor

@@ -677,7 +677,8 @@ partition pins                              303.6–315.6  216.9–227.8
 The wire from the centre to each half is nearly all of the difference
 between the corners, as derived, but it came 13 ps longer on the east, where
 the router took it with many M7 jogs through the band's buses, and the
-partitions' pins came 4 to 16 ps over the aim of 300 ps (middle) at SS.
+partitions' pins came 322.7 to 335.4 ps after the block's pin on the late
+side at SS, over the aim of 300 ps.
 
 **Band taps and local trees.** The tree builder makes the local trees below
 the taps, of the partition's cells and clustering, and leaves the trunk as it

@@ -9,8 +9,8 @@ orders the scan chains of both levels by clock branch after the tree, and
 clocks the fabric input registers a little early. It changes no RTL, bench
 or constraint. This record holds the runs of that work, failed ones too.
 
-Runs 57 to 64 were made in the working build of this work, between commits
-521afbc and the commit that carries this record. Figures that rest on the
+Runs 57 to 65 and 67 were made in the working build of this work, between
+commits 521afbc and b2976c1; run 66 on a clean clone. Figures that rest on the
 SRAMs' typical-only views (power, and timing into and out of the SRAMs) are
 estimates.
 
@@ -227,12 +227,63 @@ partition's latest register, late, SS (ps)        449.2           280.3         
 partition ``clock_latency_ns``                    0.394           0.252           run 59
 partition clock power (mW, estimate)              2.574           2.037           run 59
 partition power, TT (mW, estimate)                36.83           35.97           run 59
+top registers, late mean at SS (ps)               889.2           586.6           run 63
+top registers, late max at SS (ps)                907.8           612.9           run 63
+``u_chanN/clk``, late, at SS (ps)                 422.7 to 443.4  322.7 to 335.4  run 63
+top registers, late mean at FF (ps)               477.2           392.4           run 63
+``u_chanN/clk``, late, at FF (ps)                 231.3 to 245.9  230.4 to 242.0  run 63
+top clock power (mW, estimate)                    3.112           3.681           run 65
+top's own power, TT (mW, estimate)                16.08           16.20           run 65
+block clock power (mW, estimate)                  23.707          19.977          runs 59, 65
+block power, TT, 2:1 workload (mW, estimate)      310.74          303.95          run 65
+top sign-off setup at SS, hold at FF (ps)         +13.5, +4.2     +19.2, +4.6     run 65
+partition sign-off setup at SS, hold at FF (ps)   +61.8, +7.6     +47.4, +6.4     run 59
+static IR drop, partition and top                 0.42%, 2.05%    0.36%, 2.00%    runs 59, 65
+clock-pin slew at TT, top, worst (ps)             32.4            28.8            run 63
 ================================================  ==============  ==============  ==============
+
+The block's clock power falls by 3.7 mW, all in the partitions (0.54 mW
+each). The top's own clock power rises by 0.57 mW: the trunk's doubled M6
+and M7 and its 42 delay cells drive more wire than the stock tree's first
+levels did. The sign-off's ``clock_latency_ns`` of the top comes with the
+``clocks`` check, which has not run on release 1.1, so ``make
+clock_inventory`` on this build stops on that missing figure (as it
+should) and the after column is taken from its arrival sessions, which ran,
+and from the reports named in the last column. Ring_clk is not in these
+figures.
 
 Flat timing on the flow's routed views of runs 58 and 63 (run 64, ``make
 flat_timing FLAT_VIEWS=flow``) passed 32 of 32 items: setup +12.4 ps at SS
 (+78.5 ps across the partitions' pins), hold +9.1 ps at FF (+9.6 ps across
-the pins). The floorplan checks passed 22 of 22 and 24 of 24 items on the
+the pins). On the sign-off's own netlists and extraction of runs 59 and 65
+(run 67, ``FLAT_VIEWS=final``, with ``build/signoff/oxlip_ime`` pointing at
+run 65's folder) it passed 32 of 32 again: setup +18.7 ps (+83.7 ps across
+the pins), hold +4.2 ps at FF on ``u_split.g_gearbox[2].entry_value[74]`` to
+``part_value[74]`` inside the top, and +5.8 ps across the pins on
+``ch4_rdat_data[119]``. Release 1.0 read +15.0, +58.4, +4.2 and +8.3 ps
+(run 51).
+
+Run 65 is the top's sign-off of ``slack``, ``electrical``, ``power``,
+``ir``, ``size``, ``placement``, ``macros``, ``grid``, ``routing``,
+``antenna``, ``corners``, ``parasitics`` and ``structure`` on run 63
+(``--out build/so_top_q2``, ten jobs, 62 minutes):
+
+::
+
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  slack        42 of 42 items passed, 1203 s
+   PASS  power        4 of 4 items passed, 1294 s
+   PASS  ir           2 of 2 items passed, 2540 s
+   PASS  routing      6 of 6 items passed, 3696 s
+   SIGNOFF PARTIAL oxlip_ime (not signed off): 12 passed; not applicable: antenna; not run: lock,
+   design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, frozen, drc, lvs, clocks, sdc,
+   constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The size check counted 59,617 cells (59,698 synthesized) against the bar of
+90,000. The IR split check (``make ir_split``) passed 3 of 3 items on runs
+59 and 65: 0.360% and 2.000%, 2.360% in all. Run 66 is ``.ci/run`` with
+``HOME`` unset on a clean clone of commit f5a6f79: 25 of 25 steps passed in
+19 minutes. The floorplan checks passed 22 of 22 and 24 of 24 items on the
 final DEFs, the Vt mix 0 SLVT with RVT 95.3% of the partition's and 87.9% of
 the top's cells, and the scan shift simulation 10 of 10 chains' items in the
 partition and 11 of 11 at the top on the final netlists, all on the same

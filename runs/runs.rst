@@ -82,6 +82,9 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 62   oxlip_ime    sign-off, partial      met       0.0       met         n/a       n/a  n/a         n/a         release_1_1
 63   oxlip_ime    routed, reviewed trunk +12.4     0.0       +9.8 (FF)   0         0    16,338      n/a         release_1_1
 64   both         flat timing, flow views+12.4     0.0       +9.1 (FF)   n/a       n/a  n/a         n/a         release_1_1
+65   oxlip_ime    sign-off, partial      +19.2     0.0       +4.6 (FF)   n/a       n/a  16,338      n/a         release_1_1
+66   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         release_1_1
+67   both         flat timing, final     +18.7     0.0       +4.2 (FF)   n/a       n/a  n/a         n/a         release_1_1
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's

@@ -33,7 +33,7 @@ and to taps over the band (*Oxlip-IME specification*, section *Clock
 distribution*), the scan chains of both levels are ordered by clock branch,
 and the fabric input registers are clocked 15 ps early at SS. It is **not
 signed off yet**: the whole `make signoff` of release 1.1 has not run. Runs
-57 to 65 are recorded in `runs/release_1_1.rst`.
+57 to 67 are recorded in `runs/release_1_1.rst`.
 
 | figure | release 1.0 (run 55) | release 1.1 layouts | from |
 |---|---|---|---|
@@ -41,8 +41,14 @@ signed off yet**: the whole `make signoff` of release 1.1 has not run. Runs
 | hold buffers, top | 31,133 | 9,043 | run 63 |
 | placed standard cells, partition and top | 38,231 and 138,139 | 33,363 and 117,633 | runs 58 and 63 |
 | partition's latest register after its `clk` pin, late, SS | 449 ps | 280 ps | run 58, extracted |
-| partitions' registers from the band's mean, SS and FF | not designed | -10.0 to +1.6 ps and +2.8 to +13.5 ps | run 63, `final_trunk.rpt` |
-| partition sign-off | pass | 28 passed, failed on `record` alone (the figures moved from release 1.0's) | run 59 |
+| partitions' registers from the band's mean, SS and FF | not designed | -10.0 to +1.6 ps and +2.8 to +13.5 ps (aim: within 10 ps) | run 63, `final_trunk.rpt` |
+| partitions' `clk` pins after the block's, late, SS | 422.7 to 443.4 ps | 322.7 to 335.4 ps (aim: at most 300 ps) | run 63 |
+| band's registers after the block's `clk` pin, late, SS | 907.8 ps at most | 612.9 ps at most (aim: at most 650 ps) | run 63 |
+| partition sign-off | pass | 28 passed, failed on `record` alone (the figures moved from release 1.0's); setup +47.4 ps, hold +6.4 ps | run 59 |
+| top sign-off | pass | 12 checks run, all passed (slack, electrical, power, IR, size, layout); setup +19.2 ps, hold +4.6 ps | run 65 |
+| flat timing on the sign-off's extraction | pass | 32 of 32; setup +18.7 ps, hold +4.2 ps | run 67 |
+| block power, 2:1 workload at TT (estimate) | 310.74 mW | 303.95 mW (clock 23.71 -> 19.98 mW) | runs 59, 65 |
+| static IR drop, partition and top | 0.42% and 2.05% | 0.36% and 2.00% | runs 59, 65 |
 
 ![Clock nets on M6 and M7 of the top, run 63](runs/images/top_trunk.png)
 
