@@ -10,7 +10,7 @@ clocks the fabric input registers a little early. It changes no RTL, bench
 or constraint. This record holds the runs of that work, failed ones too.
 
 Runs 57 to 65 and 67 were made in the working build of this work, between
-commits 521afbc and b2976c1; run 66 on a clean clone. Figures that rest on the
+commits 521afbc and 3095a5f; run 66 on a clean clone. Figures that rest on the
 SRAMs' typical-only views (power, and timing into and out of the SRAMs) are
 estimates.
 
@@ -160,7 +160,7 @@ whose delay halves from SS to FF. Rebalanced on the global routes, the taps
 followed an estimate that put the trunk's west half 25 ps slower than its
 extraction. Without the centre node, the root's long east branch routed with
 many M7 jogs and came 27 ps after the west one. Run 63 is the fifth row,
-whose layout the flow at commit b2976c1 rebuilds byte for byte (its final
+whose layout the flow at commit 3095a5f rebuilds byte for byte (its final
 DEF was built twice, the second time after the root trial).
 
 In run 63 the band's mean lies 548.9 ps after the ``clk`` pin at SS and
@@ -282,8 +282,8 @@ Run 65 is the top's sign-off of ``slack``, ``electrical``, ``power``,
 The size check counted 59,617 cells (59,698 synthesized) against the bar of
 90,000. The IR split check (``make ir_split``) passed 3 of 3 items on runs
 59 and 65: 0.360% and 2.000%, 2.360% in all. Run 66 is ``.ci/run`` with
-``HOME`` unset on a clean clone of commit f5a6f79: 25 of 25 steps passed in
-19 minutes. The floorplan checks passed 22 of 22 and 24 of 24 items on the
+``HOME`` unset on a clean clone of commit def9fb3 (made before its message
+was reworded, with the same tree): 25 of 25 steps passed in 19 minutes. The floorplan checks passed 22 of 22 and 24 of 24 items on the
 final DEFs, the Vt mix 0 SLVT with RVT 95.3% of the partition's and 87.9% of
 the top's cells, and the scan shift simulation 10 of 10 chains' items in the
 partition and 11 of 11 at the top on the final netlists, all on the same
