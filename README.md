@@ -32,8 +32,10 @@ the top's stock tree is replaced by a designed trunk to the partitions' pins
 and to taps over the band (*Oxlip-IME specification*, section *Clock
 distribution*), the scan chains of both levels are ordered by clock branch,
 and the fabric input registers are clocked 15 ps early at SS. It is **not
-signed off yet**: the whole `make signoff` of release 1.1 has not run. Runs
-57 to 67 are recorded in `runs/release_1_1.rst`.
+signed off yet**: the whole `make signoff` of release 1.1 has not run. The
+figures below are those of the layouts that commit 3095a5f builds (runs 58
+and 63) and of the runs on them; runs 57 to 67 are recorded in
+`runs/release_1_1.rst`.
 
 | figure | release 1.0 (run 55) | release 1.1 layouts | from |
 |---|---|---|---|
