@@ -284,7 +284,9 @@ The size check counted 59,617 cells (59,698 synthesized) against the bar of
 59 and 65: 0.360% and 2.000%, 2.360% in all. Run 66 is ``.ci/run`` with
 ``HOME`` unset on a clean clone of the tree of commit def9fb3 (cloned as
 f5a6f79, before the message of an earlier commit was corrected): 25 of 25
-steps passed in 19 minutes. The floorplan checks passed 22 of 22 and 24 of 24 items on the
+steps passed in 19 minutes. Run 68 repeated them on a clean clone of commit
+f43f220, whose changes since are the README's and this record's: 25 of 25
+steps passed in 20 minutes. The floorplan checks passed 22 of 22 and 24 of 24 items on the
 final DEFs, the Vt mix 0 SLVT with RVT 95.3% of the partition's and 87.9% of
 the top's cells, and the scan shift simulation 10 of 10 chains' items in the
 partition and 11 of 11 at the top on the final netlists, all on the same

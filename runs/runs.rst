@@ -85,6 +85,7 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 65   oxlip_ime    sign-off, partial      +19.2     0.0       +4.6 (FF)   n/a       n/a  16,338      n/a         release_1_1
 66   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         release_1_1
 67   both         flat timing, final     +18.7     0.0       +4.2 (FF)   n/a       n/a  n/a         n/a         release_1_1
+68   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         release_1_1
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
