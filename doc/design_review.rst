@@ -443,17 +443,19 @@ into the specification and of its first layouts. No requirement was eased.
      - serious
      - Every pin has a driver of its own. Each tap is balanced over SS and
        FF together, in steps of a BUFx4 and a BUFx2, with cells added or
-       taken away, on estimated wires, again on the global routes and once
-       more on the extracted routes, and the final stage reports every
-       partition against the band's mean on the final extraction.
+       taken away, on estimated wires and then twice on the route stage's
+       extraction, and the final stage reports every partition against the
+       band's mean on the final extraction. Level at SS, not yet at FF (see
+       the open items).
      - ``final_trunk.rpt`` of run 63; the per-partition figures stand in
        the release 1.1 record
    * - X2 Trunk fitted to placement estimates
      - The half stage read 93 ps at the clock stage and 123 to 129 ps
        routed, so the pins' 300 ps aim was met only on the estimate.
      - medium
-     - The taps are balanced again on the global routes and on the route
-       stage's extraction.
+     - The taps are balanced again on the route stage's extraction (the
+       global routes are measured only: balanced on them, the taps came
+       out 12 ps early at FF).
      - trunk reports of run 63
    * - X3 Partition insertion read at zero slew
      - The view's tables are indexed by the clk pin's slew, and the pins

@@ -689,10 +689,12 @@ BUFx2 (about 17 and 8 ps), and a tap takes the count that leaves the smaller
 error over SS and FF together. Because a cell's delay halves from SS to FF
 while the partitions' path, half of it wire, falls by a third, a tap with
 several cells that is right at SS comes early at FF, and whole cells can only
-split that error. The taps are balanced on the clock stage's estimate, again
-on the global routes, and once more on the route stage's extraction, and the
-final stage writes every partition against the band's mean on the final
-extraction (``final_trunk.rpt``). The aims are the partitions' pins at most
+split that error. The taps are balanced on the clock stage's estimate and
+then in two rounds on the route stage's extraction. The global routes are
+only measured, because balanced on them the taps followed an estimate that
+put the trunk's west half 25 ps slower than its extraction. The final stage
+writes every partition against the band's mean on the final extraction
+(``final_trunk.rpt``). The aims are the partitions' pins at most
 300 ps after the block's ``clk`` pin and the band and the partitions'
 registers at most 650 ps, late, at SS.
 

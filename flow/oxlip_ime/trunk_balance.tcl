@@ -5,9 +5,9 @@
 # and latest register). The fabric taps aim trunk_fabric_advance ahead. A tap
 # is moved by adding delay cells in front of it, or by taking some away,
 # whichever count leaves the smaller error over SS and FF together. The clock
-# stage balances on estimated wires, the route stage again on the global
-# routes and the hold round once more on the extracted routes; each writes
-# the measure behind its last round.
+# stage balances on estimated wires, the route stage only measures on the
+# global routes, and the hold round balances again on the extracted routes;
+# each writes the measure behind its last round.
 set trunk_fabric_advance {SS 15.0 FF 10.0}
 
 # Delay cells and their delay in a chain, by corner. The BUFx2 is the fine
