@@ -2,8 +2,9 @@
 # The clk pin at the middle of the north edge feeds a trunk of LVT buffers on
 # M6 and M7 at twice their width and spacing: a root under the pin, a centre
 # node, a node over each half of the partition row and a node over each pair
-# of partitions. A pair node drives the clk pins of its two partitions and the
-# band's taps nearest to it. Every band tap drives a local tree, which the tree
+# of partitions. A pair node drives the pin drivers of its two partitions and
+# the feeds of the column taps above them, and each half the feeds of two
+# fabric taps. Every band tap drives a local tree, which the tree
 # builder makes, and each tap's feed is then padded with delay cells until its
 # registers' mean arrival meets its target (trunk_balance.tcl).
 
