@@ -97,6 +97,7 @@ module ime_intake (
   logic [1:0] miss_filled;                // fill stored, replay due
   logic [1:0] miss_evict;                 // eviction not yet queued on ch_meta
   logic [1:0] miss_read;                  // miss read not yet queued on ch_meta
+  logic [1:0] miss_sent;                  // miss read taken by the controller
   logic [1:0] miss_write;
   logic [1:0][44:0] miss_addr;
   logic [1:0][3:0] miss_key;
@@ -508,6 +509,7 @@ module ime_intake (
   logic [1:0] fill_store;
   logic [1:0] meta_take;
   logic fill_take;
+  logic meta_read_sent;
   logic meta_free;
   logic meta_load;
   logic meta_pick;
@@ -520,7 +522,8 @@ module ime_intake (
   assign replay_free[1] = stage2_valid & line_replay & line_index;
 
   assign fill_take = ch_fill_valid & ch_fill_ready;
-  assign fill_expected = miss_busy & ~miss_filled & ~miss_read;
+  assign meta_read_sent = ch_meta_valid & ch_meta_ready & ~ch_meta_write;
+  assign fill_expected = miss_busy & ~miss_filled & miss_sent;
 
   for (genvar i = 0; i < 2; i++) begin : g_miss
     logic request_gclk;
@@ -587,17 +590,22 @@ module ime_intake (
         miss_filled[i] <= 1'b0;
         miss_evict[i] <= 1'b0;
         miss_read[i] <= 1'b0;
+        miss_sent[i] <= 1'b0;
       end else if (allocate[i]) begin
         miss_busy[i] <= 1'b1;
         miss_filled[i] <= 1'b0;
         miss_evict[i] <= capture_valid & capture_dirty;
         miss_read[i] <= 1'b1;
+        miss_sent[i] <= 1'b0;
       end else begin
         if (replay_free[i]) begin
           miss_busy[i] <= 1'b0;
           miss_filled[i] <= 1'b0;
+          miss_sent[i] <= 1'b0;
         end else if (fill_store[i]) begin
           miss_filled[i] <= 1'b1;
+        end else if (meta_read_sent && ch_meta_tag == 1'(i)) begin
+          miss_sent[i] <= 1'b1;
         end
         if (meta_take[i]) begin
           miss_evict[i] <= 1'b0;

@@ -39,15 +39,19 @@ module ime_key_slots #(
 
   localparam logic [4:0] REG_ENABLE  = 5'd16;
   localparam logic [4:0] REG_CONTROL = 5'd17;
+  localparam logic [4:0] REG_STATUS  = 5'd18;
 
   // REGISTER WRITE DECODE
+  // A transfer to STATUS is the ring's read of it, which marks what software has seen.
   logic cfg_write;
   logic control_write;
   logic clear_status;
+  logic status_read;
 
   assign cfg_write = cfg_valid & cfg_ready;
   assign control_write = cfg_write & (cfg_addr == REG_CONTROL);
   assign clear_status = control_write & cfg_data[1];
+  assign status_read = cfg_write & (cfg_addr == REG_STATUS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,14 +118,58 @@ module ime_key_slots #(
 
   assign key_ok = enable_wide[key_id];
 
+  // SEEN STATUS
+  // A clear removes only what the last STATUS read returned. An overflow, key error or flush
+  // completion after that read is kept, because each happens once. A warning repeats at the next
+  // write of any line at 0xC000 or above, so the clear removes a warning that was read.
+  logic seen_overflow;
+  logic seen_warning;
+  logic seen_key_error;
+  logic seen_flush_done;
+  logic [7:0] seen_drop_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_overflow <= 1'b0;
+      seen_warning <= 1'b0;
+      seen_key_error <= 1'b0;
+      seen_flush_done <= 1'b0;
+      seen_drop_count <= 8'd0;
+    end else if (status_read) begin
+      seen_overflow <= sts_overflow & ~event_overflow;
+      seen_warning <= sts_warning;
+      seen_key_error <= sts_key_error & ~event_key_error;
+      seen_flush_done <= sts_flush_done & ~event_flush_done;
+      seen_drop_count <= sts_drop_count;
+    end else if (clear_status) begin
+      seen_overflow <= 1'b0;
+      seen_warning <= 1'b0;
+      seen_key_error <= 1'b0;
+      seen_flush_done <= 1'b0;
+      seen_drop_count <= 8'd0;
+    end else begin
+      seen_overflow <= seen_overflow & ~event_overflow;
+      seen_key_error <= seen_key_error & ~event_key_error;
+      seen_flush_done <= seen_flush_done & ~event_flush_done & ~flush_start;
+    end
+  end
+
   // STICKY STATUS
+  logic clear_overflow;
+  logic clear_warning;
+  logic clear_key_error;
+  logic clear_flush_done;
   logic capture_warning;
   logic [7:0] drop_base;
   logic [1:0] drop_step;
   logic [8:0] drop_sum;
 
-  assign capture_warning = event_warning & (~sts_warning | clear_status);
-  assign drop_base = clear_status ? 8'd0 : sts_drop_count;
+  assign clear_overflow = clear_status & seen_overflow;
+  assign clear_warning = clear_status & seen_warning;
+  assign clear_key_error = clear_status & seen_key_error;
+  assign clear_flush_done = clear_status & seen_flush_done;
+  assign capture_warning = event_warning & (~sts_warning | clear_warning);
+  assign drop_base = clear_status ? sts_drop_count - seen_drop_count : sts_drop_count;
   assign drop_step = {1'b0, event_fill_drop} + {1'b0, event_return_drop};
   assign drop_sum = {1'b0, drop_base} + {7'd0, drop_step};
 
@@ -134,16 +182,16 @@ module ime_key_slots #(
       sts_flush_done <= 1'b0;
       sts_drop_count <= 8'd0;
     end else begin
-      sts_overflow <= (sts_overflow & ~clear_status) | event_overflow;
-      sts_warning <= (sts_warning & ~clear_status) | event_warning;
-      sts_key_error <= (sts_key_error & ~clear_status) | event_key_error;
+      sts_overflow <= (sts_overflow & ~clear_overflow) | event_overflow;
+      sts_warning <= (sts_warning & ~clear_warning) | event_warning;
+      sts_key_error <= (sts_key_error & ~clear_key_error) | event_key_error;
       sts_flush_busy <= flush_busy;
-      sts_flush_done <= (sts_flush_done & ~clear_status & ~flush_start) | event_flush_done;
+      sts_flush_done <= (sts_flush_done & ~clear_flush_done & ~flush_start) | event_flush_done;
       sts_drop_count <= drop_sum[8] ? 8'hFF : drop_sum[7:0];
     end
   end
 
-  // Only the first warning after a clear is captured, so later ones leave the address alone.
+  // Only a warning that sets the status bit is captured, so later ones leave the address alone.
   logic warn_gclk;
 
   clock_gate u_warn_gate (

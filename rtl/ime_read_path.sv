@@ -99,16 +99,21 @@ module ime_read_path (
     end
   end
 
-  // A slot takes returns only once its command has left, so that a stray tag can never read a
-  // keystream that is still being written.
+  // A slot takes one return line, and only once its command has left, so that a stray tag can
+  // never read a keystream that is still being written. The line is judged as its first beat is
+  // taken on ch_rdat, before it waits in the input queue.
   logic [SLOTS-1:0] slot_commanded;
+  logic         arrival_ok;
+  logic         answer_taken;
+
+  assign answer_taken = rdat_take & (arrival_beat == 2'd0) & arrival_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_commanded <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (slot_release[i]) begin
+        if (answer_taken && ch_rdat_tag == 6'(i)) begin
           slot_commanded[i] <= 1'b0;
         end else if (cmd_read_sent && cmd_read_slot == 6'(i)) begin
           slot_commanded[i] <= 1'b1;
@@ -149,6 +154,7 @@ module ime_read_path (
     logic [127:0] data;
     logic [5:0]   tag;
     logic [1:0]   beat;
+    logic         ok;                   // the line answers a commanded slot
   } rdat_entry_t;
 
   rdat_entry_t  in_entry [INPUT_DEPTH];
@@ -163,22 +169,18 @@ module ime_read_path (
   logic         rdat_take;
   logic         head_drop;
   logic         head_pop;
-  logic         line_dropping;
-  logic         head_busy;              // slot_commanded of the head's tag, kept a cycle ahead
-  logic         arrival_busy;
-  logic         next_busy;
-  logic         next_busy_loaded;
-  logic [5:0]   next_tag;
+  logic         line_ok;
   logic [2:0]   rsp_credit;
 
   assign head_valid = in_valid[0];
   assign head_data = in_head.data;
   assign head_tag = in_head.tag;
   assign head_beat = in_head.beat;
-  assign arrival = '{data: ch_rdat_data, tag: ch_rdat_tag, beat: arrival_beat};
+  assign arrival_ok = (arrival_beat == 2'd0) ? slot_commanded[ch_rdat_tag] : line_ok;
+  assign arrival = '{data: ch_rdat_data, tag: ch_rdat_tag, beat: arrival_beat, ok: arrival_ok};
 
   assign rdat_take = ch_rdat_valid & ch_rdat_ready;
-  assign head_drop = (head_beat == 2'd0) ? ~head_busy : line_dropping;
+  assign head_drop = ~in_head.ok;
   assign return_request = head_valid & ~head_drop & (rsp_credit != 3'(OUT_DEPTH));
   assign return_slot = head_tag;
   assign return_beat = head_beat;
@@ -197,16 +199,14 @@ module ime_read_path (
       in_valid <= '0;
       ch_rdat_ready <= 1'b0;
       arrival_beat <= '0;
-      line_dropping <= 1'b0;
+      line_ok <= 1'b0;
       return_dropped <= 1'b0;
     end else begin
       in_valid <= in_valid_after_pop | in_push_here;
       ch_rdat_ready <= ~(in_valid_after_pop[INPUT_DEPTH-1] | in_push_here[INPUT_DEPTH-1]);
       if (rdat_take) begin
         arrival_beat <= arrival_beat + 2'd1;
-      end
-      if (head_pop && head_beat == 2'd0) begin
-        line_dropping <= head_drop;
+        line_ok <= arrival_ok;
       end
       return_dropped <= head_pop & (head_beat == 2'd0) & head_drop;
     end
@@ -215,22 +215,6 @@ module ime_read_path (
   always_ff @(posedge clk) begin
     if (in_head_load) begin
       in_head <= in_push_here[0] ? arrival : in_entry[1];
-    end
-  end
-
-  // HEAD SLOT LOOKUP
-  // The commanded bit of the head's slot is looked up as the head loads, with this cycle's command
-  // and release folded in, so the table read stays off the path from the head to the grant.
-  assign next_tag = in_push_here[0] ? ch_rdat_tag : in_entry[1].tag;
-  assign arrival_busy = in_push_here[0] ? slot_commanded[ch_rdat_tag] : slot_commanded[in_entry[1].tag];
-  assign next_busy_loaded = (arrival_busy | (cmd_read_sent & (cmd_read_slot == next_tag))) & ~(release_slot & (head_tag == next_tag));
-  assign next_busy = in_head_load ? next_busy_loaded : head_busy | (cmd_read_sent & (cmd_read_slot == head_tag));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_busy <= 1'b0;
-    end else begin
-      head_busy <= next_busy;
     end
   end
 
@@ -425,8 +409,8 @@ module ime_read_path (
   alloc_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     alloc |-> !slot_busy[iss_slot]);
 
-  head_busy_tracks_table: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    head_valid |-> (head_busy == slot_commanded[head_tag]));
+  answer_for_busy_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    answer_taken |-> slot_busy[ch_rdat_tag]);
 
   command_for_busy_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     cmd_read_sent |-> (slot_busy[cmd_read_slot] && !slot_commanded[cmd_read_slot]));

@@ -41,11 +41,16 @@ module ring_bridge (
   logic          ack_seen;
   logic          alive_seen;
 
+  localparam logic [4:0] REG_STATUS = 5'h12;
+
   // CORE HALF
   core_state_t   core_state;
   logic          request_seen;
   logic          ack;
   logic          alive;
+  logic          armed;           // request seen low since the core reset
+  logic [4:0]    settle;          // clk cycles since the core reset, up to 31
+  logic          read_done;
   logic [15:0]   read_hold;
   logic          capture;
   logic          data_clk;
@@ -73,11 +78,12 @@ module ring_bridge (
   );
 
   // RING HALF
-  // The error is settled from the alive level before the request rises. A raised
-  // request is never withdrawn until the acknowledge arrives, so the core half can
-  // never act on a request that the ring has already reported as failed.
-  assign access_done = ((ring_state == RING_IDLE) & access_valid & ~ack_seen & ~alive_seen) | ((ring_state == RING_WAIT_ACK) & ack_seen);
-  assign access_error = ring_state == RING_IDLE;
+  // The error is settled from the alive level before the request rises. A raised request is
+  // dropped with status 1 when the core half goes into reset. The core half then stays out
+  // of alive until it has seen the request low, so it never acts on a request that the ring
+  // has already answered.
+  assign access_done = ((ring_state == RING_IDLE) & access_valid & ~ack_seen & ~alive_seen) | ((ring_state == RING_WAIT_ACK) & (ack_seen | ~alive_seen));
+  assign access_error = ~ack_seen;
   assign access_read_data = read_hold;
 
   always_ff @(posedge ring_clk) begin
@@ -93,7 +99,7 @@ module ring_bridge (
           end
         end
         RING_WAIT_ACK: begin
-          if (ack_seen) begin
+          if (ack_seen || !alive_seen) begin
             request <= 1'b0;
             ring_state <= RING_WAIT_RELEASE;
           end
@@ -108,9 +114,27 @@ module ring_bridge (
   end
 
   // CORE HALF
-  // The core half is also the source of alive, which drops in core reset and while
-  // the partition holds cfg_ready low.
-  assign capture = (core_state == CORE_IDLE) & request_seen & rst_n;
+  // The core half is also the source of alive, which drops in core reset and while the
+  // partition holds cfg_ready low. After a core reset alive stays low for 31 clk cycles, longer
+  // than the three ring cycles that the ring half takes to see it, and then until the request
+  // is seen low. A request that the ring half raised on an alive level from before the reset
+  // is therefore still up when the wait ends, is answered with status 1 and is never taken.
+  assign capture = (core_state == CORE_IDLE) & request_seen & armed & rst_n;
+  assign read_done = ~cfg_valid | cfg_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 5'd0;
+      armed <= 1'b0;
+    end else begin
+      if (settle != 5'd31) begin
+        settle <= settle + 5'd1;
+      end
+      if (settle == 5'd31 && !request_seen) begin
+        armed <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,12 +144,12 @@ module ring_bridge (
       alive <= 1'b0;
       cfg_addr <= '0;
     end else begin
-      alive <= cfg_ready;
+      alive <= cfg_ready & armed;
       case (core_state)
         CORE_IDLE: begin
-          if (request_seen) begin
+          if (request_seen && armed) begin
             cfg_addr <= access_register;
-            cfg_valid <= access_write;
+            cfg_valid <= access_write | (access_register == REG_STATUS);
             core_state <= access_write ? CORE_WRITE : CORE_READ;
           end
         end
@@ -136,9 +160,13 @@ module ring_bridge (
             core_state <= CORE_ACK;
           end
         end
+        // A STATUS read is also a cfg transfer, which tells the partition what was read.
         CORE_READ: begin
-          ack <= 1'b1;
-          core_state <= CORE_ACK;
+          if (read_done) begin
+            cfg_valid <= 1'b0;
+            ack <= 1'b1;
+            core_state <= CORE_ACK;
+          end
         end
         default: begin
           if (!request_seen) begin
@@ -151,7 +179,7 @@ module ring_bridge (
   end
 
   always_ff @(posedge clk) begin
-    if (core_state == CORE_READ) begin
+    if (core_state == CORE_READ && read_done) begin
       read_hold <= read_data;
     end
   end
@@ -167,5 +195,26 @@ module ring_bridge (
   always_ff @(posedge data_clk) begin
     cfg_data <= access_data;
   end
+
+  // CHECKS
+  // The flags start at 0 instead of through the resets, so that the check stays off until both
+  // domains have been reset from a random start state.
+  logic          core_reset_seen = 1'b0;    // assertions only
+  logic          ring_reset_seen = 1'b0;    // assertions only
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_reset_seen <= 1'b1;
+    end
+  end
+
+  held_request_stable: assert property (@(posedge clk) disable iff (!rst_n || !core_reset_seen || !ring_reset_seen)
+    request_seen |-> $stable(access_write) && $stable(access_register) && $stable(access_data));
 
 endmodule

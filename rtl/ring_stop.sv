@@ -182,11 +182,18 @@ module ring_stop #(
   assign access_write = request_write;
   assign access_register = request_register;
 
+  // The held request has no reset and loads only outside it, because the bridge's core half
+  // can still be taking it in the clk cycles after a ring reset has dropped the request.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n && pop && head_first && header_local) begin
+      request_write <= header_write;
+      request_register <= head_data[9:0];
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       state <= DISCARD;
-      request_write <= 1'b0;
-      request_register <= '0;
       flit_index <= '0;
       response_index <= '0;
       response_status <= STATUS_DONE;
@@ -194,8 +201,6 @@ module ring_stop #(
     end else begin
       if (pop && head_first) begin
         if (header_local) begin
-          request_write <= header_write;
-          request_register <= head_data[9:0];
           flit_index <= '0;
           state <= header_write ? COLLECT : ACCESS;
         end else begin
