@@ -68,7 +68,7 @@ reason = "the bridges' request and acknowledge, and the core domain's out-of-res
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.g_channel[*].u_stop.request_write", "u_ring.g_channel[*].u_stop.request_register", "u_ring.g_channel[*].u_stop.access_data", "u_ring.u_stop_top.request_write", "u_ring.u_stop_top.request_register"]
-reason = "request fields held by the ring stop from before the request is raised until the acknowledge returns, taken in the core domain on the synchronized request"
+reason = "request fields held by the ring stop, with no reset and loaded only outside the ring reset, from before the request is raised until the ring half has seen the acknowledge or the core reset and the request has fallen; the core half takes them only on its synchronized request, armed after a core reset only once it has seen the request low"
 
 [[crossing]]
 scheme = "qualified"

@@ -810,6 +810,10 @@ module ime_intake_tb;
     if (!sts_overflow) fail("overflow not set on wrap");
     cfg_write(5'd17, 128'h2);
     clocks(2);
+    if (!sts_overflow || !sts_warning || !sts_key_error) fail("clear without a status read cleared");
+    cfg_write(5'd18, 128'h0);
+    cfg_write(5'd17, 128'h2);
+    clocks(2);
     if (sts_overflow || sts_warning || sts_key_error || sts_drop_count != 0) fail("clear did not clear");
     warn_open = 1'b1;
 
