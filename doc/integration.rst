@@ -222,8 +222,11 @@ pin             shortest pulse  a reset of this domain alone
                 cycles          the partitions, keys and enables included. Data
                                 registers read only with their valid are not cleared.
                                 Outstanding reads, fills and write lines are lost. The
-                                ring keeps running and answers an access to a channel
-                                in reset with status 1.
+                                ring keeps passing and answering packets however long
+                                the reset lasts. An access to a channel in reset, or
+                                one that the reset cuts, gets status 1 within a few
+                                ring cycles, and a cut write is not performed after
+                                the reset.
 ``ring_rst_n``  4 ``ring_clk``  clears the ring stops and the ring halves of the
                 cycles          bridges. Core state and keys are kept, and a write whose
                                 handshake was under way is performed in the core domain
@@ -370,16 +373,19 @@ Start-up:
 
 Counter warning. The status has no interrupt, so software polls ``SUMMARY``
 (bits [15:8] warning, [7:0] overflow). Writes to one line can reach the wrap
-81.9 us after the warning at the earliest, and the polling interval plus the
-handling must stay below that.
+81.9 us after that line crosses 0xC000 at the earliest, and the polling
+interval plus the handling must stay below that.
 
 1. Read ``STATUS``, ``WARN_ADDR0`` to ``WARN_ADDR2`` and ``WARN_KEY`` of the
    channel.
 2. Re-encrypt the line, or the region it belongs to, under a new key (read it
    with the old key id, write it with the new one).
-3. Write ``CONTROL`` bit 1 to clear the sticky status. Only the first warning
-   is captured, so a line that crossed the threshold meanwhile is captured at
-   its next write after the clear.
+3. Write ``CONTROL`` bit 1. The clear removes only what the read of step 1
+   returned, so an overflow or key error that came after that read stays set
+   for the next poll. Only the write that sets the warning is captured, so a
+   line that crossed 0xC000 while the warning was set is captured no earlier
+   than its first write after the clear. Its 81.9 us ran from its own
+   crossing, so it is reported late.
 
 The threshold is absolute, not per key. A line moved to a new key at counter
 ``c0`` must be moved again before its counter returns to ``c0``, and its next
@@ -401,8 +407,9 @@ Planned core reset:
 
 Unplanned core reset. Every key that was loaded at the time must never be loaded
 again, because dirty counters were lost. Write new keys into every slot before
-enabling it, also because a key write cut by the reset may have been performed
-after it.
+enabling it.
 
 Ring reset. Core state and keys are kept. A request that got no response is
-sent again, which is safe because every register write is idempotent.
+sent again, which is safe because every register write is idempotent. A
+``STATUS`` read that got no response may still have marked the status as
+seen, so it is read again before the next clear.

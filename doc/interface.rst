@@ -42,8 +42,9 @@ A write bumps the line's counter and encrypts with the new value. A read
 decrypts with the counter that the line holds. The counter region is read
 from DRAM as it stands, so software clears it before the first key is enabled.
 A bump from 0xFFFF gives 0 and sets the sticky overflow status. A bump
-whose result is 0xC000 or more sets the sticky warning status and, if the
-warning was clear, captures the line address and key id (``WARN_*``).
+whose result is 0xC000 or more sets the sticky warning status. If the warning
+was clear, or is cleared in that cycle, the bump also captures the line address
+and key id (``WARN_*``). Later warnings leave them alone.
 
 Key slots
 ---------
@@ -195,8 +196,8 @@ Configuration and status (north edge)
 ===================  =====  ======  ==========================================
 port                 dir    width   meaning
 ===================  =====  ======  ==========================================
-``cfg_valid``        in     1       register write valid
-``cfg_ready``        out    1       register write ready; low in reset
+``cfg_valid``        in     1       register write or ``STATUS`` mark valid
+``cfg_ready``        out    1       transfer ready, low in reset
 ``cfg_addr``         in     5       register (partition registers below)
 ``cfg_data``         in     128     write data
 ``sts_overflow``     out    1       sticky: a counter wrapped
@@ -255,9 +256,13 @@ port                   dir    width   meaning
   flush, after its last eviction and its last write line have been taken. The
   controller raises ``ch_sync_ready`` once every write it took on ``ch_cmd``,
   ``ch_wdat`` and ``ch_meta`` before the barrier is in DRAM.
-- A fill or a read return whose tag names no outstanding request is taken,
-  dropped and counted in ``sts_drop_count``. For a read return the whole line
-  of four beats is dropped.
+- A read line is judged as its first beat is taken on ``ch_rdat``. It is the
+  answer only if its tag names a read whose ``ch_cmd`` transferred in an
+  earlier cycle and that no line has answered yet. A fill is the answer only if
+  its tag names a miss register whose miss read transferred on ``ch_meta`` in
+  an earlier cycle and that holds no fill yet. Any other read line or fill is
+  taken, dropped and counted in ``sts_drop_count``, once per line of four
+  beats and once per fill.
 
 Assumptions on the channel controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,12 +302,14 @@ bits       field
 - A read request is the header alone.
 - A write response is the header (kind 2, same stop and register) and a status
   flit. A read response is the header (kind 3), a status flit and a data flit.
-- Status: 0 done; 1 error, with nothing written (the partition or the core
-  domain is in reset, or the register does not exist or is read-only);
-  2 error on a read of a write-only register.
-- A packet cut short by a new first flit is discarded, with no response, and
-  the new flit starts a packet. A stop that leaves reset discards flits until it
-  sees a first flit.
+- Status 0 is done. Status 1 is an error, given with nothing written when the
+  register does not exist or is read-only, and given when the partition or the
+  core domain is in reset (see Resets). Status 2 is an error on a read of a
+  write-only register.
+- A packet cut short by a new first flit is discarded by the stop that it
+  addresses, with no response. Every other stop passes it as it came, so one
+  addressed to no stop leaves ``ring_out`` cut short. The new flit starts a
+  packet. A stop that leaves reset discards flits until it sees a first flit.
 - The ring may hold several packets. A stop answers its requests in order.
 
 Partition registers (stops 0 to 7)
@@ -312,12 +319,15 @@ Partition registers (stops 0 to 7)
 register        flits   access  content
 ==============  ======  ======  =================================================
 0x000 - 0x00E   8       W       ``KEY[n]``, n = register; error for n >= KEY_SLOTS
-0x010           1       RW      ``KEY_ENABLE``: bit n enables slot n
-0x011           1       W       ``CONTROL``: bit 0 starts a flush, bit 1 clears
-                                the sticky status and the drop count
+0x010           1       RW      ``KEY_ENABLE``: bit n enables slot n. Bits at and
+                                above ``KEY_SLOTS`` are ignored and read 0
+0x011           1       W       ``CONTROL``: bit 0 starts a flush and is ignored
+                                while one runs, bit 1 clears what the last
+                                ``STATUS`` read returned (see below)
 0x012           1       R       ``STATUS``: bit 0 overflow, bit 1 warning, bit 2
                                 flush busy, bit 3 flush done, bit 4 key error,
-                                bits [15:8] drop count
+                                bits [15:8] drop count. A read marks what it
+                                returns for the next clear
 0x013           1       R       ``WARN_ADDR0``: warning line address [15:0]
 0x014           1       R       ``WARN_ADDR1``: [31:16]
 0x015           1       R       ``WARN_ADDR2``: [44:32] in bits [12:0]
@@ -326,7 +336,26 @@ register        flits   access  content
 ==============  ======  ======  =================================================
 
 On ``cfg_addr`` the same registers are 0 to 14 (keys), 16 (enable) and 17
-(control); ``cfg_data`` holds the key, or the flit in bits [15:0].
+(control), and ``cfg_data`` holds the key, or the flit in bits [15:0]. A
+transfer with ``cfg_addr`` 18 is the mark of a ``STATUS`` read, with
+``cfg_data`` of no meaning. The ring returns the ``sts_`` outputs sampled at
+the edge of that transfer, and the partition records those values as seen. The ring
+sends no other ``cfg_addr`` value and no key at or above ``KEY_SLOTS``, so the
+partition must not be given either.
+
+A ``CONTROL`` write with bit 1 clears only what the last ``STATUS`` read of the
+channel returned, and uses up that read:
+
+- Overflow, key error and flush done clear if that read returned them as 1
+  and no new such event has come since.
+- The warning clears if that read returned it as 1, because any later write of
+  a line at 0xC000 or above sets it again.
+- The drop count is lowered by the count that the read returned, so drops
+  since the read stay counted.
+- Nothing clears if ``STATUS`` has not been read since the last clear.
+
+A clear keeps ``WARN_ADDR0`` to ``WARN_ADDR2`` and ``WARN_KEY``, and a core reset
+sets them to 0.
 
 Top registers (stop 8)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -335,10 +364,14 @@ Top registers (stop 8)
 register    flits   access  content
 ==========  ======  ======  ======================================================
 0x000       1       R       ``SUMMARY``: bits [7:0] overflow of channel 0 to 7,
-                            bits [15:8] warning of channel 0 to 7
+                            bits [15:8] warning of channel 0 to 7, as the
+                            partitions' sticky bits stand
 0x001       1       R       ``IDLE``: bit 0 is 1 while the split holds no request
                             and no write data and is owed no write beat
 ==========  ======  ======  ======================================================
+
+Bits that the register tables do not name read 0 (``STATUS`` [7:5],
+``WARN_ADDR2`` [15:13], ``WARN_KEY`` [15:4], ``IDLE`` [15:1] and the rest).
 
 A write is posted once its data beats are taken at the fabric port, but it can
 still wait in the split for its partition. A flush covers only the writes that
@@ -362,7 +395,14 @@ Read after write, one port, same line       The read returns the written data.
 Two lines on one counter word               Both keep their order. Each bumps its own
                                             counter. A later request to the same set waits
                                             while a miss on that set is pending.
-Hit behind a pending miss, other set        Passes the miss.
+Hit behind a pending miss, other set        Passes the miss, with two limits. No
+                                            request is taken while both miss
+                                            registers hold misses (a read hit then
+                                            waits for a fill) or while a fill waits
+                                            for its replay. A write waits while any
+                                            write miss is pending, on any set,
+                                            because write data are used in command
+                                            order.
 Any request to a set with a pending miss    Waits in the intake until the miss is replayed.
 Miss with a dirty victim                    The victim's word leaves on ``ch_meta`` as a
                                             write before the miss read.
@@ -388,13 +428,20 @@ reset               effect
                     eight partitions is reset. Data registers that are read
                     only with their valid are not (the partition's response
                     register keeps ``rsp_data``, ``rsp_id``, ``rsp_beat`` and
-                    ``rsp_err`` unknown until its first beat). Keys and enables clear. Outstanding reads, fills
-                    and write lines are lost, which the controller shares. After
-                    the reset ends the intake marks the 256 counter-cache sets
-                    invalid before ``req_ready`` rises, which it does within 270
-                    cycles after ``rst_n`` rises. A ring
-                    access to a channel while its partition is in reset completes
-                    with status 1.
+                    ``rsp_err`` unknown until its first beat). Keys and
+                    enables clear. Outstanding reads, fills and write lines
+                    are lost, which the controller shares. After the reset
+                    ends the intake marks the 256 counter-cache sets invalid
+                    before ``req_ready`` rises, which it does within 270
+                    cycles after the partition's ``rst_n`` rises and within
+                    300 cycles after the block's. A flush asked for during
+                    the sweep runs after it, and ``req_ready`` then rises
+                    once the flush is done. The ring keeps passing and
+                    answering packets however long the reset lasts. A ring
+                    access to a channel whose partition is in reset, or goes
+                    into reset while the access waits, completes with status
+                    1 during the reset, within a few ring cycles. Stop 8
+                    answers the same way in the block's core reset.
 ``ring_rst_n``      Ring stops and the ring halves of the bridges are reset.
 alone               ``ring_in_ready`` is low during the reset. Core-side state,
                     keys included, is kept. A write whose handshake was under way
@@ -406,6 +453,7 @@ Minimum reset lengths: ``rst_n`` low for 8 ``clk`` cycles, and ``ring_rst_n``
 low for 4 ``ring_clk`` cycles, in both modes. No port takes a transfer while the
 logic behind it is in reset.
 
-A register write whose ring-to-core handshake is cut by a core reset may be
-performed after the reset ends. Every register write is idempotent, so the
-outcome is that of one write.
+A register write that a core reset cuts is never performed after the reset.
+A write performed just before the reset may still be answered with status 1,
+or with 0 if its acknowledge was seen first. Either way the reset clears what
+it wrote.

@@ -86,8 +86,7 @@ Rules settled while the intake was built and model-checked:
 - A replay needs room as a request does (a read slot, or a write slot and a
   full FIFO line). Without it the slot stays empty.
 - When both miss registers hold fills, miss register 0 replays first. A miss
-  takes the lowest free register. A fill is taken only for a register whose
-  miss read has left on ``ch_meta``.
+  takes the lowest free register.
 - A flush starts only when the port register, both miss registers and the
   issue are empty. A request taken in the cycle of ``flush_start`` is served
   before the walk. A new flush clears flush done.
@@ -104,11 +103,15 @@ queues on ``ch_meta`` first the eviction of the victim word (when the victim is
 valid and dirty, with the counter word read in s1) and then the miss read with
 the register's index as tag. The victim stays in the cache until the replay.
 
-A fill for a waiting miss register is stored in it, with the counter already
+A fill is stored in the miss register that its tag names only when that
+register's miss read was transferred on ``ch_meta`` (valid and ready) in an
+earlier cycle and the register holds no fill yet. Loading the miss read into
+the ``ch_meta`` output register is not enough. The counter is stored already
 bumped when the request is a write. The next slot is then a replay: the intake
 keeps ``req_ready`` low in the s3 before it, writes the tag (valid, dirty for a
-write) and the counter word in s0, and issues the line from s2 as a hit. A fill
-whose tag names a free miss register is taken, dropped and counted.
+write) and the counter word in s0, and issues the line from s2 as a hit. Any
+other fill, for a free register or for a miss whose read is still offered or
+not yet offered, is taken, dropped and counted once.
 
 Flush and reset sweep
 ---------------------
@@ -184,8 +187,8 @@ Datapath
   ever lost.
 - A return reads word ``beat`` of slot ``ch_rdat_tag`` (registered at the
   input), XORs it in the next cycle and leaves on ``rsp``. A read issued with
-  ``iss_key_ok`` = 0 returns data 0 with ``rsp_err`` = 1. A return to a slot
-  that is not busy is dropped whole and counted.
+  ``iss_key_ok`` = 0 returns data 0 with ``rsp_err`` = 1. Returns that answer
+  no commanded slot are dropped whole (see the rules below).
 
 Datapath rules settled while it was built:
 
@@ -201,10 +204,15 @@ Datapath rules settled while it was built:
 - A write slot is freed once its line's last beat has entered the ``ch_wdat``
   queue. With ``ch_wdat_ready`` held low, 65 write commands can therefore
   leave: one line in the queue and 64 in the write slots.
-- A read slot takes returns only after its ``ch_cmd`` has left. A return whose
-  tag names a slot that is allocated but not yet commanded is dropped and
-  counted like any other stray tag, so it never reads a keystream that is
-  still being written.
+- A read slot takes one return line, and only after its ``ch_cmd`` has
+  transferred. The line is judged as its first beat is taken on ``ch_rdat``,
+  before it waits in the input queue: it is the answer only when its tag names
+  a slot whose ``ch_cmd`` transferred in an earlier cycle and that no line has
+  answered since. The verdict travels with the four beats through the queue.
+  Any other line is dropped whole and counted once, so it never reads a
+  keystream that is still being written. A line that came before its command
+  is dropped even when the command transfers while the line waits in the
+  queue.
 - The consumer turn passes to the other side when its holder finishes a line.
   A new producer word may pass the word in the skid once, so a line's words can
   reach the banks out of order, and a line counts as stored only when none of
@@ -230,4 +238,6 @@ Status events
 which keeps the sticky status and drives the ``sts_`` ports: counter overflow,
 counter warning (with line address and key id), key error, dropped fill,
 dropped return, flush busy and flush done. ``u_key_slots`` drives
-``flush_start`` to the intake from a ``CONTROL`` write.
+``flush_start`` to the intake from a ``CONTROL`` write. A ``cfg`` transfer at
+address 18 records the sticky bits and the drop count as read, for the next
+clear (*Oxlip-IME interface*, Partition registers).

@@ -54,7 +54,7 @@ A read travels as follows:
 Counter misses go to the controller on ``ch_meta`` (miss reads and dirty
 evictions) and come back on ``ch_fill``. Keys and enables are written over the
 16-bit register ring on ``ring_clk``, which reaches each partition through a
-handshake bridge as ``cfg`` writes and ``sts`` reads.
+handshake bridge as ``cfg`` transfers and ``sts`` reads.
 
 Throughput
 ~~~~~~~~~~
@@ -132,10 +132,13 @@ A miss allocates one of two miss registers and sends the victim's eviction (if
 the victim is valid and dirty) and then the miss read on ``ch_meta``. The fill
 is stored in the miss register, bumped if the request is a write, and the line
 is replayed in a slot in which no new request is taken. Hits to other sets pass
-a pending miss. Any request to a set with a pending miss waits until that miss
-has been replayed, because in a direct-mapped cache the victim and the missed
-word share the set, and a write hit on the victim would otherwise be lost when
-the replay overwrites the set.
+a pending miss, with two limits. No request is taken while both miss registers
+hold misses or a fill waits for its replay, so a read hit then waits for a
+fill. A write waits while any write miss is pending, on any set, because write
+data are used in command order. Any request to a set with a pending miss waits
+until that miss has been replayed, because in a direct-mapped cache the victim
+and the missed word share the set, and a write hit on the victim would
+otherwise be lost when the replay overwrites the set.
 
 Latency budgets
 ~~~~~~~~~~~~~~~
@@ -144,9 +147,9 @@ A latency of *n* cycles means that the result is registered on the *n*-th rising
 edge of ``clk``, counting the edge on which the input is taken as the first.
 
 Read request to keystream. A read that hits the counter cache, on a set with no
-pending miss and with a read slot free, has its last keystream word written into
-the line store within 13 cycles, counted from the edge on which ``req_valid`` and
-``req_ready`` are both high.
+pending miss, with a read slot and a miss register free and no replay due, has
+its last keystream word written into the line store within 13 cycles, counted
+from the edge on which ``req_valid`` and ``req_ready`` are both high.
 
 ====================================================  ======  ==========
 step                                                  cycles  total
@@ -321,16 +324,29 @@ the new value.
 - A bump from 0xFFFF gives 0 and sets the sticky overflow status. The wrapped
   counter repeats keystream under the same key, so the overflow report means
   that the line's data has already been exposed.
-- A bump whose result is 0xC000 or more sets the sticky warning status. If the
-  warning was clear, the line address and key id are captured in
-  ``WARN_ADDR0`` to ``WARN_ADDR2`` and ``WARN_KEY``.
+- A bump whose result is 0xC000 or more sets the sticky warning status. Only
+  the bump that sets the bit captures its line address and key id in
+  ``WARN_ADDR0`` to ``WARN_ADDR2`` and ``WARN_KEY``, and a bump in the cycle in
+  which a clear removes the bit counts as setting it.
 - Both are visible in the partition's ``STATUS`` register and in the top's
-  ``SUMMARY`` register, and stay set until a ``CONTROL`` write clears them.
+  ``SUMMARY`` register, which shows the partitions' bits as they stand.
+
+A ``CONTROL`` clear removes only what the last ``STATUS`` read returned. The
+ring's ``STATUS`` read is also a ``cfg`` transfer (address 18), at which the
+key slots record the bits and the drop count that the ring returns, and the
+next clear takes away only those (the rule per bit is in *Oxlip-IME
+interface*, Partition registers). An overflow, key error or flush completion
+that comes after software's read therefore stays reported until software has
+read it. The warning is cleared once read even if it was set again since,
+because the next write of any line at 0xC000 or above sets it again.
 
 From the warning to the wrap there are 0x10000 - 0xC000 = 16,384 bumps. A
 partition takes at most one line every four cycles, so 16,384 writes to one
 line take at least 16,384 x 4 x 1.25 ns = 81.9 us. That is the time software has
-to read the warning and move the line to a new key.
+to read the warning and move the line to a new key, and it runs from each
+line's own crossing of 0xC000. A line that crosses while the warning is already
+set is captured no earlier than its first write after the clear, so it is
+reported late, with part of its time gone.
 
 Software must keep these rules:
 
@@ -538,21 +554,34 @@ channels 0 to 7, and leave at ``ring_out``. Each stop has a bridge whose ring
 half collects a request and whose core half performs it on ``cfg`` (or reads
 ``sts``). The bridge is a four-phase handshake:
 
-1. The ring half reads the core domain's state (a level from the core half,
-   through a two-flop synchronizer). If the core domain is in reset, the ring
-   half answers with status 1 and raises no request.
-2. Otherwise it loads the held request (register, data) and raises ``req``.
-3. The core half sees the synchronized ``req``, performs the access when
-   ``cfg_ready`` is high, loads the held response (status, read data) and
-   raises ``ack``.
-4. The ring half sees the synchronized ``ack``, takes the response and drops
-   ``req``. The core half then drops ``ack``.
+1. The ring half reads the core domain's state (``alive``, a level from the
+   core half, through a two-flop synchronizer). If the core domain is in reset,
+   the ring half answers with status 1 and raises no request.
+2. Otherwise it raises ``req``. The stop has loaded the held request (write
+   flag, register, data) from the packet.
+3. The core half sees the synchronized ``req`` and performs the access when
+   ``cfg_ready`` is high. A write is a ``cfg`` transfer, and so is a read of
+   ``STATUS`` (see Counters). It loads the held read data and raises ``ack``.
+4. The ring half sees the synchronized ``ack``, answers with status 0 and the
+   read data and drops ``req``. The core half then drops ``ack``.
 
-Once ``req`` is raised, the ring half always waits for ``ack``. The held request
-and response registers have no reset and change only while their side is idle,
-so a reset of one side never changes data that the other side may be sampling.
-After a core reset the core half sees ``req`` still high and performs the access
-again, which is harmless because every register write is idempotent.
+If the ring half sees ``alive`` low while it waits for ``ack``, it drops ``req``
+and answers with status 1 at once, so a stop, which holds its input while it
+waits, holds the ring for a few ring cycles at most whatever the core domain
+does. ``alive`` is low in a core reset and for 31 ``clk`` cycles after the core
+half leaves it (38.75 ns), longer than the three ring cycles (30 ns) that the
+ring half needs to see it through the synchronizer and act. After that it stays
+low until the core half has seen ``req`` low. The core half therefore never
+takes a request that was raised before the reset, and a write that the reset
+cuts is not performed after it.
+
+The held request and response registers have no reset. The held response loads
+at the edge that raises ``ack``, and the ring half reads it only once it sees
+``ack``. The held request loads only at a local header or data flit outside the
+ring reset, because the core half can still take it in the ``clk`` cycles after
+a ring reset has dropped ``req``, and it then takes the fields that were raised.
+A reset of one side therefore never changes data that the other side may be
+sampling.
 
 Rules settled while the top was built:
 
@@ -568,8 +597,6 @@ Rules settled while the top was built:
 - A one-flit write carries zeros in ``cfg_data[127:16]``.
 - The ring's own copy of ``KEY_SLOTS`` is a constant of ``oxlip_ime`` that
   equals the partition's, since the partition is placed without overrides.
-- The held request register of a stop keeps its value through a ring reset,
-  so a write whose handshake is under way finishes in the core domain.
 
 Protocol models
 ---------------
@@ -745,7 +772,7 @@ top, and block power at TT on the 2:1 workload below release 1.0's 310.74 mW.
 
 The two domains meet only inside the ring bridges. Each bridge passes three
 signals through two-flop synchronizers (``sync_bit``): the request, the
-acknowledge, and the core half's reset state. All data crosses held, as
+acknowledge, and the core half's ``alive`` level. All data crosses held, as
 described under Ring. Status is read through the same handshake, so no status
 bit crosses on its own.
 
@@ -756,8 +783,9 @@ Both resets are active low, asserted asynchronously at the pin and released
 through a two-stage synchronizer per domain. Inside, resets are synchronous,
 because no ASAP7 scan flop has an asynchronous reset. The synchronizer stages
 are the only flops with an asynchronous clear, so they are left out of the scan
-chains. The held request and response registers of the bridges are the only
-flops without a reset.
+chains. The held request registers of the ring stops and the held response
+registers of the bridges have no reset, as the data registers that are read
+only with their valid have none.
 
 The core reset passes two synchronizers in series, one at the top and one in
 each partition. The synchronized reset is ORed into every clock gate's enable,
@@ -772,11 +800,14 @@ reset              clears
                    keep their value. Keys and enables clear. Outstanding reads,
                    fills and write lines are lost, and the channel controllers
                    lose theirs with them. Ring stops keep running, and a ring
-                   access to a partition in reset completes with status 1.
+                   access to a partition in reset, or cut by the reset,
+                   completes with status 1 during it (see Ring).
 ``ring_rst_n``     The ring stops and the ring halves of the bridges.
 alone              ``ring_in_ready`` is low. Core state, keys included, is
-                   kept. A write whose handshake was under way is performed
-                   in the core domain or not at all.
+                   kept. The held request fields have no reset and load only
+                   outside the ring reset, so a write whose handshake was
+                   under way is performed in the core domain as it was
+                   raised, or not at all.
 both               As each alone.
 =================  ==========================================================
 
@@ -803,10 +834,11 @@ of the mode's clock.
 
 Reset sweep. After the core reset ends, the intake writes tag word 0 to all 256
 sets, one a cycle, before ``req_ready`` can rise. Counted from the rising edge
-of ``rst_n``, the partition's ``req_ready`` can rise after about 2 + 2 + 256
-cycles and the next slot boundary, about 264 cycles, inside the 300 that the
-interface allows. The sweep is not a reset, so ``cfg`` writes are taken during
-it.
+of the block's ``rst_n``, the partition's ``req_ready`` can rise after about
+2 + 2 + 256 cycles and the next slot boundary, about 264 cycles, inside the 300
+that the interface allows there. From the partition's own ``rst_n`` it is two
+cycles less, inside the 270 allowed at that pin. The sweep is not a reset, so
+``cfg`` writes are taken during it.
 
 Modes
 -----
@@ -1479,10 +1511,10 @@ cycles, and it leaves on the next edge when ``rsp_ready`` is high. Without a
 skid wait the keystream is in on edge 12, the command is taken on edge 15 and
 the beat is registered on edge 19.
 
-The bound covers a read hit on a set with no pending miss and a free read
-slot, as the keystream bound does. The return path adds the condition that the
-consumer port is free for the return, because a drain line or another return
-that holds the port delays it by up to a line. The bench therefore checks the
+The bound covers a read hit on a set with no pending miss, a free read slot,
+a miss register free and no replay due, as the keystream bound does. The return
+path adds the condition that the consumer port is free for the return, because
+a drain line or another return that holds the port delays it by up to a line. The bench therefore checks the
 bound in two parts:
 
 - lone read hits, with nothing else on the consumer port, must have their first
