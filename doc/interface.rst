@@ -339,9 +339,10 @@ On ``cfg_addr`` the same registers are 0 to 14 (keys), 16 (enable) and 17
 (control), and ``cfg_data`` holds the key, or the flit in bits [15:0]. A
 transfer with ``cfg_addr`` 18 is the mark of a ``STATUS`` read, with
 ``cfg_data`` of no meaning. The ring returns the ``sts_`` outputs sampled at
-the edge of that transfer, and the partition records those values as seen. The ring
-sends no other ``cfg_addr`` value and no key at or above ``KEY_SLOTS``, so the
-partition must not be given either.
+the edge of that transfer, and the partition records those values as seen. The
+ring makes no transfer with any other ``cfg_addr`` value or with a key at or
+above ``KEY_SLOTS``, so the partition must not be given either. While
+``cfg_valid`` is low, ``cfg_addr`` may hold any value.
 
 A ``CONTROL`` write with bit 1 clears only what the last ``STATUS`` read of the
 channel returned, and uses up that read:
