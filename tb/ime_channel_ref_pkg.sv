@@ -7,6 +7,7 @@ package ime_channel_ref_pkg;
   localparam logic [2:0] CHANNEL = 3'd5;  // req_addr[2:0] of every request
   localparam int REG_KEY_ENABLE = 16;
   localparam int REG_CONTROL = 17;
+  localparam int REG_STATUS = 18;       // the ring's STATUS read, seen as a transfer
 
   // Edges from the one that takes a read hit, that edge counted as 1.
   localparam int COMMAND_BOUND = 16;     // edge that takes its ch_cmd
@@ -214,12 +215,57 @@ package ime_channel_ref_pkg;
   line_addr_t sts_warn_addr;
   logic [3:0] sts_warn_key;
 
+  // What the last STATUS read returned, for the next clear
+  bit seen_overflow;
+  bit seen_warning;
+  bit seen_key_error;
+  bit seen_flush_done;
+  int seen_drop_count;
+
+  function automatic void forget_status();
+    seen_overflow = 1'b0;
+    seen_warning = 1'b0;
+    seen_key_error = 1'b0;
+    seen_flush_done = 1'b0;
+    seen_drop_count = 0;
+  endfunction
+
+  function automatic void read_status();
+    seen_overflow = sts_overflow;
+    seen_warning = sts_warning;
+    seen_key_error = sts_key_error;
+    seen_flush_done = sts_flush_done;
+    seen_drop_count = sts_drop_count;
+  endfunction
+
+  // A clear removes what the last STATUS read returned and uses up that read.
+  // Overflow, key error and flush done that came again after the read have
+  // already dropped out of the seen bits.
   function automatic void clear_status();
+    if (seen_overflow)
+      sts_overflow = 1'b0;
+    if (seen_warning)
+      sts_warning = 1'b0;
+    if (seen_key_error)
+      sts_key_error = 1'b0;
+    if (seen_flush_done)
+      sts_flush_done = 1'b0;
+    sts_drop_count = sts_drop_count - seen_drop_count;
+    forget_status();
+  endfunction
+
+  function automatic void reset_status();
     sts_overflow = 1'b0;
     sts_warning = 1'b0;
     sts_key_error = 1'b0;
     sts_flush_done = 1'b0;
     sts_drop_count = 0;
+    forget_status();
+  endfunction
+
+  function automatic void flush_started_status();
+    sts_flush_done = 1'b0;
+    seen_flush_done = 1'b0;
   endfunction
 
   function automatic void count_drop(int count = 1);
@@ -292,6 +338,7 @@ package ime_channel_ref_pkg;
               commanded: 0, tag: '0, beats: 0};
     if (!entry.key_ok) begin
       sts_key_error = 1'b1;
+      seen_key_error = 1'b0;
       if (write)
         return;
       open_requests.push_back(entry);
@@ -315,8 +362,10 @@ package ime_channel_ref_pkg;
       ref_counter[local_addr] = counter;
       ref_cipher[local_addr] = plain ^ line_keystream(key_value[key_id], addr, counter);
       entry.data = ref_cipher[local_addr];
-      if (counter == 16'h0000)
+      if (counter == 16'h0000) begin
         sts_overflow = 1'b1;
+        seen_overflow = 1'b0;
+      end
       if (counter >= 16'hc000) begin
         if (!sts_warning) begin
           sts_warn_addr = addr;
@@ -495,6 +544,7 @@ package ime_channel_ref_pkg;
   function automatic void barrier_done();
     sync_count++;
     sts_flush_done = 1'b1;
+    seen_flush_done = 1'b0;
     foreach (barrier_counter[addr]) begin
       logic [63:0] word;
       word = durable_word(addr[41:2]);
@@ -533,7 +583,7 @@ package ime_channel_ref_pkg;
     key_enable = '0;
     for (int k = 0; k < 16; k++)
       key_value[k] = '0;
-    clear_status();
+    reset_status();
     sts_warn_addr = '0;
     sts_warn_key = '0;
   endfunction

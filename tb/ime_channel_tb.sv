@@ -186,7 +186,18 @@ module ime_channel_tb;
   longint unsigned last_req_ready;
   bit sticky_last [4];
   int drop_last;
+  bit clear_allowed [3];      // sticky bits that the last clear may remove
   string test_name;
+
+  typedef struct {
+    bit overflow;
+    bit warning;
+    bit key_error;
+    bit flush_done;
+    int drop_count;
+  } status_t;
+
+  status_t status_returned;   // pins at the edge of the last STATUS read
 
   // DRIVER
   typedef struct {
@@ -330,13 +341,20 @@ module ime_channel_tb;
       key_enable[15:KEY_SLOTS] = '0;
     end else if (int'(addr) == REG_CONTROL) begin
       if (data[1]) begin
+        clear_allowed[0] = seen_overflow;
+        clear_allowed[1] = seen_warning;
+        clear_allowed[2] = seen_key_error;
         clear_status();
         status_cleared = cycle;
       end
       if (data[0]) begin
-        sts_flush_done = 1'b0;
+        flush_started_status();
         flush_started = cycle;
       end
+    end else if (int'(addr) == REG_STATUS) begin
+      read_status();
+      status_returned = '{overflow: sts_overflow, warning: sts_warning, key_error: sts_key_error,
+                          flush_done: sts_flush_done, drop_count: int'(sts_drop_count)};
     end
   endfunction
 
@@ -387,6 +405,28 @@ module ime_channel_tb;
       if (cycle - start > 2000)
         fail($sformatf("register write %0d not taken within 2000 cycles", addr));
     end
+  endtask
+
+  // STATUS READ AND CLEAR
+  // The ring's read of STATUS reaches the partition as a transfer at
+  // REG_STATUS, and the pins at its edge are the value that it returns.
+  task automatic status_read(string where);
+    cfg_write(REG_STATUS, '0);
+    if (status_returned.overflow != seen_overflow || status_returned.warning != seen_warning
+        || status_returned.key_error != seen_key_error
+        || status_returned.flush_done != seen_flush_done
+        || status_returned.drop_count != seen_drop_count)
+      fail($sformatf("%s: STATUS read returned ovf %0d warn %0d keyerr %0d done %0d drops %0d, model %0d %0d %0d %0d %0d",
+                     where, status_returned.overflow, status_returned.warning,
+                     status_returned.key_error, status_returned.flush_done,
+                     status_returned.drop_count, seen_overflow, seen_warning, seen_key_error,
+                     seen_flush_done, seen_drop_count));
+  endtask
+
+  task automatic status_clear(string where);
+    status_read(where);
+    cfg_write(REG_CONTROL, 128'h2);
+    clock(4);
   endtask
 
   task automatic load_keys(logic [15:0] mask = 16'h0003);
@@ -519,11 +559,18 @@ module ime_channel_tb;
       if (req_valid && req_ready && (sts_flush_busy || ch_sync_valid))
         fail("request taken while a flush runs");
 
-      // Sticky status falls only on a clear, and flush done also on a new flush.
+      // Sticky status falls only on a clear that may remove it, and flush
+      // done also on a new flush.
+      begin
+        automatic bit near_clear = cycle - status_cleared <= 4;
+        if ((sticky_last[0] && !sts_overflow && !(near_clear && clear_allowed[0]))
+            || (sticky_last[1] && !sts_warning && !(near_clear && clear_allowed[1]))
+            || (sticky_last[2] && !sts_key_error && !(near_clear && clear_allowed[2])))
+          fail($sformatf("sticky status fell without a clear that removes it: ovf %0d to %0d, warn %0d to %0d, keyerr %0d to %0d",
+                         sticky_last[0], sts_overflow, sticky_last[1], sts_warning,
+                         sticky_last[2], sts_key_error));
+      end
       if (cycle - status_cleared > 4) begin
-        if ((sticky_last[0] && !sts_overflow) || (sticky_last[1] && !sts_warning)
-            || (sticky_last[2] && !sts_key_error))
-          fail("sticky status fell without a clear");
         if (int'(sts_drop_count) < drop_last)
           fail($sformatf("drop count fell from %0d to %0d without a clear", drop_last,
                          sts_drop_count));
@@ -915,7 +962,7 @@ module ime_channel_tb;
     check_status("disabled slot");
 
     // key ids out of range
-    cfg_write(REG_CONTROL, 128'h2);
+    status_clear("status clear");
     check_status("status clear");
     for (int id = KEY_SLOTS; id < 16; id++) begin
       op_read(line(0, 22, id % 4), 4'(id));
@@ -973,8 +1020,7 @@ module ime_channel_tb;
     check_status("warning and wrap");
 
     // status clear, then a new capture
-    cfg_write(REG_CONTROL, 128'h2);
-    clock(4);
+    status_clear("status clear");
     check_status("status clear");
     warn_line = line(32'h7654_3210, 93, 3);
     preload_counter(warn_line, 16'hc005);
@@ -987,7 +1033,7 @@ module ime_channel_tb;
     preload_counter(line(5, 95, 1), 16'hfff0);
     op_read(line(5, 95, 1), 0);
     wait_quiet();
-    cfg_write(REG_CONTROL, 128'h2);
+    status_clear("before the cached wrap");
     for (int n = 0; n < 20; n++) begin
       op_write(line(5, 95, 1), 4'(n % 2), random_line());
       if (n % 4 == 3)
@@ -1008,11 +1054,121 @@ module ime_channel_tb;
     inject_returns(-1, 260);
     wait_quiet();
     check_status("drop count saturated");
-    cfg_write(REG_CONTROL, 128'h2);
-    clock(4);
+    status_clear("saturated drop count");
     check_status("drop count cleared");
     op_read(line(5, 95, 1), 1);
     wait_quiet();
+
+    test_clear_rules();
+  endtask
+
+  // CLEAR RULES
+  // A clear removes only what the last STATUS read returned, and needs a new
+  // read each time.
+  task automatic test_clear_rules();
+    line_addr_t warn_line;
+    line_addr_t wrap_line;
+    int syncs;
+
+    status_clear("before the clear rules");
+    check_status("before the clear rules");
+    if (sts_overflow || sts_warning || sts_key_error || sts_drop_count != 0)
+      fail("the clear rules do not start from clear status");
+
+    // warning read, then a wrap and another warning before the clear
+    warn_line = line(32'h0bad_cafe, 96, 1);
+    wrap_line = line(32'h0bad_cafe, 97, 2);
+    preload_counter(warn_line, 16'hbfff);
+    preload_counter(wrap_line, 16'hffff);
+    op_write(warn_line, 1, random_line());
+    wait_quiet();
+    check_status("warning before the read");
+    status_read("warning read");
+    if (!status_returned.warning || status_returned.overflow)
+      fail($sformatf("STATUS read after the warning returned warn %0d ovf %0d, expected 1 0",
+                     status_returned.warning, status_returned.overflow));
+    op_write(wrap_line, 0, random_line());
+    op_write(warn_line, 0, random_line());
+    wait_quiet();
+    check_status("wrap after the read");
+    cfg_write(REG_CONTROL, 128'h2);
+    clock(4);
+    check_status("clear after the warning read");
+    if (sts_overflow !== 1'b1 || sts_warning !== 1'b0)
+      fail($sformatf("clear after a read of the warning alone left ovf %0d warn %0d, expected 1 0",
+                     sts_overflow, sts_warning));
+    if (sts_warn_addr !== warn_line || sts_warn_key !== 4'd1)
+      fail($sformatf("the clear moved the warning capture to %h key %0d", sts_warn_addr,
+                     sts_warn_key));
+    status_clear("overflow read");
+    check_status("overflow cleared");
+    if (sts_overflow !== 1'b0)
+      fail("a clear after a read of the overflow left it set");
+
+    // the next warning is captured again
+    op_write(warn_line, 0, random_line());
+    wait_quiet();
+    check_status("warning after the clear");
+    if (sts_warning !== 1'b1 || sts_warn_addr !== warn_line || sts_warn_key !== 4'd0)
+      fail($sformatf("warning after the clear captured %h key %0d, expected %h key 0",
+                     sts_warn_addr, sts_warn_key, warn_line));
+
+    // a clear with no read since the last one
+    op_read(line(0, 98, 0), 4'd15);
+    wait_quiet();
+    check_status("key error");
+    cfg_write(REG_CONTROL, 128'h2);
+    clock(4);
+    check_status("clear with no read");
+    if (sts_warning !== 1'b1 || sts_key_error !== 1'b1)
+      fail($sformatf("a clear with no STATUS read since the last clear left warn %0d keyerr %0d, expected 1 1",
+                     sts_warning, sts_key_error));
+
+    // a key error after the read stays
+    status_read("key error read");
+    op_write(line(0, 98, 1), 4'(KEY_SLOTS), random_line());
+    wait_quiet();
+    cfg_write(REG_CONTROL, 128'h2);
+    clock(4);
+    check_status("key error after the read");
+    if (sts_key_error !== 1'b1 || sts_warning !== 1'b0)
+      fail($sformatf("a key error after the read gave keyerr %0d warn %0d after the clear, expected 1 0",
+                     sts_key_error, sts_warning));
+    status_clear("second key error read");
+    check_status("key error cleared");
+
+    // the drop count falls by what was read
+    inject_returns(-1, 3);
+    wait_quiet();
+    status_read("three drops");
+    if (status_returned.drop_count != 3)
+      fail($sformatf("STATUS read returned %0d drops, expected 3", status_returned.drop_count));
+    inject_returns(-1, 2);
+    wait_quiet();
+    cfg_write(REG_CONTROL, 128'h2);
+    clock(4);
+    check_status("drops after the read");
+    if (sts_drop_count != 8'd2)
+      fail($sformatf("drop count %0d after the clear, expected the 2 drops made after the read",
+                     sts_drop_count));
+    status_clear("two drops");
+    check_status("drops cleared");
+
+    // a flush that completes after the read
+    status_read("before the flush");
+    syncs = sync_count;
+    cfg_write(REG_CONTROL, 128'h1);
+    wait_flush(syncs);
+    wait_quiet();
+    cfg_write(REG_CONTROL, 128'h2);
+    clock(4);
+    check_status("flush after the read");
+    if (sts_flush_done !== 1'b1)
+      fail("flush done that came after the STATUS read fell on the clear");
+    status_clear("flush done read");
+    check_status("flush done cleared");
+    if (sts_flush_done !== 1'b0)
+      fail("a clear after a read of flush done left it set");
   endtask
 
   // STALLS
@@ -1355,6 +1511,10 @@ module ime_channel_tb;
     drop_last = 0;
     for (int i = 0; i < 4; i++)
       sticky_last[i] = 1'b0;
+    for (int i = 0; i < 3; i++)
+      clear_allowed[i] = 1'b0;
+    status_returned = '{overflow: 1'b0, warning: 1'b0, key_error: 1'b0, flush_done: 1'b0,
+                        drop_count: 0};
     started = TEST_NONE;
     chosen = TEST_NONE;
     watchdog_limit = 40000;
