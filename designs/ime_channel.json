@@ -50,7 +50,8 @@
       "+test=slots",
       "+test=flush",
       "+test=core_reset",
-      "+test=min_reset +verilator+rand+reset+2"
+      "+test=min_reset +verilator+rand+reset+2",
+      "+test=stray"
     ]
   },
   "spec": "doc/specification.rst",

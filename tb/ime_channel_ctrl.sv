@@ -42,6 +42,8 @@ module ime_channel_ctrl (
     longint unsigned ready_cycle;
     bit snapped;
     bit stray;
+    bit early;                  // sent ahead of the command of its tag
+    bit parked;
     logic [511:0] data;
   } read_entry_t;
 
@@ -72,6 +74,7 @@ module ime_channel_ctrl (
   durable_entry_t durable [$];
   bit miss_tag_busy [2];
   bit fill_real;            // the fill on ch_fill answers a miss read
+  bit fill_stray;           // the fill on ch_fill is one of stray_fills
 
   read_entry_t current;     // read line on ch_rdat
   bit read_active;
@@ -88,6 +91,26 @@ module ime_channel_ctrl (
   longint unsigned barrier_lines;
   longint unsigned barrier_words;
 
+  // EARLY RETURN PLAN
+  // A read offered on ch_cmd is held while a line with its tag goes out on
+  // ch_rdat, and the command is taken stray_lead cycles after that line's
+  // first beat. For a lead of 0 the ready follows ch_rdat_ready in the same
+  // cycle, which is the only way to meet the first beat's edge exactly.
+  typedef enum int {
+    EARLY_IDLE,
+    EARLY_OWED,       // the read is held, its line not started
+    EARLY_SENDING,    // line started, first beat not yet taken
+    EARLY_SENT        // first beat taken, the command is still held
+  } early_state_t;
+
+  early_state_t early_state;
+  logic [5:0] early_tag;
+  longint unsigned early_first;
+  int early_lead;
+  bit early_now;            // the early line's first beat is on ch_rdat with a lead of 0
+  bit cmd_ready_next;
+  int rdat_idle;
+
   bit cmd_held;
   bit wdat_held;
   bit meta_held;
@@ -97,6 +120,7 @@ module ime_channel_ctrl (
   logic [105:0] meta_last;
 
   assign ch_wdat_ready = write_dir;
+  assign ch_cmd_ready = cmd_ready_next | (early_now & ch_rdat_valid & ch_rdat_ready);
 
   function automatic bit earlier_write_open(logic [41:0] addr, longint unsigned bound);
     foreach (writes[i])
@@ -110,6 +134,13 @@ module ime_channel_ctrl (
       if (!reads[i].stray && reads[i].tag == tag)
         return 1'b1;
     return read_active && !current.stray && current.tag == tag;
+  endfunction
+
+  function automatic bit unparked_open();
+    foreach (reads[i])
+      if (!(reads[i].parked && parked_held))
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic void push_durable(bit is_line, logic [41:0] addr, logic [39:0] word,
@@ -133,7 +164,11 @@ module ime_channel_ctrl (
     reads.push_back('{addr: ch_cmd_addr, tag: ch_cmd_tag, seq: seq,
                       ready_cycle: cycle + longint'(pick(ctrl.read_latency_min,
                                                          ctrl.read_latency_max)),
-                      snapped: 1'b0, stray: 1'b0, data: '0});
+                      snapped: 1'b0, stray: 1'b0, early: 1'b0, parked: 1'b0, data: '0});
+    if (park_reads > 0) begin
+      park_reads--;
+      reads[$].parked = 1'b1;
+    end
     if (!earlier_write_open(ch_cmd_addr, seq)) begin
       reads[$].snapped = 1'b1;
       reads[$].data = visible_line(ch_cmd_addr);
@@ -182,6 +217,8 @@ module ime_channel_ctrl (
     foreach (reads[i]) begin
       if (return_only >= 0 && reads[i].tag != 6'(return_only))
         continue;
+      if (reads[i].parked && parked_held)
+        continue;
       if (reads[i].snapped && reads[i].ready_cycle <= cycle) begin
         if (choice < 0 || (ctrl.reorder && chance(40)))
           choice = i;
@@ -208,6 +245,13 @@ module ime_channel_ctrl (
       miss_tag_busy[0] = 1'b0;
       miss_tag_busy[1] = 1'b0;
       fill_real = 1'b0;
+      fill_stray = 1'b0;
+      early_state = EARLY_IDLE;
+      early_tag = '0;
+      early_first = 0;
+      early_lead = 0;
+      early_now <= 1'b0;
+      rdat_idle = 0;
       read_active = 1'b0;
       read_beat = 0;
       last_was_read = 1'b0;
@@ -225,7 +269,7 @@ module ime_channel_ctrl (
       meta_held = 1'b0;
       sync_held = 1'b0;
       write_dir <= 1'b0;
-      ch_cmd_ready <= 1'b0;
+      cmd_ready_next <= 1'b0;
       ch_rdat_valid <= 1'b0;
       ch_rdat_data <= '0;
       ch_rdat_tag <= '0;
@@ -238,6 +282,8 @@ module ime_channel_ctrl (
       automatic bit rdat_done = ch_rdat_valid && ch_rdat_ready;
       automatic bit wdat_done = ch_wdat_valid && ch_wdat_ready;
       automatic bit fill_done = ch_fill_valid && ch_fill_ready;
+      automatic bit cmd_done = ch_cmd_valid && ch_cmd_ready;
+      automatic bit early_first_beat = rdat_done && current.early && read_beat == 0;
       automatic int choice;
       automatic int fill_choice;
       automatic bit want_read;
@@ -274,8 +320,26 @@ module ime_channel_ctrl (
           complete_write();
       end
 
+      // EARLY RETURN
+      if (early_first_beat) begin
+        if (early_state != EARLY_SENDING)
+          fail("early line's first beat taken with no read held for it");
+        early_state = EARLY_SENT;
+        early_first = cycle;
+      end
+      if (cmd_done && early_state != EARLY_IDLE) begin
+        if (early_state != EARLY_SENT)
+          fail($sformatf("held read of tag %0d taken before its early line", early_tag));
+        if (ch_cmd_write || ch_cmd_tag != early_tag)
+          fail("the held read changed while waiting");
+        stray_lead_seen = int'(cycle - early_first);
+        stray_tag_seen = early_tag;
+        strays_done++;
+        early_state = EARLY_IDLE;
+      end
+
       // COMMANDS
-      if (ch_cmd_valid && ch_cmd_ready)
+      if (cmd_done)
         accept_command();
 
       // READ RETURN
@@ -294,6 +358,8 @@ module ime_channel_ctrl (
       // COUNTER WORDS
       if (ch_meta_valid && ch_meta_ready)
         accept_meta();
+      if (fill_done && fill_stray)
+        stray_fills_taken++;
       if (fill_done && fill_real) begin
         for (int i = 0; i < fills.size(); i++)
           if (fills[i].tag == ch_fill_tag) begin
@@ -305,7 +371,13 @@ module ime_channel_ctrl (
       if (!ch_fill_valid || fill_done) begin
         ch_fill_valid <= 1'b0;
         fill_real = 1'b0;
-        if (inject_fill && !miss_tag_busy[0]) begin
+        fill_stray = 1'b0;
+        if (stray_fills.size() != 0) begin
+          fill_stray = 1'b1;
+          ch_fill_valid <= 1'b1;
+          ch_fill_tag <= 1'(stray_fills.pop_front());
+          ch_fill_data <= 64'hbad5_0f11_bad5_0f11;
+        end else if (inject_fill && !miss_tag_busy[0]) begin
           inject_fill = 1'b0;
           ch_fill_valid <= 1'b1;
           ch_fill_tag <= 1'b0;
@@ -367,9 +439,20 @@ module ime_channel_ctrl (
             tag = 6'(inject_tag);
           inject_return = 1'b0;
           current = '{addr: '0, tag: tag, seq: 0, ready_cycle: cycle, snapped: 1'b1,
-                      stray: 1'b1, data: {4{128'hbad0_bad1_bad2_bad3_bad4_bad5_bad6_bad7}}};
+                      stray: 1'b1, early: 1'b0, parked: 1'b0,
+                      data: {4{128'hbad0_bad1_bad2_bad3_bad4_bad5_bad6_bad7}}};
           read_active = 1'b1;
           read_beat = 0;
+        end else if (!read_active && early_state == EARLY_OWED && !unparked_open()
+                     && rdat_idle >= stray_gap) begin
+          // Every read taken before the held one and not parked has been
+          // answered, so the early line comes right behind the last of them.
+          current = '{addr: '0, tag: early_tag, seq: 0, ready_cycle: cycle, snapped: 1'b1,
+                      stray: 1'b1, early: 1'b1, parked: 1'b0,
+                      data: {4{128'h5eed_0ea1_5eed_0ea1_5eed_0ea1_5eed_0ea1}}};
+          read_active = 1'b1;
+          read_beat = 0;
+          early_state = EARLY_SENDING;
         end
         read_locked = ctrl.direction == DIRECTION_READ_LINE && read_active;
         write_locked = ctrl.direction == DIRECTION_WRITE_LINE && writes.size() != 0
@@ -412,19 +495,49 @@ module ime_channel_ctrl (
           ch_rdat_data <= current.data[128*read_beat +: 128];
           ch_rdat_tag <= current.tag;
           write_dir <= 1'b0;
+          early_now <= current.early && read_beat == 0 && early_lead == 0;
         end else begin
           ch_rdat_valid <= 1'b0;
           write_dir <= want_write;
+          early_now <= 1'b0;
         end
       end
+      rdat_idle = ch_rdat_valid ? 0 : rdat_idle + 1;
 
-      ch_cmd_ready <= chance(ctrl.cmd_ready_pct);
-      ch_meta_ready <= chance(ctrl.meta_ready_pct);
+      // COMMAND READY
+      // In stray mode a command is taken in the cycle after it is first seen
+      // offered, so an armed read can be held before its transfer.
+      if (stray_mode) begin
+        cmd_ready_next <= 1'b0;
+        if (early_state == EARLY_IDLE && ch_cmd_valid && !cmd_done) begin
+          if (stray_armed && !ch_cmd_write && stray_skip > 0) begin
+            stray_skip--;
+            cmd_ready_next <= 1'b1;
+          end else if (stray_armed && !ch_cmd_write) begin
+            stray_armed = 1'b0;
+            early_state = EARLY_OWED;
+            early_tag = ch_cmd_tag;
+            early_lead = stray_lead;
+          end else begin
+            cmd_ready_next <= 1'b1;
+          end
+        end
+        if (early_state == EARLY_SENT && early_lead > 0
+            && cycle + 1 >= early_first + longint'(early_lead))
+          cmd_ready_next <= 1'b1;
+      end else begin
+        cmd_ready_next <= chance(ctrl.cmd_ready_pct);
+      end
+      if (meta_hold_reads)
+        ch_meta_ready <= ch_meta_valid && ch_meta_write && !(ch_meta_valid && ch_meta_ready);
+      else
+        ch_meta_ready <= chance(ctrl.meta_ready_pct);
     end
 
     // STATE FOR THE TESTS
     ctrl_busy = reads.size() != 0 || writes.size() != 0 || fills.size() != 0 || read_active
-                || (rst_n && (ch_rdat_valid || ch_fill_valid));
+                || (rst_n && (ch_rdat_valid || ch_fill_valid)) || early_state != EARLY_IDLE
+                || stray_fills.size() != 0;
     ctrl_fill_pending = fills.size() != 0;
     fills_waiting = fills.size();
     ctrl_read_midline = read_active && read_beat != 0;

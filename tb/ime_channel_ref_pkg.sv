@@ -145,6 +145,21 @@ package ime_channel_ref_pkg;
   bit fill_hold;           // miss reads are answered only once this clears
   bit fill_newest_first;
 
+  // Stray returns and fills
+  bit stray_mode;          // ch_cmd_ready rises only once a command has been seen offered
+  bit stray_armed;         // the next read offered gets a stray line before it is taken
+  int stray_skip;          // reads taken while armed before one is held
+  int park_reads;          // the next reads taken are parked
+  bit parked_held;         // parked reads are not answered while this is set
+  int stray_lead;          // cycles from the stray's first beat to the command transfer
+  int stray_gap;           // idle ch_rdat cycles before the stray line
+  int strays_done;
+  int stray_lead_seen;
+  logic [5:0] stray_tag_seen;
+  bit meta_hold_reads;     // ch_meta takes evictions only, so a miss read stays offered
+  int stray_fills [$];     // tags of fills to send
+  int stray_fills_taken;
+
   function automatic void ctrl_steady();
     ctrl = '{cmd_ready_pct: 100, meta_ready_pct: 100, data_idle_pct: 0,
              read_latency_min: 16, read_latency_max: 16,
@@ -599,6 +614,19 @@ package ime_channel_ref_pkg;
     return_only = RETURN_ANY;
     fill_hold = 1'b0;
     fill_newest_first = 1'b0;
+    stray_mode = 1'b0;
+    stray_armed = 1'b0;
+    stray_skip = 0;
+    park_reads = 0;
+    parked_held = 1'b0;
+    stray_lead = 0;
+    stray_gap = 0;
+    strays_done = 0;
+    stray_lead_seen = 0;
+    stray_tag_seen = '0;
+    meta_hold_reads = 1'b0;
+    stray_fills.delete();
+    stray_fills_taken = 0;
     ctrl_busy = 1'b0;
     ctrl_fill_pending = 1'b0;
     fills_waiting = 0;

@@ -1442,6 +1442,177 @@ module ime_channel_tb;
     check_status("after the sweep reset");
   endtask
 
+  // STRAY RETURNS AND FILLS
+  // A return line or a fill that comes before the controller has taken the
+  // command or miss read it names is dropped and counted.
+  task automatic test_stray();
+    longint unsigned start;
+    longint unsigned taken;
+    int done;
+    int drops;
+    int fills_before;
+    int meta_before;
+    int early_count [2][5];
+    bit early_tags [logic [5:0]];
+
+    for (int q = 0; q < 2; q++)
+      for (int l = 0; l < 5; l++)
+        early_count[q][l] = 0;
+
+    // Early lines amid reads and write misses. Parked reads hold read slots,
+    // so the held read takes a different slot each round. With rsp_ready low
+    // the first of the two reads just ahead fills the rsp queue, and the
+    // early line waits in the ch_rdat queue behind the second.
+    cmd_ready_steady = 1'b0;
+    stray_mode = 1'b1;
+    for (int round = 0; round < 20; round++) begin
+      automatic bit queued = (round / 5) % 2 == 1;
+      automatic int parked = (round * 13) % 53;
+      stray_lead = round % 5;
+      stray_gap = queued ? 0 : 12;
+      park_reads = parked;
+      parked_held = 1'b1;
+      for (int n = 0; n < parked; n++)
+        op_read(line(2, 110 + n % 8, (n / 8) % 4), 4'(n % 2));
+      random_traffic(5, 3, 100, 0, 1'b1, 6);
+      start = cycle;
+      while (park_reads != 0) begin
+        @(posedge clk);
+        if (cycle - start > 4000)
+          fail($sformatf("early line %0d: %0d parked reads not taken", round, park_reads));
+      end
+      repeat (round % 4) @(posedge clk);
+      if (queued)
+        rsp_ready_pct = 0;
+      done = strays_done;
+      stray_skip = queued ? 2 : 0;
+      stray_armed = 1'b1;
+      if (queued) begin
+        op_read(line(0, 100 + round % 6, round % 4), 4'(round % 2));
+        op_read(line(1, 100 + (round + 3) % 6, (round + 1) % 4), 4'((round + 1) % 2));
+      end
+      op_read(line(0, 100 + (round + 1) % 6, (round + 2) % 4), 4'(round % 2));
+      random_traffic(6, 3, 45, 0, 1'b1, 6);
+      while (strays_done == done) begin
+        @(posedge clk);
+        if (cycle - start > 4000)
+          fail($sformatf("early line %0d: the held read was never taken", round));
+      end
+      if (stray_lead_seen != stray_lead)
+        fail($sformatf("early line %0d of tag %0d: command taken %0d cycles after its first beat, planned %0d",
+                       round, stray_tag_seen, stray_lead_seen, stray_lead));
+      count_drop();
+      early_count[queued][stray_lead]++;
+      early_tags[stray_tag_seen] = 1'b1;
+      clock(12);
+      rsp_ready_pct = 100;
+      parked_held = 1'b0;
+      wait_quiet();
+      check_status($sformatf("early line %0d of tag %0d, lead %0d, %s", round, stray_tag_seen,
+                             stray_lead, queued ? "behind a read" : "into an empty queue"));
+    end
+    stray_mode = 1'b0;
+    $display("early lines into an empty queue, leads 0 to 4: %0d %0d %0d %0d %0d",
+             early_count[0][0], early_count[0][1], early_count[0][2], early_count[0][3],
+             early_count[0][4]);
+    $display("early lines behind a read, leads 0 to 4: %0d %0d %0d %0d %0d", early_count[1][0],
+             early_count[1][1], early_count[1][2], early_count[1][3], early_count[1][4]);
+    $display("early lines on %0d read slots", early_tags.num());
+
+    // Fills while the miss read is offered. Every other set first holds a
+    // dirty word, whose eviction is taken ahead of the miss read, and in half
+    // the rounds a second miss read waits behind the first.
+    for (int round = 0; round < 12; round++) begin
+      automatic bit dirty = round % 2 == 1;
+      automatic bit second = (round / 2) % 2 == 1;
+      automatic int set = 200 + 2 * round;
+      if (dirty) begin
+        op_write(line(70 + round, set, (round + 1) % 4), 0, random_line());
+        wait_quiet();
+      end
+      meta_before = meta_log.size();
+      meta_hold_reads = 1'b1;
+      taken = requests_taken;
+      op_read(line(50 + round, set, round % 4), 4'(round % 2));
+      if (second)
+        op_read(line(50 + round, set + 1, 0), 0);
+      start = cycle;
+      while (!(ch_meta_valid && !ch_meta_write) || requests_taken != taken + (second ? 2 : 1)) begin
+        @(posedge clk);
+        if (cycle - start > 2000)
+          fail($sformatf("stray fill round %0d: the miss read was never offered", round));
+      end
+      repeat (second ? 20 : round % 4) @(posedge clk);
+      if (meta_log.size() - meta_before != (dirty ? 1 : 0))
+        fail($sformatf("stray fill round %0d: %0d ch_meta transfers before the fills, expected %0d",
+                       round, meta_log.size() - meta_before, dirty ? 1 : 0));
+      drops = int'(sts_drop_count);
+      fills_before = stray_fills_taken;
+      stray_fills.push_back(round % 3 == 0 ? 1 : 0);
+      stray_fills.push_back(round % 3 == 0 ? 0 : 1);
+      while (stray_fills_taken != fills_before + 2) begin
+        @(posedge clk);
+        if (cycle - start > 4000)
+          fail($sformatf("stray fill round %0d: the fills were not taken", round));
+      end
+      clock(8);
+      if (!(ch_meta_valid && !ch_meta_write))
+        fail($sformatf("stray fill round %0d: the miss read is no longer offered", round));
+      if (int'(sts_drop_count) != drops + 2)
+        fail($sformatf("fills of tag 0 and 1 while the miss read of tag %0d was offered%s: drop count rose by %0d, expected 2",
+                       ch_meta_tag, second ? ", another waiting" : " alone",
+                       int'(sts_drop_count) - drops));
+      count_drop(2);
+      meta_hold_reads = 1'b0;
+      wait_quiet();
+      check_status($sformatf("stray fill round %0d", round));
+    end
+
+    // A fill of tag 1 while miss read 1 is offered and miss 0 waits for its
+    // own fill.
+    for (int round = 0; round < 4; round++) begin
+      automatic int set = 230 + 2 * round;
+      fill_hold = 1'b1;
+      meta_before = meta_log.size();
+      op_read(line(80 + round, set, 0), 0);
+      start = cycle;
+      while (meta_log.size() == meta_before) begin
+        @(posedge clk);
+        if (cycle - start > 2000)
+          fail($sformatf("second miss round %0d: the first miss read was never taken", round));
+      end
+      meta_hold_reads = 1'b1;
+      op_read(line(80 + round, set + 1, 1), 1);
+      while (!(ch_meta_valid && !ch_meta_write)) begin
+        @(posedge clk);
+        if (cycle - start > 2000)
+          fail($sformatf("second miss round %0d: the second miss read was never offered", round));
+      end
+      repeat (round) @(posedge clk);
+      if (ch_meta_tag !== 1'b1)
+        fail($sformatf("second miss round %0d: miss read offered with tag %0d, expected 1", round,
+                       ch_meta_tag));
+      drops = int'(sts_drop_count);
+      fills_before = stray_fills_taken;
+      stray_fills.push_back(1);
+      while (stray_fills_taken == fills_before) begin
+        @(posedge clk);
+        if (cycle - start > 4000)
+          fail($sformatf("second miss round %0d: the fill was not taken", round));
+      end
+      clock(8);
+      if (int'(sts_drop_count) != drops + 1)
+        fail($sformatf("fill of tag 1 while miss read 1 was offered: drop count rose by %0d, expected 1",
+                       int'(sts_drop_count) - drops));
+      count_drop();
+      meta_hold_reads = 1'b0;
+      fill_hold = 1'b0;
+      wait_quiet();
+      check_status($sformatf("second miss round %0d", round));
+    end
+    cmd_ready_steady = 1'b1;
+  endtask
+
   // The write is queued only, for a caller that holds the partition in reset.
   task automatic cfg_write_async(int addr, logic [127:0] data);
     cfg_ops.push_back('{addr: 5'(addr), data: data});
@@ -1479,7 +1650,8 @@ module ime_channel_tb;
     TEST_SLOTS,
     TEST_FLUSH,
     TEST_CORE_RESET,
-    TEST_MIN_RESET
+    TEST_MIN_RESET,
+    TEST_STRAY
   } test_t;
 
   test_t chosen;
@@ -1532,6 +1704,7 @@ module ime_channel_tb;
       "flush": chosen = TEST_FLUSH;
       "core_reset": chosen = TEST_CORE_RESET;
       "min_reset": chosen = TEST_MIN_RESET;
+      "stray": chosen = TEST_STRAY;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s, clk period %.3f ns", test_name, period_ns);
@@ -1603,6 +1776,12 @@ module ime_channel_tb;
   initial begin
     wait (started == TEST_MIN_RESET);
     test_min_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (started == TEST_STRAY);
+    test_stray();
     finish_run();
   end
 
