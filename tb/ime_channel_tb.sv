@@ -1454,6 +1454,7 @@ module ime_channel_tb;
     int meta_before;
     int early_count [2][5];
     bit early_tags [logic [5:0]];
+    string where;
 
     for (int q = 0; q < 2; q++)
       for (int l = 0; l < 5; l++)
@@ -1508,8 +1509,9 @@ module ime_channel_tb;
       rsp_ready_pct = 100;
       parked_held = 1'b0;
       wait_quiet();
+      where = queued ? "behind a read" : "into an empty queue";
       check_status($sformatf("early line %0d of tag %0d, lead %0d, %s", round, stray_tag_seen,
-                             stray_lead, queued ? "behind a read" : "into an empty queue"));
+                             stray_lead, where));
     end
     stray_mode = 1'b0;
     $display("early lines into an empty queue, leads 0 to 4: %0d %0d %0d %0d %0d",
@@ -1558,10 +1560,10 @@ module ime_channel_tb;
       clock(8);
       if (!(ch_meta_valid && !ch_meta_write))
         fail($sformatf("stray fill round %0d: the miss read is no longer offered", round));
+      where = second ? "with another behind it" : "alone";
       if (int'(sts_drop_count) != drops + 2)
-        fail($sformatf("fills of tag 0 and 1 while the miss read of tag %0d was offered%s: drop count rose by %0d, expected 2",
-                       ch_meta_tag, second ? ", another waiting" : " alone",
-                       int'(sts_drop_count) - drops));
+        fail($sformatf("fills of tag 0 and 1 while the miss read of tag %0d was offered %s: drop count rose by %0d, expected 2",
+                       ch_meta_tag, where, int'(sts_drop_count) - drops));
       count_drop(2);
       meta_hold_reads = 1'b0;
       wait_quiet();
