@@ -19,10 +19,12 @@ report_corner_timing eco_start
 # repaired here, because its buffers crowd the strip under the partitions,
 # where the port buffers stand, and the router then leaves markers there.
 # The fill is taken out for the repair and put back before the route, so
-# the router sees it. Setup is repaired first with a 10 ps margin, because
+# the router sees it. Setup is repaired first with a 20 ps margin, because
 # the hold buffers of the route stage leave a few fabric split ends within a
-# few picoseconds of the period, and hold is then padded again, only at the
-# ends under the margin.
+# few picoseconds of the period, and the sign-off's extraction has read the
+# fabric write-data inputs up to 15 ps worse than the route stage's (its mean
+# arrival, which the port budgets count from, lay 17 ps later). Hold is then
+# padded again, only at the ends under the margin.
 remove_fillers
 global_route -start_incremental
 
@@ -39,13 +41,13 @@ trunk_balance eco 2
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 {*}$::hold_repair_scope
 
 # A hold buffer costs a ch input about 30 ps at SS for 12 ps at FF, so the
-# few ends that it takes under the period get a last setup pass, which sizes
+# few ends that it takes under the margin get a last setup pass, which sizes
 # or swaps the buffers on failing paths only.
-repair_timing -setup -setup_margin 5 {*}$::setup_repair_scope
+repair_timing -setup -setup_margin 15 {*}$::setup_repair_scope
 detailed_placement
 place_top_fill
 global_route -end_incremental
