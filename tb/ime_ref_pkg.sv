@@ -153,19 +153,63 @@ package ime_ref_pkg;
   line_addr_t sts_warn_addr [NUM_CHANNELS];
   logic [3:0] sts_warn_key [NUM_CHANNELS];
 
+  // A clear acts only on what the last STATUS read returned. An overflow, key
+  // error or flush done that occurs again after that read survives the clear.
+  bit sts_read_valid [NUM_CHANNELS];
+  logic [15:0] sts_read_value [NUM_CHANNELS];
+  logic [4:0] sts_event_since_read [NUM_CHANNELS];
+
+  localparam int STS_OVERFLOW = 0;
+  localparam int STS_WARNING = 1;
+  localparam int STS_FLUSH_DONE = 3;
+  localparam int STS_KEY_ERROR = 4;
+
+  function automatic void status_event(int ch, int bit_index);
+    sts_event_since_read[ch][bit_index] = 1'b1;
+    case (bit_index)
+      STS_OVERFLOW: sts_overflow[ch] = 1'b1;
+      STS_WARNING: sts_warning[ch] = 1'b1;
+      STS_FLUSH_DONE: sts_flush_done[ch] = 1'b1;
+      default: sts_key_error[ch] = 1'b1;
+    endcase
+  endfunction
+
+  function automatic void status_read(int ch, logic [15:0] value);
+    sts_read_valid[ch] = 1'b1;
+    sts_read_value[ch] = value;
+    sts_event_since_read[ch] = '0;
+  endfunction
+
   function automatic void clear_status(int ch);
+    logic [15:0] seen;
+    logic [4:0] kept;
+    if (!sts_read_valid[ch])
+      return;
+    seen = sts_read_value[ch];
+    kept = sts_event_since_read[ch];
+    if (seen[STS_OVERFLOW] && !kept[STS_OVERFLOW])
+      sts_overflow[ch] = 1'b0;
+    if (seen[STS_WARNING])
+      sts_warning[ch] = 1'b0;
+    if (seen[STS_FLUSH_DONE] && !kept[STS_FLUSH_DONE])
+      sts_flush_done[ch] = 1'b0;
+    if (seen[STS_KEY_ERROR] && !kept[STS_KEY_ERROR])
+      sts_key_error[ch] = 1'b0;
+    sts_drop_count[ch] -= int'(seen[15:8]);
+    sts_read_valid[ch] = 1'b0;
+  endfunction
+
+  function automatic void reset_status(int ch);
     sts_overflow[ch] = 1'b0;
     sts_warning[ch] = 1'b0;
     sts_key_error[ch] = 1'b0;
-    sts_drop_count[ch] = 0;
     sts_flush_done[ch] = 1'b0;
-  endfunction
-
-  // The WARN_* registers keep their capture through a status clear.
-  function automatic void reset_status(int ch);
-    clear_status(ch);
+    sts_drop_count[ch] = 0;
     sts_warn_addr[ch] = '0;
     sts_warn_key[ch] = '0;
+    sts_read_valid[ch] = 1'b0;
+    sts_read_value[ch] = '0;
+    sts_event_since_read[ch] = '0;
   endfunction
 
   function automatic logic [15:0] status_word(int ch);
@@ -343,7 +387,7 @@ package ime_ref_pkg;
     ok = key_valid(ch, key_id);
     seq = next_seq++;
     if (!ok)
-      sts_key_error[ch] = 1'b1;
+      status_event(ch, STS_KEY_ERROR);
     if (ok)
       touch_line(addr);
 
@@ -519,13 +563,13 @@ package ime_ref_pkg;
     writes_checked++;
 
     if (counter == 16'h0000)
-      sts_overflow[ch] = 1'b1;
+      status_event(ch, STS_OVERFLOW);
     if (counter >= 16'hc000) begin
       if (!sts_warning[ch]) begin
         sts_warn_addr[ch] = addr;
         sts_warn_key[ch] = write_records[seq].key_id;
       end
-      sts_warning[ch] = 1'b1;
+      status_event(ch, STS_WARNING);
     end
   endfunction
 
@@ -570,7 +614,7 @@ package ime_ref_pkg;
   function automatic void check_flushed(int ch);
     sync_count[ch]++;
     sync_cycle[ch] = cycle;
-    sts_flush_done[ch] = 1'b1;
+    status_event(ch, STS_FLUSH_DONE);
     foreach (line_counter[addr]) begin
       logic [63:0] word;
       if (channel_of(addr) != ch)
@@ -784,6 +828,9 @@ package ime_ref_pkg;
                        rx_expect.register, status, rx_expect.status));
       result_status[rx_expect.handle] = status;
       result_data[rx_expect.handle] = rx_expect.read ? rx_flits[2] : 16'd0;
+      if (rx_expect.read && rx_expect.register == REG_STATUS && status == ST_DONE
+          && int'(rx_flits[0][13:10]) < NUM_CHANNELS)
+        status_read(int'(rx_flits[0][13:10]), rx_flits[2]);
     endfunction
 
     function void receive(bit first, logic [15:0] flit);
@@ -975,14 +1022,19 @@ package ime_ref_pkg;
       end
     endtask
 
+    // A stop holds the packets behind it while its bridge works, so the writes
+    // go to the farthest channel first and the bridges work side by side.
     static task load_keys(logic [15:0] mask = 16'h0003);
       int handles [$];
-      for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
+      for (int ch = 0; ch < NUM_CHANNELS; ch++)
         for (int slot = 0; slot < 16; slot++)
-          if (mask[slot]) begin
+          if (mask[slot])
             key_value[ch][slot] = random_key();
+      for (int slot = 0; slot < 16; slot++)
+        if (mask[slot])
+          for (int ch = NUM_CHANNELS - 1; ch >= 0; ch--)
             handles.push_back(ring.send(ch, 1'b0, slot, key_value[ch][slot], ST_DONE));
-          end
+      for (int ch = NUM_CHANNELS - 1; ch >= 0; ch--) begin
         handles.push_back(ring.send(ch, 1'b0, REG_KEY_ENABLE, 128'(mask), ST_DONE));
         key_enable[ch] = mask;
       end
@@ -1006,6 +1058,19 @@ package ime_ref_pkg;
       ring_read(ch, REG_STATUS, value);
       if (value != status_word(ch))
         fail($sformatf("channel %0d STATUS reads %h, model %h", ch, value, status_word(ch)));
+    endtask
+
+    static task check_status_all();
+      int handles [NUM_CHANNELS];
+      logic [15:0] value;
+      for (int ch = 0; ch < NUM_CHANNELS; ch++)
+        handles[ch] = ring.send(ch, 1'b1, REG_STATUS, '0, ST_DONE);
+      for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
+        wait_ring_done(handles[ch]);
+        value = ring.result_data[handles[ch]];
+        if (value != status_word(ch))
+          fail($sformatf("channel %0d STATUS reads %h, model %h", ch, value, status_word(ch)));
+      end
     endtask
 
     static task check_warn(int ch);

@@ -436,6 +436,7 @@ module oxlip_ime_tb;
   int core_reset_edges;
   int ring_reset_edges;
   longint unsigned ring_in_flits;
+  longint unsigned ring_cycle;
   longint unsigned watchdog_limit;
   longint unsigned core_release_cycle;
   string test_name;
@@ -472,6 +473,9 @@ module oxlip_ime_tb;
     if (cycle > watchdog_limit)
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_limit));
   end
+
+  always @(posedge ring_clk)
+    ring_cycle++;
 
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -812,6 +816,7 @@ module oxlip_ime_tb;
   task automatic test_keys();
     logic [15:0] value;
     line_addr_t warn_line;
+    line_addr_t overflow_line;
     logic [3:0] key_id;
     int handles [$];
     int slots;
@@ -872,25 +877,31 @@ module oxlip_ime_tb;
 
     // register errors
     if (slots < 15)
-      ops::ring_write(1, slots, random_key(), ST_ERROR);
-    ops::ring_read(1, 0, value, ST_WRITE_ONLY);
-    ops::ring_read(1, REG_CONTROL, value, ST_WRITE_ONLY);
-    ops::ring_write(1, REG_STATUS, 128'h1, ST_ERROR);
-    ops::ring_write(1, REG_SLOTS, 128'h4, ST_ERROR);
-    ops::ring_read(1, 'h018, value, ST_ERROR);
-    ops::ring_write(1, 'h018, 128'h1, ST_ERROR);
-    ops::ring_write(STOP_TOP, REG_SUMMARY, 128'h1, ST_ERROR);
-    ops::ring_write(STOP_TOP, REG_IDLE, 128'h1, ST_ERROR);
-    ops::ring_read(STOP_TOP, 'h002, value, ST_ERROR);
-    ops::ring_read(STOP_TOP, REG_IDLE, value);
+      handles.push_back(ring.send(1, 1'b0, slots, random_key(), ST_ERROR));
+    handles.push_back(ring.send(1, 1'b1, 0, '0, ST_WRITE_ONLY));
+    handles.push_back(ring.send(1, 1'b1, REG_CONTROL, '0, ST_WRITE_ONLY));
+    handles.push_back(ring.send(1, 1'b0, REG_STATUS, 128'h1, ST_ERROR));
+    handles.push_back(ring.send(1, 1'b0, REG_SLOTS, 128'h4, ST_ERROR));
+    handles.push_back(ring.send(1, 1'b1, 'h018, '0, ST_ERROR));
+    handles.push_back(ring.send(1, 1'b0, 'h018, 128'h1, ST_ERROR));
+    handles.push_back(ring.send(STOP_TOP, 1'b0, REG_SUMMARY, 128'h1, ST_ERROR));
+    handles.push_back(ring.send(STOP_TOP, 1'b0, REG_IDLE, 128'h1, ST_ERROR));
+    handles.push_back(ring.send(STOP_TOP, 1'b1, 'h002, '0, ST_ERROR));
+    handles.push_back(ring.send(STOP_TOP, 1'b1, REG_IDLE, '0, ST_DONE));
+    handles.push_back(ring.send(1, 1'b1, REG_KEY_ENABLE, '0, ST_DONE));
+    handles.push_back(ring.send(1, 1'b1, REG_SLOTS, '0, ST_DONE));
+    foreach (handles[i])
+      ops::wait_ring_done(handles[i]);
+    value = ring.result_data[handles[handles.size() - 3]];
     if (!value[0])
       fail($sformatf("IDLE reads %h with the traffic drained", value));
-    ops::ring_read(1, REG_KEY_ENABLE, value);
+    value = ring.result_data[handles[handles.size() - 2]];
     if (value != key_enable[1])
       fail($sformatf("channel 1 KEY_ENABLE reads %h, written %h", value, key_enable[1]));
-    ops::ring_read(1, REG_SLOTS, value);
+    value = ring.result_data[handles[handles.size() - 1]];
     if (int'(value) != slots)
       fail("SLOTS changed after a write to it");
+    handles.delete();
 
     // counter warning and overflow
     warn_line = line(4, 3, 90, 1);
@@ -911,9 +922,7 @@ module oxlip_ime_tb;
     ops::wait_quiet();
     if (!sts_warning[4] || !sts_overflow[4] || sts_warn_addr[4] != warn_line)
       fail("the key test did not reach the counter warning and overflow");
-    ops::check_status(4);
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
-      ops::check_warn(ch);
+    ops::check_warn_all();
     ops::check_summary();
 
     // dropped fill and return
@@ -940,6 +949,46 @@ module oxlip_ime_tb;
     ops::wait_quiet();
     ops::check_status(4);
     ops::check_warn(4);
+    ops::check_summary();
+
+    // overflow after a STATUS read kept through the clear
+    overflow_line = line(5, 6, 201, 2);
+    warn_line = line(5, 6, 200, 1);
+    for (int slot = 2; slot < slots; slot++)
+      ops::write_key(5, slot, random_key());
+    ops::set_enable(5, 16'((1 << slots) - 1));
+    preload_counter(warn_line, 16'hbfff);
+    preload_counter(overflow_line, 16'hffff);
+    ops::op_write(0, warn_line, 0, random_line());
+    ops::wait_quiet();
+    ops::ring_read(5, REG_STATUS, value);
+    if (value != 16'h0002)
+      fail($sformatf("channel 5 STATUS reads %h after a write to counter c000, expected 0002", value));
+    ops::ring_read(5, REG_WARN_ADDR0, value);
+    if (value != warn_line[15:0])
+      fail($sformatf("channel 5 WARN_ADDR0 reads %h, warning line %h", value, warn_line));
+    ops::op_write(1, overflow_line, 1, random_line());
+    ops::wait_quiet();
+    ops::op_write(2, warn_line, 2, random_line());
+    ops::wait_quiet();
+    ops::ring_write(5, REG_CONTROL, 128'h2);
+    clear_status(5);
+    ops::ring_read(5, REG_STATUS, value);
+    if (value != 16'h0001)
+      fail($sformatf("channel 5 STATUS reads %h after a clear that followed an overflow, expected 0001",
+                     value));
+    ops::ring_read(STOP_TOP, REG_SUMMARY, value);
+    if (!value[5] || value[13])
+      fail($sformatf("SUMMARY reads %h after the clear, expected bit 5 set and bit 13 clear", value));
+    ops::check_summary();
+    ops::check_warn(5);
+    ops::check_status(5);
+    ops::ring_write(5, REG_CONTROL, 128'h2);
+    clear_status(5);
+    ops::ring_read(5, REG_STATUS, value);
+    if (value != 16'h0000)
+      fail($sformatf("channel 5 STATUS reads %h after a clear that followed its read, expected 0000",
+                     value));
     ops::check_summary();
 
     // warnings with high address bits on every channel
@@ -1248,13 +1297,15 @@ module oxlip_ime_tb;
   endtask
 
   // CORE RESET
-  // Outcome 0 is an error status with nothing written, 2 a done status for a
-  // write that the reset then cleared, and 3 a done status for a write that
-  // was performed after the reset. An error status with the write in place fails.
+  // Outcome 0 is an error status and 2 a done status. The reset clears the
+  // enables and a cut write is not performed after it, so KEY_ENABLE must read
+  // 0 either way. The read leaves while the write may still be answered, and
+  // is sent again if the bridge was still settling after the reset.
   task automatic sweep_step(int offset, output int outcome);
     longint unsigned flits;
     logic [15:0] value;
     int handle;
+    int read;
     int status;
     flits = ring_in_flits;
     handle = ring.send(1, 1'b0, REG_KEY_ENABLE, 128'h3, ST_ANY);
@@ -1262,25 +1313,161 @@ module oxlip_ime_tb;
       @(posedge clk);
     repeat (offset) @(posedge clk);
     pulse_core_reset(8);
+    repeat (40) @(posedge clk);
+    read = ring.send(1, 1'b1, REG_KEY_ENABLE, '0, ST_ANY);
     ops::wait_ring_done(handle);
     status = ring.result_status[handle];
-    repeat (6) @(posedge clk);
-    ops::ring_read(1, REG_KEY_ENABLE, value);
+    ops::wait_ring_done(read);
+    if (ring.result_status[read] == ST_DONE)
+      value = ring.result_data[read];
+    else
+      ops::ring_read(1, REG_KEY_ENABLE, value);
     if (status != ST_DONE && status != ST_ERROR)
       fail($sformatf("reset %0d cycles into a write: status %0d", offset, status));
-    if (value != 16'h0000 && value != 16'h0003)
-      fail($sformatf("reset %0d cycles into a write of 0003: KEY_ENABLE reads %h", offset, value));
-    if (status == ST_ERROR && value != 16'h0000)
-      fail($sformatf("reset %0d cycles into a write: error status but the write landed", offset));
-    outcome = (status == ST_DONE ? 2 : 0) + (value == 16'h0003 ? 1 : 0);
+    if (value != 16'h0000)
+      fail($sformatf("reset %0d cycles into a write of 0003 answered with status %0d: KEY_ENABLE reads %h",
+                     offset, status, value));
+    outcome = status == ST_DONE ? 2 : 0;
+  endtask
+
+  // LONG CORE RESET OVER A RING ACCESS
+  // The reset falls a given number of ring cycles after the header of a write
+  // was taken, while the bridge's request is up. That write and a SUMMARY read
+  // sent during the reset must both be answered long before the reset ends.
+  // The bound for each is the round trip of an idle read of the same stop,
+  // measured from the header, plus the three ring cycles that the ring half
+  // needs to see the core domain in reset.
+  localparam int LONG_RESET_CYCLES = 1100;
+  localparam int ALIVE_RING_CYCLES = 3;
+
+  int round_trip [STOP_TOP + 1];
+
+  task automatic wait_header(longint unsigned flits);
+    while (ring_in_flits == flits)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic measure_round_trip(int stop);
+    longint unsigned flits;
+    longint unsigned start;
+    int handle;
+    flits = ring_in_flits;
+    handle = ring.send(stop, 1'b1, stop == STOP_TOP ? REG_SUMMARY : REG_SLOTS, '0, ST_DONE);
+    wait_header(flits);
+    start = ring_cycle;
+    while (!ring.done(handle))
+      @(posedge ring_clk);
+    round_trip[stop] = int'(ring_cycle - start);
+  endtask
+
+  task automatic wait_answer(int handle, longint unsigned from_ring, int bound, string what,
+                             output int elapsed);
+    while (!ring.done(handle)) begin
+      @(posedge ring_clk);
+      if (ring_cycle - from_ring > longint'(bound))
+        fail($sformatf("%s not answered within %0d ring cycles", what, bound));
+    end
+    elapsed = int'(ring_cycle - from_ring);
+    if (rst_n)
+      fail($sformatf("%s answered only after the core reset ended", what));
+  endtask
+
+  task automatic long_reset_step(int stop, int register, logic [127:0] data, int delay,
+                                 output int status, output int answer_cycles);
+    longint unsigned flits;
+    int handle;
+    int summary;
+    int summary_cycles;
+    string what;
+    what = $sformatf("write of register %h on stop %0d cut %0d ring cycles after its header",
+                     register, stop, delay);
+    flits = ring_in_flits;
+    handle = ring.send(stop, 1'b0, register, data, ST_ANY);
+    wait_header(flits);
+    repeat (delay) @(posedge ring_clk);
+    fork
+      pulse_core_reset(LONG_RESET_CYCLES);
+      begin
+        @(negedge rst_n);
+        wait_answer(handle, ring_cycle, round_trip[stop] + ALIVE_RING_CYCLES, what,
+                    answer_cycles);
+      end
+      begin
+        int partition [2];
+        @(negedge rst_n);
+        repeat (16) @(negedge clk);
+        partition[0] = ring.send(3, 1'b0, REG_KEY_ENABLE, 128'h1, ST_ERROR);
+        partition[1] = ring.send(3, 1'b1, REG_STATUS, '0, ST_ERROR);
+        for (int i = 0; i < 2; i++)
+          ops::wait_ring_done(partition[i], 700);
+        if (rst_n)
+          fail("accesses to stop 3 sent early in the core reset answered only after it");
+      end
+      begin
+        @(negedge rst_n);
+        repeat (100) @(negedge clk);
+        flits = ring_in_flits;
+        summary = ring.send(STOP_TOP, 1'b1, REG_SUMMARY, '0, ST_ERROR);
+        wait_header(flits);
+        wait_answer(summary, ring_cycle, round_trip[STOP_TOP], "SUMMARY read during the core reset",
+                    summary_cycles);
+      end
+    join
+    status = ring.result_status[handle];
+    if (status != ST_DONE && status != ST_ERROR)
+      fail($sformatf("%s: status %0d", what, status));
+    wait_until_cycle(core_release_cycle + 60);
+  endtask
+
+  task automatic test_long_reset();
+    logic [15:0] value;
+    int status;
+    int answer;
+    int slowest;
+    string outcomes;
+
+    for (int stop = 0; stop < 3; stop++)
+      measure_round_trip(stop);
+    measure_round_trip(STOP_TOP);
+    $display("idle read round trip in ring cycles: stop 0 %0d, stop 1 %0d, stop 2 %0d, stop 8 %0d",
+             round_trip[0], round_trip[1], round_trip[2], round_trip[STOP_TOP]);
+
+    // Each stop on the way adds two ring cycles, so the window moves with the stop.
+    slowest = 0;
+    for (int stop = 0; stop < 3; stop++) begin
+      outcomes = "";
+      for (int delay = 9 + 2 * stop; delay <= 14 + 2 * stop; delay++) begin
+        long_reset_step(stop, 0, random_key(), delay, status, answer);
+        outcomes = {outcomes, status == ST_DONE ? "0" : "1"};
+        if (answer > slowest)
+          slowest = answer;
+      end
+      $display("long core reset over a KEY[0] write to stop %0d, status by delay %0d to %0d: %s",
+               stop, 9 + 2 * stop, 14 + 2 * stop, outcomes);
+    end
+
+    outcomes = "";
+    for (int delay = 3; delay <= 5; delay++) begin
+      long_reset_step(0, REG_KEY_ENABLE, 128'h3, delay, status, answer);
+      outcomes = {outcomes, status == ST_DONE ? "0" : "1"};
+      if (answer > slowest)
+        slowest = answer;
+      ops::ring_read(0, REG_KEY_ENABLE, value);
+      if (value != 16'h0000)
+        fail($sformatf("KEY_ENABLE reads %h after a long core reset cut its write %0d ring cycles after the header",
+                       value, delay));
+    end
+    $display("long core reset over a KEY_ENABLE write to stop 0, status by delay 3 to 5: %s",
+             outcomes);
+    $display("FIGURE long_reset_answer_ring_cycles %0d", slowest);
   endtask
 
   task automatic test_core_reset();
     logic [15:0] value;
+    int handles [$];
     longint unsigned started;
     int latency;
     int steps;
-    int performed;
     int handle;
     int outcome;
     int previous;
@@ -1321,32 +1508,25 @@ module oxlip_ime_tb;
 
     // keys and enables cleared
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
-      ops::ring_read(ch, REG_KEY_ENABLE, value);
+      handles.push_back(ring.send(ch, 1'b1, REG_KEY_ENABLE, '0, ST_DONE));
+      handles.push_back(ring.send(ch, 1'b1, REG_STATUS, '0, ST_DONE));
+    end
+    for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
+      ops::wait_ring_done(handles[2 * ch]);
+      ops::wait_ring_done(handles[2 * ch + 1]);
+      value = ring.result_data[handles[2 * ch]];
       if (value != 16'h0000)
         fail($sformatf("channel %0d KEY_ENABLE reads %h after core reset", ch, value));
-      ops::check_status(ch);
+      value = ring.result_data[handles[2 * ch + 1]];
+      if (value != status_word(ch))
+        fail($sformatf("channel %0d STATUS reads %h after core reset, model %h", ch, value,
+                       status_word(ch)));
     end
+    handles.delete();
     ops::set_enable(3, 16'h0002);
     ops::op_write(0, line(3, 0, 4, 0), 1, random_line());
     ops::op_read(0, line(3, 0, 4, 0), 1);
     ops::op_read(1, line(3, 0, 4, 1), 1);
-    ops::wait_quiet();
-
-    // ring access while the partitions are in reset
-    fork
-      pulse_core_reset(800);
-      begin
-        int handles [3];
-        repeat (16) @(posedge clk);
-        handles[0] = ring.send(2, 1'b0, REG_KEY_ENABLE, 128'h1, ST_ERROR);
-        handles[1] = ring.send(2, 1'b1, REG_STATUS, '0, ST_ERROR);
-        handles[2] = ring.send(STOP_TOP, 1'b1, REG_SUMMARY, '0, ST_ERROR);
-        for (int i = 0; i < 3; i++)
-          ops::wait_ring_done(handles[i], 700);
-      end
-    join
-    ops::load_keys();
-    ops::random_traffic(20, -1, 2, 35, 0, 1'b0);
     ops::wait_quiet();
 
     // core reset swept over a register write
@@ -1361,22 +1541,18 @@ module oxlip_ime_tb;
     // A coarse pass finds where the outcome changes, and a pass of single
     // cycles covers each change.
     steps = 0;
-    performed = 0;
     previous = -1;
     for (int offset = 0; offset <= latency + 8; offset += 8) begin
       sweep_step(offset, outcome);
       steps++;
-      performed += outcome % 2;
       if (previous >= 0 && outcome != previous)
         for (int fine = offset - 7; fine < offset; fine++) begin
           sweep_step(fine, outcome);
           steps++;
-          performed += outcome % 2;
         end
       previous = outcome;
     end
     $display("FIGURE reset_sweep_steps %0d", steps);
-    $display("FIGURE reset_sweep_performed %0d", performed);
 
     wait_until_cycle(core_release_cycle + 300);
     ops::load_keys();
@@ -1405,6 +1581,51 @@ module oxlip_ime_tb;
                      offset, new_value, old_value, value));
     performed = value == new_value;
     key_enable[0] = value;
+  endtask
+
+  // HELD REQUEST THROUGH A RING RESET
+  // A one-flit KEY_ENABLE write raises its request about four ring cycles after
+  // its header, and the core reset falls then. The ring reset pin falls half a
+  // ring cycle before the edge T at which the stop's reset acts, since its
+  // synchronizer asserts at once. The core reset pin rises so that, after the
+  // two stages of its synchronizer, the bridge's core half leaves reset a given
+  // number of clk cycles before T and can take the request that T drops.
+  localparam int HELD_REQUEST_RING_CYCLES = 4;
+
+  task automatic held_request_step(int lead, output logic [15:0] value);
+    longint unsigned flits;
+    int handle;
+    flits = ring_in_flits;
+    handle = ring.send(0, 1'b0, REG_KEY_ENABLE, 128'h000f, ST_ANY);
+    wait_header(flits);
+    repeat (HELD_REQUEST_RING_CYCLES) @(posedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    fork
+      begin
+        repeat (7 - lead) @(negedge clk);
+        rst_n = 1'b1;
+        core_release_cycle = cycle;
+      end
+      pulse_ring_reset(4);
+    join
+    repeat (40) @(posedge clk);
+    ops::ring_read(0, REG_KEY_ENABLE, value);
+    if (value != 16'h0000 && value != 16'h000f)
+      fail($sformatf("KEY_ENABLE reads %h after a ring reset %0d clk cycles after the core reset ended",
+                     value, lead));
+  endtask
+
+  task automatic test_held_request();
+    logic [15:0] value;
+    string outcomes;
+    outcomes = "";
+    for (int lead = 1; lead <= 6; lead++) begin
+      held_request_step(lead, value);
+      outcomes = {outcomes, value == 16'h000f ? "1" : "0"};
+    end
+    $display("ring reset after the core reset, write performed by lead 1 to 6: %s", outcomes);
   endtask
 
   task automatic test_ring_reset();
@@ -1470,11 +1691,11 @@ module oxlip_ime_tb;
     ops::ring_read(3, REG_SLOTS, value);
     if (int'(value) != key_slots[3])
       fail("SLOTS read in the first ring cycle after reset is wrong");
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
-      ops::check_status(ch);
+    ops::check_status_all();
 
     ops::random_traffic(30, -1, 2, 35, 0, 1'b0);
     ops::wait_quiet();
+    test_held_request();
   endtask
 
   // BOTH RESETS
@@ -1597,21 +1818,27 @@ module oxlip_ime_tb;
       check_flushed(ch);
     end
     ops::wait_quiet();
+    ops::check_status_all();
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
-      ops::check_status(ch);
       channel_config[ch].durable_delay_min = 30;
       channel_config[ch].durable_delay_max = 150;
     end
 
     // second flush with nothing dirty
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
-      ops::ring_write(ch, REG_CONTROL, 128'h2);
+      handles.push_back(ring.send(ch, 1'b0, REG_CONTROL, 128'h2, ST_DONE));
       clear_status(ch);
     end
+    foreach (handles[i])
+      ops::wait_ring_done(handles[i]);
+    handles.delete();
     meta_log.delete();
     syncs = sync_count;
     for (int ch = 0; ch < NUM_CHANNELS; ch++)
-      ops::ring_write(ch, REG_CONTROL, 128'h1);
+      handles.push_back(ring.send(ch, 1'b0, REG_CONTROL, 128'h1, ST_DONE));
+    foreach (handles[i])
+      ops::wait_ring_done(handles[i]);
+    handles.delete();
     for (int ch = 0; ch < NUM_CHANNELS; ch++)
       ops::wait_flush(ch, syncs[ch]);
     ops::wait_quiet();
@@ -1619,8 +1846,7 @@ module oxlip_ime_tb;
       fail($sformatf("channel %0d ch_meta %s of word %h in a flush right after a flush",
                      meta_log[i].ch, meta_log[i].write ? "eviction" : "miss read",
                      meta_log[i].word_addr));
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
-      ops::check_status(ch);
+    ops::check_status_all();
 
     // planned reset with writes held at the top
     // A flush of channel 5 is held open by its first eviction, which stays
@@ -1700,8 +1926,7 @@ module oxlip_ime_tb;
         fail($sformatf("planned reset: counter %h of line %h not written on ch_meta before flush done",
                        counter, addr));
     end
-    for (int ch = 0; ch < NUM_CHANNELS; ch++)
-      ops::check_status(ch);
+    ops::check_status_all();
 
     // core reset, then the same keys
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
@@ -1755,6 +1980,7 @@ module oxlip_ime_tb;
     core_reset_edges = 0;
     ring_reset_edges = 0;
     ring_in_flits = 0;
+    ring_cycle = 0;
     core_release_cycle = 0;
     started = TEST_NONE;
     chosen = TEST_NONE;
@@ -1849,6 +2075,7 @@ module oxlip_ime_tb;
   initial begin
     wait (started == TEST_CORE_RESET);
     test_core_reset();
+    test_long_reset();
     finish_run();
   end
 
