@@ -214,7 +214,11 @@ module ring_bridge (
     end
   end
 
+  // The fields are compared over two clk edges, because a change just ahead of the edge at
+  // which the synchronized request rises is taken at the next one.
   held_request_stable: assert property (@(posedge clk) disable iff (!rst_n || !core_reset_seen || !ring_reset_seen)
-    request_seen |-> $stable(access_write) && $stable(access_register) && $stable(access_data));
+    request_seen |-> $stable(access_write) && $stable(access_register) && $stable(access_data)
+                     && ($past(access_write, 2) == access_write) && ($past(access_register, 2) == access_register)
+                     && ($past(access_data, 2) == access_data));
 
 endmodule
