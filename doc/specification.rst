@@ -1086,16 +1086,15 @@ sign-off judges the figure against its goal.
 Test rules
 ~~~~~~~~~~
 
-The last results in the table come from run 45, ``make signoff`` on a clean
-checkout of commit 25372ae with an empty ``build/``. Its sign-off ran every
-run of both benches on the final RTL (the partition's bench check passed 14
-of 14 items, the top's 16 of 16), and the own checks, run by
-its steps on the same build, ran the four-state runs, the scan shifts and the
-keystream probe on the same commit and layouts. Run 50, the top's whole
-sign-off on the same build, ran every top run again and its bench check
-passed 16 of 16 items. The stream offsets below and the damaged copies of the RTL that
-each new check was seen to fail on come from earlier commits, as their
-paragraphs say. A top run is ``+test=NAME`` of the top testbench.
+The results of the bench rows come from run 76, the whole sign-off of both
+levels, which runs every run of both benches. A figure in the last-result
+column comes from run 75, which ran both benches on the same RTL. The rows of
+the own checks (the four-state runs, the scan shifts and the keystream probe)
+come from run 45, ``make signoff`` on a clean checkout of commit 25372ae with
+an empty ``build/``, whose own checks ran on the same commit and layouts. The
+stream offsets below and the damaged copies of the RTL that each check was
+seen to fail on come from earlier commits, as their paragraphs say. A top run
+is ``+test=NAME`` of the top testbench.
 
 .. list-table::
    :header-rows: 1
@@ -1111,7 +1110,7 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        read return and a write line open at once. Afterwards ``KEY_ENABLE``
        reads 0 on every channel, ``STATUS`` matches the model, and traffic
        with new keys passes every data check.
-     - pass, run 45
+     - pass, run 76
    * - ``ring_rst_n`` alone in mid-traffic
      - top, ``ring_reset``
      - A 4-cycle pulse after each of the nine flits of a key write to channel
@@ -1119,21 +1118,20 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        first pulse, and once with a ``STATUS`` read queued to every stop. The
        key is then written again and used, and ``STATUS`` of every channel
        matches the model. The outcome of each cut key write is not checked.
-     - pass, run 45
+     - pass, run 76
    * - access in the first cycle after ``rst_n`` ends
      - top, ``core_reset``
      - Reads to all eight channels and one write are queued at the release,
        so every port offers its first request in the first ``clk`` cycle
-       after it. The first command must reach each
-       channel within 300 cycles of the release (278 on channel 1). The keys
-       are cleared, so the reads must return ``err`` with data 0 and the write
-       must be dropped.
-     - pass, run 45
+       after it. The first command must reach each channel within 300 cycles
+       of the release. The keys are cleared, so the reads must return ``err``
+       with data 0 and the write must be dropped.
+     - pass, run 76 (278 cycles on channel 1 in run 75)
    * - access in the first cycle after ``ring_rst_n`` ends
      - top, ``ring_reset``
      - A ``SLOTS`` read offered in the first ``ring_clk`` cycle after the
        release must return ``KEY_SLOTS``.
-     - pass, run 45
+     - pass, run 76
    * - ``rst_n`` alone in mid-traffic and an access in the first cycle after
        it, at the partition's pins
      - partition, ``core_reset``
@@ -1147,14 +1145,15 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        full-rate read stream, 100 cycles into the set sweep, and once with a
        key write offered during the pulse. The traffic after the last one
        must pass every data check.
-     - pass, run 45
+     - pass, run 76
    * - each reset alone at its minimum length
      - top, ``core_reset`` and ``ring_reset``
      - Every ``rst_n`` pulse of ``core_reset`` lasts 8 ``clk`` cycles, except
-       the 800-cycle pulse under which the ring accesses of the last collision
-       row are made. Every ``ring_rst_n`` pulse of ``ring_reset`` lasts 4
-       ``ring_clk`` cycles. The other reset stays high.
-     - pass, run 45
+       the 1,100-cycle pulses of the long core resets. Every ``ring_rst_n``
+       pulse of ``ring_reset`` lasts 4 ``ring_clk`` cycles. The other reset
+       stays high, except in the held-request steps of ``ring_reset``, in
+       which a core reset ends just before the ring reset acts.
+     - pass, run 76
    * - both resets together at their minimum lengths
      - top, ``both_resets``
      - Both fall in one ``clk`` cycle, 300 cycles into random traffic with
@@ -1162,31 +1161,44 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        ``ring_rst_n`` for 4 ``ring_clk`` cycles. Keys are loaded again and new
        traffic passes every data check. Every run also starts with both resets
        together at their minimum lengths.
-     - pass, run 45
+     - pass, run 76
    * - resets from a random start state
      - top, ``both_resets`` (``+verilator+rand+reset+2``)
      - Every register, memory and testbench variable starts random, and the
        start-up applies both resets together at their minimum lengths. Each
        reset alone from a random start is not run, because a random start
        leaves both domains unknown.
-     - pass for both together, run 45
+     - pass for both together, run 76
    * - ``rst_n`` in each cycle of a transfer between the clocks
      - top, ``core_reset``
      - An 8-cycle pulse starts 0 to 200 ``clk`` cycles after the last flit of
-       a ``KEY_ENABLE`` write to channel 1, in steps of 8 cycles (one
+       a ``KEY_ENABLE`` write of 0003 to channel 1, in steps of 8 cycles (one
        ``ring_clk`` cycle, at one phase) and in single cycles across each
-       change of outcome, 47 steps in all. The status must be done or error,
-       ``KEY_ENABLE`` must then read 0 or the written value, and an error
-       status must never come with the write performed. Single cycles away
-       from a change of outcome are not run.
-     - pass, write performed in 13 of 47 steps, run 45
+       change of the write's status. The status must be done or error, and
+       ``KEY_ENABLE`` must read 0 after every step, because the reset clears
+       the enables and a cut write is not performed after it. Single cycles
+       away from a change of status are not run.
+     - pass, run 76 (33 steps in run 75)
    * - ``ring_rst_n`` in each cycle of a transfer between the clocks
      - top, ``ring_reset``
      - A 4-cycle pulse starts 0 to 9 ``ring_clk`` cycles after the last flit
        of a ``KEY_ENABLE`` write to channel 0, one step per ring cycle.
        ``KEY_ENABLE`` must then read the old or the new value, and the sweep
        must hold both outcomes.
-     - pass, write performed from 4 cycles on, run 45
+     - pass, run 76 (write performed from 4 cycles on in run 75)
+   * - request held through a ring reset
+     - top, ``ring_reset``, and the assertion ``held_request_stable`` of
+       ``rtl/ring_bridge.sv`` in every top run
+     - A one-flit ``KEY_ENABLE`` write of 000F to channel 0 raises its
+       request, and a core reset falls then and ends, after its
+       synchronizer, 1 to 6 ``clk`` cycles before the edge at which the ring
+       reset acts, so the bridge's core half is out of reset when the request
+       drops. ``KEY_ENABLE`` must then read 0 or 000F. The assertion fails
+       when a held request field (write flag, register number, data) differs
+       from its value one or two ``clk`` edges before, at an edge at which the
+       core half's synchronized request is high, once both resets have been
+       seen.
+     - pass, run 76 (write performed at none of the six leads in run 75)
    * - both resets together in each cycle of a transfer between the clocks
      - top, ``both_resets``
      - Both pulses start together 0 to 9 ``ring_clk`` cycles after the last
@@ -1194,7 +1206,7 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        each write with a value other than the one before. ``KEY_ENABLE`` must
        then read 0 or the value of this write, and the next ring access must
        be answered.
-     - pass, write performed in none of the 10 steps, run 45
+     - pass, run 76 (write performed in none of the 10 steps in run 75)
    * - resets at minimum length and from a random start, at the partition's
        pins
      - partition, every run and ``min_reset`` (``+verilator+rand+reset+2``)
@@ -1205,7 +1217,7 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        and a read offered during the pulse. The traffic after it must pass
        every data check. The partition has one clock, so the rule on
        transfers between the clocks is for the top alone.
-     - pass, run 45
+     - pass, run 76
    * - no port takes a transfer in reset, at the block's pins
      - top, every run
      - From the third ``clk`` edge of a core reset on, ``fabP_req_ready``,
@@ -1215,7 +1227,7 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        the reset reaches the registers through the synchronizers, and in a
        run from a random start the partitions' registers can clear one edge
        after the top's.
-     - pass, run 45
+     - pass, run 76
    * - no port takes a transfer in reset, at the partition's pins
        (``req_ready``, ``wdat_ready``, ``ch_rdat_ready``, ``ch_fill_ready``,
        ``cfg_ready``)
@@ -1223,7 +1235,7 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
      - From the second ``clk`` edge of a reset to the second edge after its
        release, all five must be low, and ``req_ready`` must stay low for
        256 edges after the release. The first edge of a reset is not judged.
-     - pass, run 45
+     - pass, run 76
    * - same line from two fabric ports
      - top, ``collide``
      - All four ports write and read one line of channel 1 in four rounds.
@@ -1232,7 +1244,7 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        read after the traffic must return the last write that reached the
        channel. The order is judged against the order in which writes reach
        the channel, not against the split's grants.
-     - pass, run 45
+     - pass, run 76
    * - read after write, one port, same line
      - top, ``collide``
      - Port 3 writes and reads one line of every channel (write, read, write,
@@ -1240,34 +1252,34 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        one line inside a read stream on channel 5. A read fails when it
        returns before its port's earlier write reached the channel or returns
        an older version. The pair inside the stream must finish within 300
-       cycles (80).
-     - pass, run 45
+       cycles.
+     - pass, run 76 (87 cycles in run 75)
    * - two lines on one counter word
      - top, ``collide``
      - Two ports write and read the four lines of one counter word of channel
        2. Every write line must match its own line's counter plus one, so each
        write bumps its own counter.
-     - pass, run 45
+     - pass, run 76
    * - hit behind a pending miss, other set
      - top, ``collide``
      - With a fill latency of 250 cycles on channel 6, four reads to other
        sets, one of them behind a write to its line, must finish before the
        missing read.
-     - pass, run 45
+     - pass, run 76
    * - any request to a set with a pending miss
      - top, ``collide``
      - A write and a read to the set of a pending miss on channel 7 must
        finish after the miss. ``ch_meta`` must carry exactly the eviction of
        the dirty victim, the miss read and the victim's word read again, and
        the three lines then read back their data.
-     - pass, run 45
+     - pass, run 76
    * - miss with a dirty victim
      - top, ``collide``
      - Four sets of channel 3 take two tags each, written and then read.
        ``ch_meta`` must carry exactly the expected sequence for each set, with
        each dirty victim's eviction before the miss read that replaces it and
        no eviction of a clean victim.
-     - pass, run 45
+     - pass, run 76
    * - ring write racing traffic
      - top, ``keys``
      - Key 2 of channel 2 is written and enabled while 160 reads and writes
@@ -1277,7 +1289,7 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        return ``err`` with data 0 and drop the write. Which requests in flight
        see a change is free, so no request uses slot 2 during a change and
        that part is not checked.
-     - pass, run 45
+     - pass, run 76
    * - flush
      - top, ``flush``
      - Twelve dirty lines per channel are flushed. At each ``ch_sync``
@@ -1287,7 +1299,7 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        ``ch_cmd`` before the transfer. A second flush with nothing dirty must
        send nothing on ``ch_meta``, and after a planned reset every line in
        DRAM must decrypt with its counter in DRAM.
-     - pass, run 45
+     - pass, run 76
    * - ``IDLE`` while writes wait at the top
      - top, ``keys``
      - A write to channel 6 is offered while the flush of channel 6 is held
@@ -1298,7 +1310,7 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        drained. The run fails if the flush has ended, or the beats have been
        sent, before the read is answered. Reads of 0x002 and 0x3FF at stop 8
        and writes to ``SUMMARY``, ``IDLE`` and 0x3FF must give status 1.
-     - pass, run 45
+     - pass, run 76
    * - planned reset with writes held at the top
      - top, ``flush``
      - A flush of channel 5 is held open by an eviction that stays undurable
@@ -1310,26 +1322,86 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        no later than the ``ch_sync`` transfer of channel 5, and the last
        counter of its line on ``ch_meta`` before that transfer must be the
        one the line was encrypted with.
-     - pass, ``IDLE`` read 0 eight times, run 45
+     - pass, run 76 (``IDLE`` read 0 eight times in run 75)
    * - fill or read return whose tag names no outstanding request
      - top, ``keys``
      - A fill and a four-beat return injected on channel 4, and 64 returns to
        a read slot whose command has not left on channel 0, must be dropped
        and counted in ``STATUS`` (saturating at 255). The read that holds the
        slot must still complete.
-     - pass, run 45
+     - pass, run 76
+   * - return line before its command, at the partition's pins
+     - partition, ``stray``
+     - Amid reads and write misses, the controller model holds a read's
+       command, sends a line with that read's tag and takes the command 0 to
+       4 cycles after the line's first beat is taken (with 0, in the same
+       cycle). Of the 20 lines, half go into an empty ``ch_rdat`` queue and
+       half behind the beats of a read that waits on a stalled ``rsp``. Each
+       line must be dropped and counted once, and the read must be answered
+       from its own return.
+     - pass, run 76 (the lines held 17 read slots in run 75)
+   * - fill before its miss read is taken, at the partition's pins
+     - partition, ``stray``
+     - In 12 rounds, fills of tag 0 and 1 are sent while a miss read is
+       offered on ``ch_meta`` and not taken, in half of the rounds after a
+       dirty eviction and in half with a second miss read queued behind. The
+       drop count must rise by 2, the miss read must still be offered, and
+       the read must complete once it is taken. In 4 more rounds a fill of
+       tag 1 is sent while miss read 1 is offered and miss 0 waits for its
+       own fill, and the count must rise by 1.
+     - pass, run 76
+   * - overflow kept through a status clear
+     - top, ``keys``
+     - On channel 5, with every key slot enabled, a write that takes a
+       line's counter to 0xC000 sets the warning, and ``STATUS`` (0002) and
+       ``WARN_ADDR0`` are read. Another line then wraps and the warning line
+       is written again before ``CONTROL`` bit 1 is written. ``STATUS`` must
+       then read 0001, ``SUMMARY`` must have bit 5 set and bit 13 clear, and
+       ``WARN_*`` must keep the first capture. A second read and clear must
+       leave 0000. In every top run the status model clears only what the
+       last ``STATUS`` read returned.
+     - pass, run 76
+   * - status clear at the partition's pins
+     - partition, ``counters``
+     - A ``STATUS`` read mark (a ``cfg`` transfer at address 18) comes before
+       every clear of the ``keys`` and ``counters`` runs but the one tested
+       without it, and the ``sts_`` pins at the mark's edge must match the
+       model. After a read of the warning
+       alone, a wrap and a second warning before the clear, the overflow and
+       the capture must stay and the warning must go, and the next warning is
+       captured again. A clear with no read since the last one must remove
+       nothing, and a key error or a flush completion after the read must
+       stay. The drop count must fall by the 3 drops read and keep the 2 made
+       after the read. In every run a sticky pin may fall only at a clear that
+       may remove it.
+     - pass, run 76
    * - packet cut short by a new first flit
      - top, ``ring_reset``
      - A key write to stop 5 is cut after three data flits by a ``SLOTS``
        read. The cut write must get no response and the read must return
        ``KEY_SLOTS``. Packets to stops 9 and 12 must leave at ``ring_out``
        unchanged.
-     - pass, run 45
+     - pass, run 76
+   * - ring access cut by a long core reset
+     - top, ``core_reset``
+     - A ``KEY[0]`` write to stop 0, 1 or 2 is cut by a 1,100-cycle ``rst_n``
+       pulse that falls while the bridge's request is up, 9 to 14 ring cycles
+       after the header on stop 0 and two cycles later for each stop further
+       on. The write must be answered with status 0 or 1 during the reset,
+       within the round trip of an idle read of the same stop plus three ring
+       cycles. A one-flit ``KEY_ENABLE`` write of 0003 to stop 0, cut in the
+       same way 3 to 5 ring cycles after its header, must leave ``KEY_ENABLE``
+       at 0.
+     - pass, run 76 (every answer within 20 ring cycles of the reset's fall,
+       against a bound of 28, in run 75)
    * - ring access to a partition in reset
      - top, ``core_reset``
-     - During an 800-cycle core reset, a write and a read to channel 2 and a
-       ``SUMMARY`` read of the top must complete with status 1.
-     - pass, run 45
+     - In each long core reset of the row above, a ``KEY_ENABLE`` write and a
+       ``STATUS`` read to channel 3, sent 16 cycles into the reset, and a
+       ``SUMMARY`` read of the top, sent 100 cycles in, must complete with
+       status 1 before the reset ends, the ``SUMMARY`` read within the round
+       trip of an idle read of stop 8.
+     - pass, run 76
    * - collisions at the partition's pins
      - partition, ``collide``
      - The partition takes requests in order, so every read beat must equal
@@ -1345,7 +1417,7 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        victim's eviction, the miss read and the victim's word read again. A
        write and a read of one line are placed inside a stream of 120 reads,
        and two misses are answered newest first in eight rounds.
-     - pass, run 45
+     - pass, run 76
    * - four-state run after reset, top
      - own check, ``make four_state``
      - The block's RTL runs from unknown in the four-state simulator, both
@@ -1386,25 +1458,25 @@ paragraphs say. A top run is ``+test=NAME`` of the top testbench.
        once before and once after a write to its line. The cycles from the
        ``chC_rdat`` transfer of partition beats 0 and 2 to the fabric
        transfer of beats 0 and 1 must not exceed 8.
-     - 8, run 45
+     - 8, run 75
    * - throughput, two reads to one write
      - top, ``workload``
      - ``FIGURE gbps`` over a window of 2,000 cycles that starts on a slot
        boundary, with each port walking the channels from channel 2p on 16
        warm lines per channel. The run fails when a port runs out of requests
        inside the window.
-     - 102.502 GB/s, run 45
+     - 102.502 GB/s, run 75 (window 4,040.6 to 6,540.6 ns)
    * - throughput, reads alone
      - top, ``stream``
      - ``FIGURE gbps_read`` over the same walk and window with reads only.
        Each phase warms its own lines.
-     - 102.400 GB/s, run 45
+     - 102.400 GB/s, run 75
    * - throughput, writes alone
      - top, ``stream``
      - ``FIGURE gbps_write`` over the same walk and window with writes only.
-     - 102.400 GB/s, run 45
+     - 102.400 GB/s, run 75
 
-The 2:1 walk with random channel bits (``random``) gave 75.315 GB/s in run 45.
+The 2:1 walk with random channel bits (``random``) gave 77.517 GB/s in run 75.
 It has no bound.
 
 The ``stream`` run takes ``+stream_offset=K``, with which port p starts its
@@ -1471,10 +1543,16 @@ before the read or send the beats at once. A copy with the 1,500-cycle
 durable delays of these two checks cut to 20 cycles still passed, so each
 flush stays open long enough without them.
 
+The core reset sweep's check of ``KEY_ENABLE``, the long core resets, the held
+request, the overflow kept through a clear, the partition's clear rules and
+the ``stray`` run were each seen to fail on the RTL of commit 58e4f59, as
+*Ring, status and drop defects* in the run records shows.
+
 Not covered yet:
 
 - Each reset alone from a random start is not run.
-- The core reset sweep runs single cycles only across each change of outcome.
+- The core reset sweep runs single cycles only across each change of the
+  write's status.
 - The first two ``clk`` edges of a core reset and the first ``ring_clk`` edge
   of a ring reset are not judged at the ready outputs.
 - The four-state run of the partition covers one write and one read, with
