@@ -86,6 +86,13 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 66   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         release_1_1
 67   both         flat timing, final     +18.7     0.0       +4.2 (FF)   n/a       n/a  n/a         n/a         release_1_1
 68   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         release_1_1
+69   ime_channel  routed, mended RTL     +56.7     0.0       +10.7       0         0    5,724       n/a         ring_status_defects
+70   oxlip_ime    routed, mended RTL     +9.8      0.0       +10.2       0         0    n/a         n/a         ring_status_defects
+71   oxlip_ime    sign-off, partial      -2.6      -2.9      +7.8 (FF)   n/a       n/a  n/a         n/a         ring_status_defects
+72   ime_channel  sign-off, full         +70.5     0.0       +10.3 (FF)  n/a       0    5,724       n/a         ring_status_defects
+73   oxlip_ime    routed, ECO margins    +17.4     0.0       +10.2       0         0    n/a         n/a         ring_status_defects
+74   oxlip_ime    sign-off, partial      +8.3      0.0       +6.9 (FF)   n/a       n/a  n/a         n/a         ring_status_defects
+75   both         benches, before/after  n/a       n/a       n/a         n/a       n/a  n/a         n/a         ring_status_defects
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's

@@ -1,0 +1,134 @@
+Ring, status and drop defects
+=============================
+
+Four faults of the RTL broke rules of *Oxlip-IME interface*, the
+specification and *Partition units*: the ring stopped through a core reset, a
+ring reset cleared a held request that the core half could still take, the
+documented status clear erased an overflow that software had not seen, and
+answers to requests that the controller had not taken were used. Each was
+mended at its cause, each got a test in the partition bench or the top bench
+that fails on the RTL before the mend, and both levels were laid out again by
+a new run of the flow. No ECO script or patch was needed. The RTL before the
+mends is commit 58e4f59; the mends are commit d7035c2, with the check of the
+held request strengthened in commit 8dd33e7.
+
+Causes and mends
+----------------
+
+Ring access cut by a core reset. The bridge's ring half left its wait only on
+the acknowledge, which a core half in reset never raises, and the stop holds
+its input while it waits, so the whole ring fell silent for the rest of the
+reset. The ring half now also leaves the wait, with status 1, when it sees
+the core domain in reset. A first version let the core half take requests
+two cycles after its reset and failed the top bench's existing eight-cycle
+reset sweep (``reset 32 cycles into a write: error status but the write
+landed``): the ring half had raised a request on an alive level from before
+a short reset, then read the late low level as a reset and answered status 1,
+while the core half, already out of reset, performed the write. The core half
+now keeps alive low for 31 ``clk`` cycles after its reset and then until it
+has seen the request low, and takes no request raised before that, so a cut
+write is never performed after the reset.
+
+Held request through a ring reset. The stop's register number and write flag
+were reset by ``ring_rst_n`` while only the data were held, and a core half
+that leaves its reset just before the ring reset acts took them as they
+changed. They now have no reset and load only outside the ring reset. The
+bridge asserts that the held fields do not change at a ``clk`` edge where the
+synchronized request is high, over the last two edges.
+
+Status clear. ``CONTROL`` bit 1 cleared every sticky bit and the drop count,
+whatever software had read. A ``STATUS`` read is now also a ``cfg``
+transfer at address 18, which records what was returned, and the clear
+removes only that: overflow, key error and flush done only if no new event
+came after the read, the warning if it was read, and the drop count by the
+count read.
+
+Stray answers. The read path looked up a line's slot only when its first
+beat reached the head of the ``ch_rdat`` input queue and folded in later
+``ch_cmd`` transfers, so a line sent before its command and queued behind
+another read was used. A line is now judged as its first beat is taken, and
+the verdict travels with the beats. The intake expected a fill once the miss
+read was loaded into the ``ch_meta`` register, not once it was transferred;
+it now waits for the transfer.
+
+Tests
+-----
+
+Each test was run on the RTL before the mend (commit 58e4f59, with the
+bench files and, for the ring reset case, the assertion copied in) and fails
+there:
+
+=============================  ===========  ==========================================================
+case                           run          first failure before the mend
+=============================  ===========  ==========================================================
+core reset during a ring       top          ``write of register 00000000 on stop 0 cut 9 ring cycles
+access (stops 0 to 2, 1,100                 after its header not answered within 28 ring cycles``
+cycles)                        core_reset
+cut ``KEY_ENABLE`` write       top          ``reset 0 cycles into a write of 0003 answered with status
+                               core_reset   0: KEY_ENABLE reads 0003``
+held request through a ring    top          ``Assertion failed in ...g_channel[0].u_bridge.held_request_stable``
+reset                          ring_reset
+overflow kept through a clear  top keys     ``channel 5 STATUS reads 0000 after a clear that followed an
+                                            overflow, expected 0001``
+same, at the partition pins,   partition    ``sticky status fell without a clear that removes it: ovf 1
+with clear without a read,     counters     to 0, warn 1 to 0``
+later key error, drop count
+return before its command      partition    ``read id 005 line 000000000cb5 key 0 beat 0: data
+(20 rounds, 17 slots)          stray        3a3c6b94..., expected 64d16535...`` (12 of 20 rounds)
+fills before the miss read is  partition    ``fills of tag 0 and 1 while the miss read of tag 0 was
+taken (16 rounds)              stray        offered alone: drop count rose by 1, expected 2``
+=============================  ===========  ==========================================================
+
+The partition bench has a twelfth run (``stray``), whose controller model
+can answer a request that it has not taken. On the mended RTL all 12 runs of
+each bench pass; the top bench's runs take about 34 to 38 s together, near
+the 40 s that the bench is held to.
+
+Layouts
+-------
+
+Runs 69 to 74 were made in a clean clone of the mended branch (commits
+d7035c2 and a13c5e0). The partition's flow (run 69) met timing with margin
+after the read path's verdict moved to the ``ch_rdat`` input: +56.7 ps of
+setup, with 1,521 hold buffers in 33,824 placed cells (1,348 in 33,363 in
+run 58). Its whole sign-off on that layout (run 72) passed 28 checks and
+failed only ``record``, whose cell area moved from release 1.0's figures
+(5,724.3 against 6,114.6 um2): setup +70.5 ps, hold +10.3 ps, 36.11 mW, clock
+2.163 mW, IR 0.43%.
+
+The top's flow (run 70) ended at +9.8 ps of setup, but the sign-off's slack
+(run 71) failed on two fabric port 0 write-data ends:
+
+::
+
+   FAIL  slack        41 of 42 items passed, 645 s
+           fail setup/func/SS: -0.002614 ns (at least 0), fab0_wdat_data[219] to
+           u_split.g_port[0].u_beat.main_data_n[219]$_DFF_P_/D; 2 of 46548 endpoints miss
+
+The flow's final report gave the same path +12.1 ps. The port budgets count
+from the mean arrival over the top's registers, and on the sign-off's
+extraction that reference lay 16.8 ps later (548.5 against 531.7 ps), while
+the path itself, a chain of eight buffers from the pin to the beat register,
+was 8 ps slower. The ECO stage's two setup passes kept margins of 10 and 5 ps.
+They now keep 20 and 15 ps (commit a13c5e0), and the flow was run again from
+that stage (run 73): +17.4 ps at the flow's final report and +8.3 ps of setup,
++6.9 ps of hold in the sign-off's slack (run 74).
+
+=============================  =========  =========
+figure                         run 70/71  run 73/74
+=============================  =========  =========
+flow setup, final (ps)         +9.8       +17.4
+flow hold, final (ps)          +10.2      +10.2
+sign-off setup, SS (ps)        -2.6       +8.3
+sign-off hold, FF (ps)         +7.8       +6.9
+=============================  =========  =========
+
+On run 73 the trunk puts the partitions' ``clk`` pins 268.4 to 273.9 ps after
+the block's at SS, inside the 300 ps aim, and the partitions' registers -6.0
+to -0.0 ps from the band's mean at SS and +6.7 to +11.2 ps at FF, so the
+four western partitions still miss the 10 ps aim at FF
+(``final_trunk.rpt``).
+
+.. image:: images/top_routed_run73.png
+
+.. image:: images/top_trunk_run73.png
