@@ -12,6 +12,7 @@ package ime_channel_ref_pkg;
   // Edges from the one that takes a read hit, that edge counted as 1.
   localparam int COMMAND_BOUND = 16;     // edge that takes its ch_cmd
   localparam int READ_HIT_BOUND = 20;    // edge that loads its first beat into the rsp register
+  localparam int LONE_READ_CYCLES = 19;  // that edge for a lone read hit, with no skid wait
 
   typedef logic [44:0] line_addr_t;
   typedef logic [41:0] local_addr_t;
@@ -297,7 +298,7 @@ package ime_channel_ref_pkg;
     logic [9:0] id;
     bit miss;
     bit bounded;              // a read hit inside the keystream bound
-    bit measured;             // first beat judged against READ_HIT_BOUND
+    bit measured;             // a lone read, first beat judged against LONE_READ_CYCLES
     longint unsigned taken;
     longint unsigned commanded;
     logic [5:0] tag;
@@ -435,6 +436,12 @@ package ime_channel_ref_pkg;
       if (latency > READ_HIT_BOUND)
         fail($sformatf("%s: first beat registered %0d cycles after the request, bound %0d",
                        where, latency, READ_HIT_BOUND));
+
+      // A lone read has the banks to itself, so none of its words may wait in the skid. A word
+      // that went through the skid anyway would still meet the bound, one cycle late.
+      if (latency != LONE_READ_CYCLES)
+        fail($sformatf("%s: first beat registered %0d cycles after the request, %0d for a lone read",
+                       where, latency, LONE_READ_CYCLES));
     end
 
     entry.beats++;
