@@ -132,3 +132,31 @@ four western partitions still miss the 10 ps aim at FF
 .. image:: images/top_routed_run73.png
 
 .. image:: images/top_trunk_run73.png
+
+Mutant survivors
+----------------
+
+The partition's mutant check in run 76 caught 27 of 30 in the draw over all
+modules and 18 of 20 in control logic. Survivors 2, 9 and 13 are the three of
+release 1.0's runs, with no effect at any output (*Mutants* in the run
+records). Two are new to this draw:
+
+- 112 (control), ``new_writes`` in the line store held at 0, so that every
+  keystream and ciphertext word passes the skid and reaches its bank a cycle
+  later. No data are lost, because the consumer yields whenever it wants the
+  skid word's bank, but a lone read hit registers its first ``rsp`` beat on
+  edge 20 instead of 19, which the bound of 20 still allowed. The
+  ``latency`` run now also requires the specification's 19 edges for every
+  lone read (commit 86f6301) and fails on the mutant: ``read id 040 line
+  000000000005 key 0 beat 0: first beat registered 20 cycles after the
+  request, 19 for a lone read``.
+- 92 (control), bit 2 of the flush index inverted at the default input of
+  its multiplexer. That input is used only outside the walk's wait, test and
+  evict states, and a walk always passes read, capture and test, so the bit
+  is wrong only in the capture state, where no logic reads the index. It has
+  no effect at any pin and gets no test.
+
+Run 77 is the partition's whole sign-off again with that bench, on the same
+layout in another clean clone (commit 86f6301): 28 checks passed and
+``record`` failed only because that clone holds release 1.0's committed
+figures. Mutants 27 of 30 and 19 of 20, with 2, 9, 13 and 92 surviving.
