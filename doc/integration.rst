@@ -10,10 +10,15 @@ edge) and runs on ``clk`` (800 MHz) with a 100 MHz register ring on
 and registers are specified in *Oxlip-IME interface*, and the design in
 *Oxlip-IME specification*.
 
-Both levels are signed off, and this is release 1.0 (*Release 1.0* in the run records).
-Every figure below names the run that made it. The layouts are those of run
-45, ``make signoff`` on a clean checkout of commit 25372ae, and the views those
-of run 46, made on a working build from the same layouts.
+Both levels are signed off at commit 8dd33e7 by run 76, ``make signoff`` on a
+clean checkout with an empty ``build/`` (*Ring, status and drop defects* in
+the run records). Its RTL mends the ring handshake across resets, the status
+clear and the drop rules of release 1.0 (commit b67c7f0, *Release 1.0* in the
+run records), and its layouts carry the designed clock trunk. The views of
+these layouts are those of run 78 (``make handoff``, 30 files with a checked
+manifest). Every figure below names the run that made it. Figures of runs 45
+to 55 are release 1.0's and were not measured again on the new layouts unless
+a later run is named.
 
 Views
 -----
@@ -321,13 +326,15 @@ analysis, ``make ir_split_cells``).
 Open items
 ----------
 
-Both levels are signed off by run 55, one ``make signoff`` on a clean
-checkout of commit b67c7f0, in which both sign-offs passed and the own checks,
-flat timing among them, passed too. Its layouts equal those of run 45 byte
-for byte. Release 1.0 was made on run 45's build: the partition's release run
-passed (run 48), and so did the top's (run 53), and ``make handoff`` on the
-same build wrote the views of release 1.0 (run 54).
-The list of open items (``tb/pending``) holds no row of release 1.0.
+Both levels are signed off by run 76, one ``make signoff`` on a clean
+checkout of commit 8dd33e7, in which both sign-offs passed and the own checks,
+flat timing among them, passed too. ``make handoff`` on layouts byte for byte
+the same wrote its views (run 78). No release run has been made on them.
+Release 1.0 (run 55 on commit b67c7f0, with its release runs 48 and 53 and its
+views of run 54) has the RTL before the mends of the ring handshake, the status
+clear and the drop rules. The list of open items (``tb/pending``) holds one
+aim of the clock trunk (the partitions level with the band within 10 ps at
+FF), which no check of the sign-off judges.
 
 Also not checked for this hand-off:
 

@@ -1090,8 +1090,8 @@ The results of the bench rows come from run 76, the whole sign-off of both
 levels, which runs every run of both benches. A figure in the last-result
 column comes from run 75, which ran both benches on the same RTL. The rows of
 the own checks (the four-state runs, the scan shifts and the keystream probe)
-come from run 45, ``make signoff`` on a clean checkout of commit 25372ae with
-an empty ``build/``, whose own checks ran on the same commit and layouts. The
+come from the same run 76, ``make signoff`` on a clean checkout of commit
+8dd33e7 with an empty ``build/``, whose own checks ran on its layouts. The
 stream offsets below and the damaged copies of the RTL that each check was
 seen to fail on come from earlier commits, as their paragraphs say. A top run
 is ``+test=NAME`` of the top testbench.
@@ -1424,7 +1424,7 @@ is ``+test=NAME`` of the top testbench.
        resets at their minimum lengths, then 1,197 ``clk`` and 147
        ``ring_clk`` cycles with one write and one read. No control output of
        the block may be unknown once reset has acted.
-     - pass, run 45
+     - pass, run 76
    * - four-state run after reset, partition
      - own check, ``make four_state_channel``
      - The partition's RTL runs from unknown, ``rst_n`` for 8 cycles, then a
@@ -1432,26 +1432,26 @@ is ``+test=NAME`` of the top testbench.
        model, 992 ``clk`` cycles in all. Every valid, ready and ``sts_``
        output must be known from the end of reset on, and a payload while its
        valid is high. The write line and the read data are checked.
-     - pass, run 45 (``rsp_beat`` and ``rsp_err`` unknown while ``rsp_valid``
+     - pass, run 76 (``rsp_beat`` and ``rsp_err`` unknown while ``rsp_valid``
        is low, as the reset rule allows)
    * - scan shift, partition chains
      - own check, ``make scan_shift``
-     - Each of the eight chains of the partition's final netlist (1,038 or
-       1,039 flops, 8,307 in all) must show its pattern and the complement
+     - Each of the eight chains of the partition's final netlist (1,040 or
+       1,041 flops, 8,326 in all) must show its pattern and the complement
        after its stitched length.
-     - pass, run 45
+     - pass, run 76
    * - scan shift, top chains 0 to 8
      - own check, ``make scan_shift_top``
      - Chains 0 to 7 of the top's final netlist, with the partition's final
        netlist in all eight instances, must show their pattern and the
        complement after the top segment plus the eight partition chains
-       (10,690 to 10,699 flops), and chain 8 after the ring chain (1,903).
-     - pass, run 45
+       (10,713 to 10,722 flops), and chain 8 after the ring chain (1,903).
+     - pass, run 76
    * - read request to keystream, at most 13 cycles
      - partition, keystream probe (``scripts/run_keystream_latency.sh``)
      - Every read hit of the probe, about 1,050 a seed, from the edge that
        takes the request to the edge that writes the last keystream word.
-     - 13 on seeds 1 to 3, run 45
+     - 13 on seeds 1 to 3, run 76
    * - read beat to fabric, at most 8 cycles
      - top, ``latency``
      - One read at a time on each of the 32 pairs of channel and port, each

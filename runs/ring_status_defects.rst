@@ -160,3 +160,65 @@ Run 77 is the partition's whole sign-off again with that bench, on the same
 layout in another clean clone (commit 86f6301): 28 checks passed and
 ``record`` failed only because that clone holds release 1.0's committed
 figures. Mutants 27 of 30 and 19 of 20, with 2, 9, 13 and 92 surviving.
+
+Run 76: make signoff on a clean checkout
+----------------------------------------
+
+Run 76 is ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of commit
+8dd33e7 with an empty ``build/``, alone on the machine from 03:29 to 05:30
+UTC. It rebuilt both levels to GDS (layouts byte for byte those of runs 69
+and 73: the same ``final.def`` checksums) and passed every step:
+
+::
+
+   PASS channel_layout (99 s)
+   PASS top_layout (346 s)
+   PASS channel_signoff (631 s)
+   SIGNOFF PASS ime_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS oxlip_ime: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   15 passed, 0 failed
+
+The record check wrote the figures to ``runs/signoff.csv`` (committed from
+that run, not compared). The own checks: floorplan 22 of 22 and 24 of 24
+items, Vt mix (0 SLVT, RVT 96.4% and 87.8%), scan shift 10 of 10 and 11 of 11
+chains' items, both four-state runs, keystream latency 13 cycles on three
+seeds, the latency check, the IR split (0.433% + 2.008% = 2.441%) and flat
+timing 32 of 32 items:
+
+::
+
+   PASS setup/func/SS: worst slack 8.5 ps, total negative 0.0 ps
+   PASS setup/func/SS/boundary: worst slack 70.0 ps across a partition's pins
+   PASS hold/func/FF: worst slack 7.4 ps, total negative 0.0 ps
+   PASS hold/func/FF/boundary: worst slack 9.9 ps across a partition's pins
+
+=================================  ==================  ==================
+figure (run 76)                    ime_channel         oxlip_ime
+=================================  ==================  ==================
+setup, SS (ps)                     +70.5               +8.3
+hold, FF (ps)                      +10.3               +6.9
+scan shift setup / hold (ps)       +7,076.5 / +10.3    +877.2 / +6.9
+port-register skew, SS (ps)        9.1 (bound 62.5)    58.4 (bound 62.5)
+clock slew at TT (ps)              28.4                29.2
+IR drop, VSS / VDD                 0.433% / 0.382%     2.008% / 1.515%
+power, TT workload (mW, estimate)  36.11               307.08 (block)
+coverage, lines / branches         99.7% / 99.3%       99.8% / 98.7%
+mutants, all / control             27 of 30, 18 of 20  26 of 30, 16 of 20
+cells counted by the sign-off      29,525              61,046
+placed standard cells              33,824              116,590
+=================================  ==================  ==================
+
+The clock inventory of that build (``make clock_inventory`` with
+``INVENTORY_BUILD`` at it) counts 1,521 hold buffers in the partition and
+6,445 at the top (18,613 in the block, against 77,045 in release 1.0), the
+partition's latest register 267.5 ps after its ``clk`` pin at SS, the
+partitions' pins 285.5 to 291.4 ps after the block's, and the band's
+registers 558.3 ps at most, all at SS and late.
+
+``make handoff HANDOFF_RUN=78`` on a third clean clone (commit 86f6301, with
+the partition's build copied from run 76 and the top rebuilt to the same
+``final.def``) wrote 30 views with a checked manifest (top GDS sha256
+a89100ea..., partition GDS b893a196...).
+
+Not run: no release run (``--release``) on these layouts, and no DRC outside
+the deck's windows (39 of 192 in the partition, 624 of 3,120 at the top).
