@@ -12,10 +12,11 @@ top (`oxlip_ime`), on ASAP7 without the SLVT mask at 800 MHz.
 
 Both levels are signed off at commit 8dd33e7. Run 76, one `make signoff` on
 a clean checkout of that commit with an empty `build/`, rebuilt both levels
-to GDS and gave `SIGNOFF PASS ime_channel: 28 passed` and ``SIGNOFF PASS oxlip_ime: 29 passed``,
-and the own-check steps passed in the same call (15 of 15 steps in all). Its layouts are
-byte for byte those of runs 69 and 73, of which the picture is. The record is
-`runs/ring_status_defects.rst`.
+to GDS and gave `SIGNOFF PASS ime_channel: 28 passed` and `SIGNOFF PASS
+oxlip_ime: 29 passed`, and the own-check steps passed in the same call (15 of
+15 steps in all). Its layouts are byte for byte those of runs 69 and 73, of
+which the picture is. The record is `runs/ring_status_defects.rst`. Later
+commits change the benches, documents and records only.
 
 That commit mends four faults of the RTL that release 1.0 (commit b67c7f0)
 shipped, each with a test that fails on the RTL before it: a ring access cut
