@@ -820,6 +820,8 @@ module oxlip_ime_tb;
     logic [3:0] key_id;
     int handles [$];
     int slots;
+    longint unsigned flits;
+    longint unsigned start;
     slots = key_slots[0];
 
     // a third slot, and a key replaced while idle
@@ -1012,6 +1014,34 @@ module oxlip_ime_tb;
         fail($sformatf("channel %0d warning line %h has no high address bits", ch,
                        sts_warn_addr[ch]));
     ops::check_warn_all();
+    ops::check_summary();
+
+    // key error after the STATUS read kept through a clear
+    ops::op_read(2, line(4, 0, 22, 0), 4'd15);
+    ops::wait_quiet();
+    ops::ring_write(4, REG_CONTROL, 128'h2);
+    clear_status(4);
+    ops::check_status(4);
+
+    // a stop 8 read right behind a refused access
+    // The stop refuses the access by itself and starts the read four ring cycles later, so the
+    // read must answer within 6 cycles of an idle read's round trip counted from the first
+    // header. A refused access that still ran the bridge delays it by the bridge's handshake.
+    measure_round_trip(STOP_TOP);
+    for (int write = 0; write < 2; write++) begin
+      flits = ring_in_flits;
+      handles.push_back(ring.send(STOP_TOP, !write, 'h002, '0, ST_ERROR));
+      handles.push_back(ring.send(STOP_TOP, 1'b1, REG_SUMMARY, '0, ST_DONE));
+      wait_header(flits);
+      start = ring_cycle;
+      while (!ring.done(handles[1]))
+        @(posedge ring_clk);
+      if (ring_cycle - start > longint'(round_trip[STOP_TOP] + 6))
+        fail($sformatf("SUMMARY read behind a refused %0s took %0d ring cycles, idle round trip %0d",
+                       write ? "write" : "read", ring_cycle - start, round_trip[STOP_TOP]));
+      ops::wait_ring_done(handles[0]);
+      handles.delete();
+    end
     ops::check_summary();
 
     // register errors on every stop
@@ -1240,6 +1270,9 @@ module oxlip_ime_tb;
   // is then a stray and is dropped, and the read still completes afterwards.
   task automatic test_uncommanded_return();
     longint unsigned first;
+    int drops_before;
+    int handle;
+    logic [15:0] value;
 
     channel_steady(0);
     ops::op_read(0, line(0, 0, 170, 0));
@@ -1254,8 +1287,20 @@ module oxlip_ime_tb;
     if (command_count[0] != first)
       fail("channel 0 took a read command while ch_cmd_ready was low");
 
-    ops::inject_returns(0, 0, 64);
+    // A STATUS read in the middle of the strays must return exactly the count that the
+    // clear then removes, so drops that follow the read stay counted.
+    drops_before = sts_drop_count[0];
+    ops::inject_returns(0, 0, 32);
+    handle = ring.send(0, 1'b1, REG_STATUS, '0, ST_DONE);
+    ops::inject_returns(0, 32, 32);
+    ops::wait_ring_done(handle);
+    value = ring.result_data[handle];
+    if (int'(value[15:8]) <= drops_before || int'(value[15:8]) >= drops_before + 64)
+      fail($sformatf("channel 0 STATUS read during the strays returned %h, %0d drops before them",
+                     value, drops_before));
     sts_drop_count[0] = sts_drop_count[0] + 64 > 255 ? 255 : sts_drop_count[0] + 64;
+    ops::ring_write(0, REG_CONTROL, 128'h2);
+    clear_status(0);
     ops::check_status(0);
     if (read_records.size() != 1)
       fail("a stray return completed the read that waits for its command");
