@@ -1309,7 +1309,10 @@ is ``+test=NAME`` of the top testbench.
        each write has reached the channel and once the traffic of the run has
        drained. The run fails if the flush has ended, or the beats have been
        sent, before the read is answered. Reads of 0x002 and 0x3FF at stop 8
-       and writes to ``SUMMARY``, ``IDLE`` and 0x3FF must give status 1.
+       and writes to ``SUMMARY``, ``IDLE`` and 0x3FF must give status 1. A
+       ``SUMMARY`` read queued behind a refused stop 8 access must be answered
+       within stop 8's idle round trip and 6 ring cycles, because the stop
+       refuses the access without its bridge.
      - pass, run 76
    * - planned reset with writes held at the top
      - top, ``flush``
@@ -1358,8 +1361,12 @@ is ``+test=NAME`` of the top testbench.
        is written again before ``CONTROL`` bit 1 is written. ``STATUS`` must
        then read 0001, ``SUMMARY`` must have bit 5 set and bit 13 clear, and
        ``WARN_*`` must keep the first capture. A second read and clear must
-       leave 0000. In every top run the status model clears only what the
-       last ``STATUS`` read returned.
+       leave 0000. On channel 4 a key error after the read must stay through
+       the clear while the warning that was read goes. On channel 0 a
+       ``STATUS`` read amid 64 stray returns must return a count inside the
+       burst, and the clear must leave exactly the drops made after it. In
+       every top run the status model clears only what the last ``STATUS``
+       read returned.
      - pass, run 76
    * - status clear at the partition's pins
      - partition, ``counters``
@@ -1596,7 +1603,8 @@ a drain line or another return that holds the port delays it by up to a line. Th
 bound in two parts:
 
 - lone read hits, with nothing else on the consumer port, must have their first
-  beat registered within 20 cycles (run ``+test=latency``);
+  beat registered within 20 cycles, and on exactly edge 19, since no skid wait
+  can occur (run ``+test=latency``);
 - every read hit of a full-rate 2:1 stream, in which the consumer port is busy
   and the skid is in use, must have its command taken within 16 cycles (runs
   ``+test=latency`` and ``+test=yield``). A word that waited two cycles in the
