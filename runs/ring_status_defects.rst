@@ -222,3 +222,39 @@ a89100ea..., partition GDS b893a196...).
 
 Not run: no release run (``--release``) on these layouts, and no DRC outside
 the deck's windows (39 of 192 in the partition, 624 of 3,120 at the top).
+
+Top mutant survivors and the later benches
+------------------------------------------
+
+The top's mutant check in run 76 caught 26 of 30 and 16 of 20 (mutants at the
+top are drawn per instance). Three survivors got a check in the ``keys`` run
+of the top bench (commit 3102811), each seen to fail on its mutant:
+
+========  ==========================================  ===============================================
+mutant    change                                      failure with the new check
+========  ==========================================  ===============================================
+12        ``status_read`` inverted in ``u_chan4``     ``channel 4 STATUS reads 0000, model 0010``
+          (the read mark taken at every other write)  (a key error after the read, cleared)
+90        channel 0's bridge keeps loading its held   ``channel 0 STATUS reads 1800, model 1500``
+          read data after the read                    (a ``STATUS`` read amid 64 stray returns)
+104       stop 8 raises its bridge's request for an   ``SUMMARY read behind a refused read took 32
+          access that it refuses                      ring cycles, idle round trip 25``
+========  ==========================================  ===============================================
+
+Mutant 104 changes no data at the pins, only the time of the next stop 8
+read, which waits 2 to 3 ring cycles for the phantom handshake; the check
+rests on the rule that the stop refuses the access without its bridge.
+Survivors 99 (stop 4 clears a key write's data at its header instead of a
+one-flit write's, which leaves stale bits in ``cfg_data[127:16]`` that no
+register reads) and 97 (the write path frees a dropped line's beats in a
+cycle in which the core finishes a line, which is never a dropped one) have
+no effect at any pin. Survivors 0, 2 and 4 are of the kinds that *Mutants*
+in the run records analyses (read-slot allocation order, ``replay_index``,
+a reset synchronizer stage).
+
+Run 79 is ``.ci/run`` with ``HOME`` unset on a clean clone of commit 314e5fc:
+25 of 25 steps in 15 minutes. Run 80 is the top's ``lock``, ``design``,
+``bench``, ``coverage``, ``gatesim`` and ``mutants`` with the later bench, on
+the layouts of run 76 rebuilt in a third clone (commit cf59976): all six
+passed, mutants 27 of 30 and 18 of 20 with 0, 2, 4, 97 and 99 surviving,
+coverage 99.8% and 98.7%, and the 12 runs took 27.2 s together.

@@ -97,6 +97,8 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 76   oxlip_ime    make signoff, pass     +8.3      0.0       +6.9 (FF)   n/a       0    16,224      n/a         ring_status_defects
 77   ime_channel  sign-off, full         +70.5     0.0       +10.3 (FF)  n/a       0    5,724       n/a         ring_status_defects
 78   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         n/a         ring_status_defects
+79   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         ring_status_defects
+80   oxlip_ime    bench, mutants, gates  n/a       n/a       n/a         n/a       n/a  n/a         n/a         ring_status_defects
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's

@@ -72,7 +72,7 @@ row names another run. The runs are listed in `runs/runs.rst`.
 | static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.43% on VSS (0.38% on VDD); top 2.01% on VSS (1.51% on VDD); 2.44% in all | sign-off ir; IR split check |
 | DRC and LVS | clean | both levels clean: DRC on the deck's windows (624 of 3,120 at the top), LVS whole | sign-off drc and lvs |
 | coverage, each level | 90% of lines and branches | partition 99.7% and 99.3%, top 99.8% and 98.7%, no exclusion | sign-off coverage |
-| mutants, each level | 26 of 30 and 14 of 20 | partition 27 of 30 and 18 of 20 (19 of 20 with the later bench, run 77), top 26 of 30 and 16 of 20 | sign-off mutants |
+| mutants, each level | 26 of 30 and 14 of 20 | partition 27 of 30 and 18 of 20, top 26 of 30 and 16 of 20; with the later benches 27 of 30 and 19 of 20 (run 77), 27 of 30 and 18 of 20 (run 80) | sign-off mutants |
 | partition size | about 24,000 instances | 29,525 synthesized cells counted by the sign-off, 33,824 standard cells placed, at `KEY_SLOTS` = 4 | sign-off size and placement |
 | top size | 60,000 synthesized cells (the sign-off bars 90,000) | 61,046 counted by the sign-off (buffers and ties aside); 116,590 standard cells placed | sign-off size and placement |
 | power, 2:1 workload at TT | reported | partition 36.11 mW, block 307.08 mW (SRAMs from typical-only views) | sign-off power |
@@ -178,8 +178,11 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
   after such a read.
 - The top bench's 12 runs take 33 to 38 s together, near the 40 s that the
   bench is held to.
-- The partition bench's lone-read check (commit 86f6301) came after run 76;
-  the partition's whole sign-off passed with it in run 77 on the same layout.
+- The benches' checks against mutant survivors (commits 86f6301 and 3102811)
+  came after run 76. The partition's whole sign-off passed with them in run
+  77, and the top's function checks (bench, coverage, gate-level simulation
+  and mutants) in run 80, both on the layouts of run 76; the top's other
+  checks were not run again.
 - The 2:1 workload with every fabric port starting its walk on channel 0 reads
   92.16 GB/s, from head-of-line blocking on the split's in-order write data
   (`runs/read_stream.rst`). The official runs walk from channel 2p.
