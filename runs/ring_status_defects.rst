@@ -258,3 +258,6 @@ Run 79 is ``.ci/run`` with ``HOME`` unset on a clean clone of commit 314e5fc:
 the layouts of run 76 rebuilt in a third clone (commit cf59976): all six
 passed, mutants 27 of 30 and 18 of 20 with 0, 2, 4, 97 and 99 surviving,
 coverage 99.8% and 98.7%, and the 12 runs took 27.2 s together.
+Run 81 repeated ``.ci/run`` with ``HOME`` unset on a clean clone of commit
+2b89933: 25 of 25 steps in 14 minutes. Later commits change only this record
+and the run table.

@@ -99,6 +99,7 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 78   both         hand-off views         n/a       n/a       n/a         n/a       n/a  n/a         n/a         ring_status_defects
 79   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         ring_status_defects
 80   oxlip_ime    bench, mutants, gates  n/a       n/a       n/a         n/a       n/a  n/a         n/a         ring_status_defects
+81   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         ring_status_defects
 ===  ===========  =====================  ========  ========  ==========  ========  ===  ==========  ==========  ===============================
 
 DRC is the router's own count, except in runs 12 and 29, where the sign-off's
