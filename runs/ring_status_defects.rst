@@ -58,26 +58,24 @@ Each test was run on the RTL before the mend (commit 58e4f59, with the
 bench files and, for the ring reset case, the assertion copied in) and fails
 there:
 
-=============================  ===========  ==========================================================
-case                           run          first failure before the mend
-=============================  ===========  ==========================================================
-core reset during a ring       top          ``write of register 00000000 on stop 0 cut 9 ring cycles
-access (stops 0 to 2, 1,100                 after its header not answered within 28 ring cycles``
-cycles)                        core_reset
-cut ``KEY_ENABLE`` write       top          ``reset 0 cycles into a write of 0003 answered with status
-                               core_reset   0: KEY_ENABLE reads 0003``
-held request through a ring    top          ``Assertion failed in ...g_channel[0].u_bridge.held_request_stable``
-reset                          ring_reset
-overflow kept through a clear  top keys     ``channel 5 STATUS reads 0000 after a clear that followed an
-                                            overflow, expected 0001``
-same, at the partition pins,   partition    ``sticky status fell without a clear that removes it: ovf 1
-with clear without a read,     counters     to 0, warn 1 to 0``
-later key error, drop count
-return before its command      partition    ``read id 005 line 000000000cb5 key 0 beat 0: data
-(20 rounds, 17 slots)          stray        3a3c6b94..., expected 64d16535...`` (12 of 20 rounds)
-fills before the miss read is  partition    ``fills of tag 0 and 1 while the miss read of tag 0 was
-taken (16 rounds)              stray        offered alone: drop count rose by 1, expected 2``
-=============================  ===========  ==========================================================
+- Core reset of 1,100 cycles during a ring access to stops 0 to 2 (top,
+  ``core_reset``): ``write of register 00000000 on stop 0 cut 9 ring cycles
+  after its header not answered within 28 ring cycles``.
+- Cut ``KEY_ENABLE`` write (top, ``core_reset``): ``reset 0 cycles into a
+  write of 0003 answered with status 0: KEY_ENABLE reads 0003``.
+- Held request through a ring reset (top, ``ring_reset``): ``Assertion failed
+  in ...g_channel[0].u_bridge.held_request_stable``.
+- Overflow kept through a clear (top, ``keys``): ``channel 5 STATUS reads 0000
+  after a clear that followed an overflow, expected 0001``.
+- The same at the partition's pins, with a clear without a read, a later key
+  error and the drop count (partition, ``counters``): ``sticky status fell
+  without a clear that removes it: ovf 1 to 0, warn 1 to 0``.
+- Return before its command, 20 rounds over 17 slots (partition, ``stray``):
+  ``read id 005 line 000000000cb5 key 0 beat 0: data 3a3c6b94..., expected
+  64d16535...``, in 12 of the 20 rounds.
+- Fills before the miss read is taken, 16 rounds (partition, ``stray``):
+  ``fills of tag 0 and 1 while the miss read of tag 0 was offered alone: drop
+  count rose by 1, expected 2``.
 
 The partition bench has a twelfth run (``stray``), whose controller model
 can answer a request that it has not taken. On the mended RTL all 12 runs of
@@ -230,16 +228,15 @@ The top's mutant check in run 76 caught 26 of 30 and 16 of 20 (mutants at the
 top are drawn per instance). Three survivors got a check in the ``keys`` run
 of the top bench (commit 3102811), each seen to fail on its mutant:
 
-========  ==========================================  ===============================================
-mutant    change                                      failure with the new check
-========  ==========================================  ===============================================
-12        ``status_read`` inverted in ``u_chan4``     ``channel 4 STATUS reads 0000, model 0010``
-          (the read mark taken at every other write)  (a key error after the read, cleared)
-90        channel 0's bridge keeps loading its held   ``channel 0 STATUS reads 1800, model 1500``
-          read data after the read                    (a ``STATUS`` read amid 64 stray returns)
-104       stop 8 raises its bridge's request for an   ``SUMMARY read behind a refused read took 32
-          access that it refuses                      ring cycles, idle round trip 25``
-========  ==========================================  ===============================================
+- 12, ``status_read`` inverted in ``u_chan4``, so that every other write
+  marks the status: a key error after the read is cleared (``channel 4 STATUS
+  reads 0000, model 0010``).
+- 90, channel 0's bridge keeps loading its held read data after the read: a
+  ``STATUS`` read amid 64 stray returns (``channel 0 STATUS reads 1800, model
+  1500``).
+- 104, stop 8 raises its bridge's request for an access that it refuses
+  (``SUMMARY read behind a refused read took 32 ring cycles, idle round trip
+  25``).
 
 Mutant 104 changes no data at the pins, only the time of the next stop 8
 read, which waits 2 to 3 ring cycles for the phantom handshake; the check

@@ -78,10 +78,10 @@ run  level        stage reached          WNS (ps)  TNS (ps)  hold (ps)   overflo
 58   ime_channel  routed, scan order     +39.6     0.0       +8.4 (FF)   0         0    5,681       n/a         release_1_1
 59   ime_channel  sign-off, full         +47.4     0.0       +6.4 (FF)   0         0    5,681       n/a         release_1_1
 60   oxlip_ime    routed, first trunk    +12.4     0.0       +11.5 (FF)  0         0    n/a         n/a         release_1_1
-61   oxlip_ime    routed, hold on misses +12.7     0.0       +10.2 (FF)  0         0    n/a         n/a         release_1_1
+61   oxlip_ime    routed, misses padded  +12.7     0.0       +10.2 (FF)  0         0    n/a         n/a         release_1_1
 62   oxlip_ime    sign-off, partial      met       0.0       met         n/a       n/a  n/a         n/a         release_1_1
-63   oxlip_ime    routed, reviewed trunk +12.4     0.0       +9.8 (FF)   0         0    16,338      n/a         release_1_1
-64   both         flat timing, flow views+12.4     0.0       +9.1 (FF)   n/a       n/a  n/a         n/a         release_1_1
+63   oxlip_ime    routed, review fixes   +12.4     0.0       +9.8 (FF)   0         0    16,338      n/a         release_1_1
+64   both         flat timing, flow      +12.4     0.0       +9.1 (FF)   n/a       n/a  n/a         n/a         release_1_1
 65   oxlip_ime    sign-off, partial      +19.2     0.0       +4.6 (FF)   n/a       n/a  16,338      n/a         release_1_1
 66   both         landing checks         n/a       n/a       n/a         n/a       n/a  n/a         n/a         release_1_1
 67   both         flat timing, final     +18.7     0.0       +4.2 (FF)   n/a       n/a  n/a         n/a         release_1_1
