@@ -79,8 +79,10 @@ there:
 
 The partition bench has a twelfth run (``stray``), whose controller model
 can answer a request that it has not taken. On the mended RTL all 12 runs of
-each bench pass; the top bench's runs take about 34 to 38 s together, near
-the 40 s that the bench is held to.
+each bench pass. The sign-off measured 33.1 s of simulation for the top
+bench's 12 runs in run 75 and 27.2 s in run 80 (``rtl_simulation_s``), and
+single runs on a loaded machine reached 38 s together, near the 40 s that the
+bench is held to.
 
 Layouts
 -------

@@ -176,8 +176,9 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
 - A `STATUS` read whose ring answer a ring reset cuts may still have marked
   the status, and the top bench's model can't know it; no bench case clears
   after such a read.
-- The top bench's 12 runs take 33 to 38 s together, near the 40 s that the
-  bench is held to.
+- The top bench's 12 runs took 33.1 s of simulation in run 75 and 27.2 s in
+  run 80, and up to 38 s on a loaded machine, near the 40 s that the bench is
+  held to.
 - The benches' checks against mutant survivors (commits 86f6301 and 3102811)
   came after run 76. The partition's whole sign-off passed with them in run
   77, and the top's function checks (bench, coverage, gate-level simulation
