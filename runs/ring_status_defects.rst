@@ -96,6 +96,8 @@ failed only ``record``, whose cell area moved from release 1.0's figures
 (5,724.3 against 6,114.6 um2): setup +70.5 ps, hold +10.3 ps, 36.11 mW, clock
 2.163 mW, IR 0.43%.
 
+.. image:: images/ime_channel_routed_run69.png
+
 The top's flow (run 70) ended at +9.8 ps of setup, but the sign-off's slack
 (run 71) failed on two fabric port 0 write-data ends:
 
