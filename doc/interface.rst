@@ -352,7 +352,8 @@ channel returned, and uses up that read:
 - The warning clears if that read returned it as 1, because any later write of
   a line at 0xC000 or above sets it again.
 - The drop count is lowered by the count that the read returned, so drops
-  since the read stay counted.
+  since the read stay counted unless the count stood at 255 at some time
+  between the read and the clear.
 - Nothing clears if ``STATUS`` has not been read since the last clear.
 
 A clear keeps ``WARN_ADDR0`` to ``WARN_ADDR2`` and ``WARN_KEY``, and a core reset

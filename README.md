@@ -171,8 +171,6 @@ repeats exactly at the fixed thread count (`TOOL_THREADS`, 8).
   59,687; the growth was not broken down by unit. The count also moves with
   each partition layout by some 300 to 400 cells, because synthesis maps the
   logic behind the `ch` pins against the partition's timing view.
-- A status clear lowers the drop count by the count that `STATUS` returned,
-  so drops made while the count stood saturated at 255 are not counted.
 - A `STATUS` read whose ring answer a ring reset cuts may still have marked
   the status, and the top bench's model can't know it; no bench case clears
   after such a read.
